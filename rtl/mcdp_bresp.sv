@@ -1,0 +1,220 @@
+// Write responses in AW order. Each accepted burst takes a slot of a ring
+// table, and each beat sent to a channel leaves the burst's tag in that
+// channel's tag queue, popped by the channel's wrsp pulse in the same order.
+// The oldest burst is complete once all its beats have passed the fold stage
+// and no tag queue still holds it at its head.
+module mcdp_bresp #(
+  parameter int TAG_BITS = 5,
+  parameter int QUEUE_BITS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+
+  // new burst
+  input  logic                alloc_valid,
+  output logic                alloc_ready,
+  input  logic [3:0]          alloc_id,
+  output logic [TAG_BITS-1:0] alloc_tag,
+
+  // outcome of every beat
+  input  logic                done_valid,
+  input  logic [TAG_BITS-1:0] done_tag,
+  input  logic                done_last,
+  input  logic                done_fault,
+  input  logic                done_sent,
+  input  logic [1:0]          done_channel,
+  output logic [3:0]          queue_ready,
+
+  // write status from the partitions
+  input  logic [3:0]          wrsp_valid,
+  input  logic [3:0]          wrsp_uncorr,
+
+  // AXI4 write response
+  output logic [3:0]          axi_bid,
+  output logic [1:0]          axi_bresp,
+  output logic                axi_bvalid,
+  input  logic                axi_bready
+);
+
+  localparam int BURSTS = 1 << TAG_BITS;
+  localparam int ENTRIES = 1 << QUEUE_BITS;
+
+  // write status, registered at the top
+  logic [3:0]          status_valid;
+  logic [3:0]          status_uncorr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid <= 4'b0000;
+      status_uncorr <= 4'b0000;
+    end else begin
+      status_valid <= wrsp_valid;
+      status_uncorr <= wrsp_uncorr & wrsp_valid;
+    end
+  end
+
+  // tag queue per channel
+  logic [TAG_BITS-1:0] queue_head [4];
+  logic [3:0]          queue_empty;
+
+  for (genvar c = 0; c < 4; c++) begin : g_queue
+    logic [TAG_BITS-1:0] tags [ENTRIES];
+    logic [QUEUE_BITS:0] write_pointer;
+    logic [QUEUE_BITS:0] read_pointer;
+    logic [QUEUE_BITS:0] count_next;
+    logic                push;
+    logic                pop;
+
+    assign push = done_valid && done_sent && (done_channel == 2'(c));
+    assign pop = status_valid[c];
+    assign queue_head[c] = tags[read_pointer[QUEUE_BITS-1:0]];
+    assign queue_empty[c] = write_pointer == read_pointer;
+    assign count_next = write_pointer - read_pointer + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(pop);
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic                entry_clk;
+      logic [TAG_BITS-1:0] tag;
+
+      mcdp_clock_gate u_gate (
+        .clk(clk),
+        .enable(push && (write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(e))),
+        .test_enable(test_mode),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        tag <= done_tag;
+      end
+
+      assign tags[e] = tag;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queue_ready[c] <= 1'b0;
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= read_pointer + 1'b1;
+        end
+        queue_ready[c] <= count_next != (QUEUE_BITS + 1)'(ENTRIES);
+      end
+    end
+  end
+
+  // burst table
+  logic [TAG_BITS:0]   head;
+  logic [TAG_BITS:0]   tail;
+  logic [3:0]          ids [BURSTS];
+  logic [BURSTS-1:0]   error;
+  logic [BURSTS-1:0]   finished;
+  logic                alloc;
+
+  assign alloc_ready = (tail - head) != (TAG_BITS + 1)'(BURSTS);
+  assign alloc_tag = tail[TAG_BITS-1:0];
+  assign alloc = alloc_valid && alloc_ready;
+
+  for (genvar b = 0; b < BURSTS; b++) begin : g_burst
+    logic       id_clk;
+    logic [3:0] id;
+
+    mcdp_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc && (alloc_tag == TAG_BITS'(b))),
+      .test_enable(test_mode),
+      .gated_clk(id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      id <= alloc_id;
+    end
+
+    assign ids[b] = id;
+  end
+
+  // error and finished flags
+  logic [BURSTS-1:0]   error_next;
+  logic [BURSTS-1:0]   finished_next;
+
+  always_comb begin
+    error_next = error;
+    finished_next = finished;
+    for (int b = 0; b < BURSTS; b++) begin
+      if (alloc && (alloc_tag == TAG_BITS'(b))) begin
+        error_next[b] = 1'b0;
+        finished_next[b] = 1'b0;
+      end
+      if (done_valid && (done_tag == TAG_BITS'(b))) begin
+        if (done_fault) begin
+          error_next[b] = 1'b1;
+        end
+        if (done_last) begin
+          finished_next[b] = 1'b1;
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (status_uncorr[c] && (queue_head[c] == TAG_BITS'(b))) begin
+          error_next[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // completion of the oldest burst
+  logic [TAG_BITS-1:0] head_tag;
+  logic [3:0]          clear;
+  logic                complete;
+  logic                respond;
+
+  assign head_tag = head[TAG_BITS-1:0];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      clear[c] = queue_empty[c] || (queue_head[c] != head_tag);
+    end
+  end
+
+  assign complete = (head != tail) && finished[head_tag] && (&clear);
+  assign respond = complete && (!axi_bvalid || axi_bready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      error <= '0;
+      finished <= '0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      if (alloc) begin
+        tail <= tail + 1'b1;
+      end
+      if (respond) begin
+        head <= head + 1'b1;
+      end
+      error <= error_next;
+      finished <= finished_next;
+      axi_bvalid <= respond || (axi_bvalid && !axi_bready);
+    end
+  end
+
+  // response register
+  logic                response_clk;
+
+  mcdp_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(respond),
+    .test_enable(test_mode),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    axi_bid <= ids[head_tag];
+    axi_bresp <= error[head_tag] ? 2'b10 : 2'b00;
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// Read ordering: R beats leave in the order their requests were made, across
+// all IDs and channels. Each beat request leaves an entry (channel, ID, last,
+// the address term of lane 0) in one in-order queue. The head entry waits for
+// a complete beat from its channel's width converter, folds the address
+// terms into the checks and loads the R register. A skid register behind it
+// keeps rready off the queue and converter pop paths.
+module mcdp_read_order #(
+  parameter int POINTER_BITS = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // one entry per read beat request
+  input  logic         push_valid,
+  output logic         push_ready,
+  input  logic [1:0]   push_channel,
+  input  logic [3:0]   push_id,
+  input  logic         push_last,
+  input  logic [6:0]   push_term,
+
+  // complete beats of the four width converters
+  input  logic [3:0]   beat_valid,
+  input  logic [623:0] beat_words,
+  input  logic [15:0]  beat_uncorr,
+  output logic [3:0]   beat_pop,
+
+  // AXI4 read data
+  output logic [3:0]   axi_rid,
+  output logic [127:0] axi_rdata,
+  output logic [27:0]  axi_ruser,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast,
+  output logic         axi_rvalid,
+  input  logic         axi_rready
+);
+
+  import mcdp_pkg::*;
+
+  localparam int ENTRIES = 1 << POINTER_BITS;
+
+  // order queue
+  logic [13:0]           entries [ENTRIES];
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
+  logic [POINTER_BITS:0] count_next;
+  logic                  push;
+  logic                  pop;
+
+  assign push = push_valid && push_ready;
+  assign count_next = write_pointer - read_pointer + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        entry_clk;
+    logic [13:0] entry;
+
+    mcdp_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e))),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {push_channel, push_id, push_last, push_term};
+    end
+
+    assign entries[e] = entry;
+  end
+
+  // head entry
+  logic [13:0]           head;
+  logic [1:0]            head_channel;
+  logic [3:0]            head_id;
+  logic                  head_last;
+  logic [6:0]            head_term;
+
+  assign head = entries[read_pointer[POINTER_BITS-1:0]];
+  assign head_channel = head[13:12];
+  assign head_id = head[11:8];
+  assign head_last = head[7];
+  assign head_term = head[6:0];
+
+  // head beat, address folded back in
+  logic [155:0]          words;
+  logic [3:0]            uncorr;
+  logic [162:0]          beat;
+
+  assign words = beat_words[156*head_channel +: 156];
+  assign uncorr = beat_uncorr[4*head_channel +: 4];
+
+  always_comb begin
+    beat[162:159] = head_id;
+    beat[158] = head_last;
+    beat[157:156] = (|uncorr) ? 2'b10 : 2'b00;
+    for (int k = 0; k < 4; k++) begin
+      beat[128 + 7*k +: 7] = words[39*k + 32 +: 7] ^ head_term ^ secded_addr_term({24'h000000, 2'(k)});
+      beat[32*k +: 32] = words[39*k +: 32];
+    end
+  end
+
+  // pop when the head's beat is complete
+  logic                  skid_valid;
+  logic [162:0]          skid;
+
+  assign pop = (write_pointer != read_pointer) && beat_valid[head_channel] && !skid_valid;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      beat_pop[c] = pop && (head_channel == 2'(c));
+    end
+  end
+
+  // R register and skid register
+  logic                  out_free;
+  logic                  out_load;
+  logic                  skid_load;
+  logic                  out_clk;
+  logic                  skid_clk;
+
+  assign out_free = !axi_rvalid || axi_rready;
+  assign out_load = out_free && (skid_valid || pop);
+  assign skid_load = pop && !out_free;
+
+  mcdp_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(test_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {axi_rid, axi_rlast, axi_rresp, axi_ruser, axi_rdata} <= skid_valid ? skid : beat;
+  end
+
+  mcdp_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= beat;
+  end
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      push_ready <= 1'b0;
+      skid_valid <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      push_ready <= count_next != (POINTER_BITS + 1)'(ENTRIES);
+      skid_valid <= skid_valid ? !out_free : skid_load;
+      axi_rvalid <= out_load || (axi_rvalid && !out_free);
+    end
+  end
+
+endmodule

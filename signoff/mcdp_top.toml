@@ -1,0 +1,40 @@
+include = "signoff/mcdp_top.limits.toml"
+design = "designs/mcdp_top.json"
+
+[files]
+synth = "build/mcdp_top/1_synth.v"
+odb = "build/mcdp_top/6_final.odb"
+gds = "build/mcdp_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcdp_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mcdp_top.sdc"]
+vars = { MODE = "mbist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcdp_top.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "mcdp_chan"
+lef = "build/mcdp_chan/mcdp_chan.lef"
+gds = "build/mcdp_chan/6_final.gds"
+lib = { slow = "build/mcdp_chan/mcdp_chan_slow.lib", typical = "build/mcdp_chan/mcdp_chan_typ.lib", fast = "build/mcdp_chan/mcdp_chan_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
