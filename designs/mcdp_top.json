@@ -99,7 +99,8 @@
   "model": "tb/mcdp_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "mcdp_chan"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

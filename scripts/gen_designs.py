@@ -93,7 +93,7 @@ def main():
                   "timescale": "1ns/1ps", "plusargs": RUNS},
         "spec": "doc/interface.rst",
         "model": "tb/mcdp_ref_pkg.sv",
-        "macros": MACROS,
+        "macros": MACROS + ["mcdp_chan"],
         "platform": "ihp-sg13g2",
         "flow": {"config": "flow/mcdp_top.mk", "sdc": ["constraints/mcdp_top.sdc"]},
         "goal": {"figure": None, "claimed": None},

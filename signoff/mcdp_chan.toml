@@ -21,6 +21,62 @@ name = "shift"
 sdc = ["constraints/mcdp_chan.sdc"]
 vars = { MODE = "shift" }
 
+# port budgets, derived from the top's in doc/budgets.rst
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["dfi_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["dfi_*"]
+modes = ["shift"]
+input_ns = [0.0, 12.6]
+output_ns = [0.0, 12.6]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.55]
+output_ns = [0.0, 2.55]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 12.3]
+output_ns = [0.0, 12.3]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "req_*", "wd_*", "rd_*", "wrsp_*", "err_*", "cfg_*", "dcmd_*", "bist_*", "idle"]
+input_ns = [0.0, 2.55]
+output_ns = [0.0, 2.3]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -29,6 +85,6 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"

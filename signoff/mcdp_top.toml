@@ -35,6 +35,6 @@ lib = { slow = "build/mcdp_chan/mcdp_chan_slow.lib", typical = "build/mcdp_chan/
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"

@@ -1,0 +1,45 @@
+# MCDP: the physical flow through placement, and the project's own targets
+
+THREADS ?= 8
+BUILD_ROOT ?= build
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT)
+OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
+BAD_CASE = $(BUILD_ROOT)/mcdp_chan/reports/floorplan_bad_case.txt
+
+.PHONY: all chan chan-views top ci-place check-floorplan clean-chan clean-top
+
+all: top
+
+# partition through placement, then its abstract and one timing view a corner
+chan:
+	$(FLOW) DESIGN=mcdp_chan place
+
+chan-views: chan
+	$(FLOW) DESIGN=mcdp_chan views
+
+# the top on the partition's views
+top: chan-views
+	$(FLOW) DESIGN=mcdp_top place
+
+# CI: the partition through placement, failing on an unmatched constraint,
+# an unconstrained endpoint, an illegal macro or an unconnected supply
+ci-place:
+	$(FLOW) DESIGN=mcdp_chan place check
+
+# the placed partition against the floorplan and scan targets; the case in
+# tests/cases must fail
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py mcdp_chan $(BUILD_ROOT)/mcdp_chan/3_place.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py mcdp_chan $(BUILD_ROOT)/mcdp_chan/3_place.odb \
+		--pin-table tests/cases/pin_table_wrong_side.rst > $(BAD_CASE) 2>&1; then \
+		echo "the check passed a pin table with the scan ports on the wrong edge"; exit 1; fi
+	@grep -q "^FAIL pins: south row 3" $(BAD_CASE) || { cat $(BAD_CASE); exit 1; }
+	@echo "the wrong-edge pin table of tests/cases failed the check, as it must"
+
+clean-chan:
+	rm -rf $(BUILD_ROOT)/mcdp_chan
+
+clean-top:
+	rm -rf $(BUILD_ROOT)/mcdp_top
+
+include project.mk

@@ -1,0 +1,6 @@
+# scan shift at 40 ns
+
+# test mode on: every clock gate is open and the reset synchronizers pass rst_n
+set_case_analysis 1 [get_ports test_mode]
+# shift: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]

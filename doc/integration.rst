@@ -1,0 +1,194 @@
+Integration notes
+=================
+
+The die is 4,883.04 x 1,627.68 um, three times as wide as it is tall. The
+four copies of ``mcdp_chan`` (1,176 x 1,282.68 um each) stand in a row, all
+placed R0, with their south edges on the top of a 315 um corridor that holds
+the top's own logic. Between them run plain channels of 39.84 um, and above
+them a 30 um north strip. The partitions' origins and the channels
+are multiples of the Metal2 pitch (0.48 um), so that a partition's pins fall
+on the top's tracks.
+
+.. table:: Partition placement
+
+   ===========  ============  ============  ===========
+   Instance     x (um)        y (um)        Orientation
+   ===========  ============  ============  ===========
+   ``u_chan0``  30.24         315           R0
+   ``u_chan1``  1,246.08      315           R0
+   ``u_chan2``  2,461.92      315           R0
+   ``u_chan3``  3,677.76      315           R0
+   ===========  ============  ============  ===========
+
+Outline
+-------
+
+The partition's outline comes from its placement with ``MERGE_ENTRIES`` at 8.
+The synthesized partition has 21,116 cells without buffers (355,000
+um\ :sup:`2`, of which 4,016 are tie cells that hold the reset pins of flops
+without a reset); with scan flops, timing-driven placement and repair it
+places at about 451,000 um\ :sup:`2` of cells beside 307,574 um\ :sup:`2` of
+macros. We allow about 4% more for the clock tree and hold repair, which
+gives about 469,000 um\ :sup:`2` of cells at the end, and a core of
+1,493,000 um\ :sup:`2` at 52% utilization (cells and macros over the core).
+
+The die must stay three times as wide as it is tall, with the corridor
+(315 um), the north strip (30 um), the channels (39.84 um) and the side
+margins (30.24 um) fixed. For a partition of width W and height H that is
+4W + 179.04 = 3 (H + 345), and W x H (less the core margins) must be the core
+above. That gives W = 1,176 um and H = 1,282.68 um, and a die of
+4,883.04 x 1,627.68 um. W is a multiple of the Metal2 pitch, and W plus a
+channel (1,215.84 um) is sixteen supply-strap pitches (75.99 um). With 16
+merge entries the partition placed at about 676,000 um\ :sup:`2` of cells,
+which needs W = 1,316.16 um and H = 1,469.56 um by the same rule.
+
+Pin order
+---------
+
+Every signal pin of both levels is in one of the two tables below, and the
+floorplan script places the pins from them. A row lists its pins west to
+east. Its span says where they go: ``a to b`` spreads them evenly from x = a
+to x = b (in the level's own coordinates), and ``below u_chanN`` or ``above
+u_chanN`` puts each pin straight under or over the partition pin on the same
+net, so that a DFI wire drops through the corridor without a jog. In the pin
+lists, ``name[a:b]`` is a bus from bit a to bit b, and
+``{one,two}[a:b]`` interleaves two buses bit by bit. Rows of ``VDD VSS`` are
+supply taps on TopMetal2 and go to the power grid script instead, VDD on the
+west half of the span.
+
+The DFI buses follow the PHY's bit order, which we take as: the command and
+address group (``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``bank``,
+``address``, ``cke``), then the data lines from DQ 0 upward, with each line's
+write bit and read bit side by side, then the data enables, read valid and the
+initialization handshake. A DQ line's two bits meet one pad in the PHY, so
+this keeps each pair together. The AXI4 pins follow the fabric's lane order:
+the write address and write control first, then lane 0 to lane 3 (each lane
+with its ``wdata`` and ``rdata`` bits interleaved, its strobes and its check
+bits), then the write response, read address and read control. ``clk`` and
+``rst_n`` sit between lane 1 and lane 2, at the middle of the south edge.
+
+.. table:: Pins of mcdp_top
+
+   =====  =====  =============  ================================================================
+   Edge   Order  Span (um)      Pins
+   =====  =====  =============  ================================================================
+   south  1      below u_chan0  dfi0_cs_n dfi0_ras_n dfi0_cas_n dfi0_we_n dfi0_bank[0:1]
+                                dfi0_address[0:12] dfi0_cke {dfi0_wrdata,dfi0_rddata}[0:47]
+                                dfi0_wrdata_en dfi0_rddata_en dfi0_rddata_valid dfi0_init_start
+                                dfi0_init_complete
+   south  2      below u_chan1  dfi1_cs_n dfi1_ras_n dfi1_cas_n dfi1_we_n dfi1_bank[0:1]
+                                dfi1_address[0:12] dfi1_cke {dfi1_wrdata,dfi1_rddata}[0:47]
+                                dfi1_wrdata_en dfi1_rddata_en dfi1_rddata_valid dfi1_init_start
+                                dfi1_init_complete
+   south  3      2140 to 2745   axi_awid[0:3] axi_awaddr[0:27] axi_awlen[0:7] axi_awsize[0:2]
+                                axi_awburst[0:1] axi_awvalid axi_awready axi_wlast axi_wvalid
+                                axi_wready {axi_wdata,axi_rdata}[0:31] axi_wstrb[0:3]
+                                {axi_wuser,axi_ruser}[0:6] {axi_wdata,axi_rdata}[32:63]
+                                axi_wstrb[4:7] {axi_wuser,axi_ruser}[7:13] clk rst_n
+                                {axi_wdata,axi_rdata}[64:95] axi_wstrb[8:11]
+                                {axi_wuser,axi_ruser}[14:20] {axi_wdata,axi_rdata}[96:127]
+                                axi_wstrb[12:15] {axi_wuser,axi_ruser}[21:27] axi_bid[0:3]
+                                axi_bresp[0:1] axi_bvalid axi_bready axi_arid[0:3]
+                                axi_araddr[0:27] axi_arlen[0:7] axi_arsize[0:2] axi_arburst[0:1]
+                                axi_arvalid axi_arready axi_rid[0:3] axi_rresp[0:1] axi_rlast
+                                axi_rvalid axi_rready
+   south  4      below u_chan2  dfi2_cs_n dfi2_ras_n dfi2_cas_n dfi2_we_n dfi2_bank[0:1]
+                                dfi2_address[0:12] dfi2_cke {dfi2_wrdata,dfi2_rddata}[0:47]
+                                dfi2_wrdata_en dfi2_rddata_en dfi2_rddata_valid dfi2_init_start
+                                dfi2_init_complete
+   south  5      below u_chan3  dfi3_cs_n dfi3_ras_n dfi3_cas_n dfi3_we_n dfi3_bank[0:1]
+                                dfi3_address[0:12] dfi3_cke {dfi3_wrdata,dfi3_rddata}[0:47]
+                                dfi3_wrdata_en dfi3_rddata_en dfi3_rddata_valid dfi3_init_start
+                                dfi3_init_complete
+   north  1      453 to 523     VDD VSS
+   north  2      above u_chan0  scan_in[2:3] scan_out[2:3]
+   north  3      1126 to 1326   axil_awaddr[0:11] axil_awvalid axil_awready axil_wdata[0:31]
+                                axil_wstrb[0:3] axil_wvalid axil_wready axil_bresp[0:1]
+                                axil_bvalid axil_bready
+   north  4      1430 to 1500   VDD VSS
+   north  5      above u_chan1  scan_in[4:5] scan_out[4:5]
+   north  6      2310 to 2575   axil_araddr[0:11] axil_arvalid axil_arready axil_rdata[0:10]
+                                scan_in[0] scan_out[0] scan_en cfg_clk cfg_rst_n test_mode
+                                scan_in[1] scan_out[1] irq axil_rdata[11:31] axil_rresp[0:1]
+                                axil_rvalid axil_rready
+   north  7      2406 to 2476   VDD VSS
+   north  8      3383 to 3453   VDD VSS
+   north  9      above u_chan2  scan_in[6:7] scan_out[6:7]
+   north  10     4360 to 4430   VDD VSS
+   north  11     above u_chan3  scan_in[8:9] scan_out[8:9]
+   =====  =====  =============  ================================================================
+
+The partition has its DFI bus in the middle of its south edge (300 to
+876 um), so that ``dfi1_`` ends and ``dfi2_`` begins 640 um apart around the
+die's centre and the 444 AXI4 pins fit between them. The corridor interfaces
+(``req_``, ``wd_``, ``rd_``, ``wrsp_``, ``err_``, ``cfg_``, ``dcmd_``,
+``bist_``, ``idle``, ``clk`` and ``rst_n``) take the south edge east of the
+DFI bus. These 258 wires all run to the top's logic in the corridor, and a
+40 um channel mouth has only about 170 vertical tracks (Metal2, Metal4 and
+TopMetal1), fewer than they need, so they can't leave by the east edge. The
+scan ports are on the north edge, east of the macro column, under the top's
+``scan_in`` and ``scan_out`` pins.
+
+.. table:: Pins of mcdp_chan
+
+   =====  =====  =============  ================================================================
+   Edge   Order  Span (um)      Pins
+   =====  =====  =============  ================================================================
+   south  1      300 to 876     dfi_cs_n dfi_ras_n dfi_cas_n dfi_we_n dfi_bank[0:1]
+                                dfi_address[0:12] dfi_cke {dfi_wrdata,dfi_rddata}[0:47]
+                                dfi_wrdata_en dfi_rddata_en dfi_rddata_valid dfi_init_start
+                                dfi_init_complete
+   south  2      895 to 1165    clk rst_n req_valid req_ready req_write req_partial
+                                req_addr[0:21] wd_valid wd_ready wd_word[0:38] wd_strb[0:3]
+                                rd_valid rd_ready rd_word[0:38] rd_uncorr wrsp_valid wrsp_uncorr
+                                err_valid err_uncorr err_source[0:1] err_addr[0:23]
+                                err_syndrome[0:15] err_lost cfg_trcd[0:3] cfg_trp[0:3]
+                                cfg_tras[0:4] cfg_trc[0:4] cfg_trrd[0:3] cfg_twr[0:3]
+                                cfg_twtr[0:3] cfg_trfc[0:5] cfg_tmrd[0:3] cfg_wrlat[0:3]
+                                cfg_rdlat[0:3] cfg_trefi[0:15] cfg_ref_en dcmd_req
+                                dcmd_kind[0:2] dcmd_bank[0:1] dcmd_addr[0:12] dcmd_ack
+                                bist_start bist_background bist_busy bist_done bist_refused
+                                bist_fail bist_fail_macro[0:3] idle
+   north  1      1000 to 1050   scan_en test_mode scan_in[0:1] scan_out[0:1]
+   =====  =====  =============  ================================================================
+
+North edge and the channels
+---------------------------
+
+The north wires that must reach the corridor are split over the channels by
+placing their pins above the channel they use. The register file sits at the
+corridor's centre, so the read side of AXI4-Lite, whose data leaves a
+register there, takes the centre channel, and the write side the next one
+west. The scan wires of each partition end at its own north edge and use no
+channel.
+
+.. table:: Wires down each channel
+
+   ==========================  ==================================================  =====
+   Channel                     Wires                                               Count
+   ==========================  ==================================================  =====
+   ``u_chan0`` to ``u_chan1``  AXI4-Lite write address, write data and response    56
+   ``u_chan1`` to ``u_chan2``  AXI4-Lite read address and read data, ``irq``,      59
+                               ``cfg_clk``, ``cfg_rst_n``, ``scan_en``,
+                               ``test_mode`` and the top's two scan chains
+   ``u_chan2`` to ``u_chan3``  none                                                0
+   ==========================  ==================================================  =====
+
+A channel of 39.84 um has about 160 vertical tracks on Metal2 and Metal4, so
+the largest load (59) leaves room for the supply straps, clock and repair
+buffers.
+
+Supply
+------
+
+Five VDD and five VSS taps on TopMetal2 feed a north bus, VDD along the die's
+edge and VSS just inside it. The VDD bus is broken around each VSS tap. The
+partitions' supply pins are TopMetal1 straps, 4 um wide, VDD and VSS
+alternating every 37.995 um. The pitch (75.99 um per net) divides the
+distance between two partitions' origins (1,215.84 um) sixteen times, so the
+straps of all four partitions lie on one grid across the die. The top draws its own
+TopMetal1 straps in the corridor, the channels and the strip on the same grid,
+and a TopMetal2 trunk, 10 um wide, runs north to south over every strap of
+that grid. The trunks are joined to the straps and pins beneath them by
+TopVia2 cuts every 4 um. A VDD trunk stops short of the VSS bus and reaches
+the VDD bus through the TopMetal1 strap beneath it.

@@ -1,0 +1,36 @@
+# Partition mcdp_chan, hardened once and placed four times at the top
+
+# RTL files as the design description lists them
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcdp_chan.json"))["files"]))')
+SDC_FILE = constraints/mcdp_chan.sdc
+CLOCK_PERIOD_PS = 7500
+BLACK_BOXES =
+MACRO_VIEWS =
+
+# floorplan
+DIE_WIDTH = 1176
+DIE_HEIGHT = 1282.68
+CORE_MARGIN = 2.4
+UTILIZATION = 52
+UTILIZATION_TOLERANCE = 4
+PIN_TABLE = doc/integration.rst
+PIN_TABLE_NAME = mcdp_chan
+
+# macro column against the west edge, from the north
+MACRO_BAND = 90
+MACRO_GAP = 10
+MACRO_HALO = 10
+WQ_PATTERN = *wq*
+RB_PATTERN = *rb*
+
+# routing layers and supply
+MAX_ROUTING_LAYER = TopMetal1
+SUPPLY_PIN_LAYER = TopMetal1
+STRAP_PITCH = 75.99
+STRAP_WIDTH = 4.0
+STRAP_OFFSET = 9.6
+MACRO_STRAP_PITCH = 10.0
+MACRO_STRAP_WIDTH = 2.0
+
+# scan: two chains on clk, through the ports declared in the RTL
+SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]

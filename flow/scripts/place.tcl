@@ -1,0 +1,21 @@
+source flow/scripts/load.tcl
+load_stage 3_2_stitched
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# electrical repair, then legal placement
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+global_connect
+detailed_placement
+check_placement
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+global_connect
+detailed_placement
+check_placement
+optimize_mirroring
+
+save_stage 3_place
