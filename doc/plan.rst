@@ -120,8 +120,11 @@ core cycles.
 
 Each partition's clock passes a root clock gate that is closed while the
 partition has no command, no return data, no refresh due and no MBIST run. The
-input registers, the refresh timer and the idle detect stay on the free
-branch. The gate's enable is launched from a register placed beside the gate,
+input registers, the idle detect and the DFI formatter stay on the free
+branch. The formatter has a gate of its own, outside which only its refresh
+timer, its DFI input and command registers and the wait after a command stay
+free, because a software command can go out in the cycle its request
+arrives. The gate's enable is launched from a register placed beside the gate,
 because a gate near the root leaves its enable less than a period after the
 leaf clocks. Below it every register group with an enable has its own gate:
 each merge entry, the width converters, and pipeline stages by valid. In
@@ -214,7 +217,10 @@ The requirements estimate 16,500 cells per partition and 13,500 in the top's
 own logic. ``MERGE_ENTRIES`` sets the partition's size: 16 are planned and 8
 to 24 are accepted, and the partial writes in flight per channel equal that
 count. The figures of the first synthesis and the setting that follows from
-them are in the run table, ``runs/runs.rst``.
+them are in the run table, ``runs/runs.rst``: with 16 entries the partition
+synthesized to about 25,900 cells without buffers, and with 8 to about 17,000,
+so ``MERGE_ENTRIES`` is 8. Most of the remaining excess over 16,500 is the
+merge entries' storage in flops and their read multiplexers.
 
 Floorplan
 ---------
@@ -222,18 +228,21 @@ Floorplan
 Utilization is counted as OpenROAD and the sign-off command count it:
 standard cells and macros over the partition's core area. The partition's four
 macros take 307,574 um\ :sup:`2` (two 256x32 at 702.83 x 136.97 um and two
-256x16 at 419.95 x 136.97 um). With about 513,000 um\ :sup:`2` of cells after
-the clock tree and repair, 52% utilization gives a core of about 1,578,000
-um\ :sup:`2`, for example 1,200 x 1,315 um. The exact outline follows from the
-measured cell area in the run table, ``runs/runs.rst``.
+256x16 at 419.95 x 136.97 um). The requirements' first estimate, about
+513,000 um\ :sup:`2` of cells after the clock tree and repair, gave a core of
+about 1,578,000 um\ :sup:`2` at 52% utilization, for example 1,200 x 1,315 um.
+The first synthesis with ``MERGE_ENTRIES`` at 8 placed at about 451,000
+um\ :sup:`2` of cells. With 4% more for the clock tree and hold repair, 52%
+gives a core of 1,493,000 um\ :sup:`2`, and the partition is 1,176 x
+1,282.68 um. :doc:`integration` gives the derivation.
 
 The outline of the die is three times as wide as it is tall. The four
-partitions stand in a row under a 30 um north strip, with plain 40 um channels
-between them (4 x 1,200 + 3 x 40 = 4,920 um, plus margins, gives about
-4,980 um). Under them runs a south corridor of about 300 um, which holds the
-top's logic: the AXI4 port, read ordering, width converters and register file
-near the centre, above the ``axi_`` pins. The height is then 30 + 1,315 + 300
-plus margins, about 1,660 um, one third of the width. The DFI wires drop
+partitions stand in a row under a 30 um north strip, with plain channels of
+39.84 um between them and side margins of 30.24 um, which gives a width of
+4 x 1,176 + 179.04 = 4,883.04 um. Under them runs a south corridor of 315 um,
+which holds the top's logic: the AXI4 port, read ordering, width converters
+and register file near the centre, above the ``axi_`` pins. The height is then
+30 + 1,282.68 + 315 = 1,627.68 um, one third of the width. The DFI wires drop
 straight through the corridor from each partition's south edge to the die's
 pins below it. The corridor carries only each channel's 39-bit word
 interfaces toward the centre, which is why the width converters sit at the

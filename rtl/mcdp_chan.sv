@@ -3,9 +3,10 @@
 // write converter's words go to the write queue or through the merge, and
 // the formatter takes the queue head, or first a finished merge, to the DFI.
 // Returned words go to the return buffer and the read converter, or back into
-// their merge entry. Everything but the input buffers, the formatter (with
-// its refresh timer and DFI registers) and the idle detect runs on a root
-// clock gate that closes while the channel has nothing to do.
+// their merge entry. Everything but the input buffers, the formatter and the
+// idle detect runs on a root clock gate that closes while the channel has
+// nothing to do. The formatter has a gate of its own, which leaves only its
+// refresh timer, DFI registers and command wait on the free clock.
 module mcdp_chan #(
   parameter int MERGE_ENTRIES = 8
 ) (
@@ -656,10 +657,12 @@ module mcdp_chan #(
 
   assign bist_busy = mbist_busy;
 
-  // DFI formatter, on the free clock with its refresh timer
+  // DFI formatter, gated inside but for its refresh timer and DFI registers
   mcdp_dfi u_dfi (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .intake_wake(wake),
     .cfg_trcd(cfg_trcd),
     .cfg_trp(cfg_trp),
     .cfg_tras(cfg_tras),
@@ -749,9 +752,11 @@ module mcdp_chan #(
   // The enable is launched from a register placed beside the gate, because
   // the gate sits near the clock root and its enable must settle in less than
   // a period after the leaf registers launch.
+  // The gate stays open while the reset lasts, so that registers without a
+  // reset of their own (the MBIST enable among them) see clock edges then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      root_enable <= 1'b0;
+      root_enable <= 1'b1;
       idle <= 1'b0;
     end else begin
       root_enable <= wake;

@@ -7,6 +7,7 @@
 module mcdp_dfi (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // DRAM timings
   input  logic [3:0]  cfg_trcd,
@@ -22,6 +23,9 @@ module mcdp_dfi (
   input  logic [3:0]  cfg_rdlat,
   input  logic [15:0] cfg_trefi,
   input  logic        cfg_ref_en,
+
+  // high in the cycle before any in which cmd_valid or mw_valid can rise
+  input  logic        intake_wake,
 
   // head of the command queue
   input  logic        cmd_valid,
@@ -87,7 +91,7 @@ module mcdp_dfi (
   import mcdp_pkg::*;
 
   // {cs_n, ras_n, cas_n, we_n}
-  localparam logic [3:0] CMD_NOP = 4'b0111;
+  localparam logic [3:0] CMD_DESELECT = 4'b1111;
   localparam logic [3:0] CMD_ACT = 4'b0011;
   localparam logic [3:0] CMD_READ = 4'b0101;
   localparam logic [3:0] CMD_WRITE = 4'b0100;
@@ -100,6 +104,21 @@ module mcdp_dfi (
   localparam int WRITE_AHEAD = 4;
   localparam int BURST_CYCLES = 4;
   localparam int ENTRIES = 4;
+
+  // Every register but the refresh interval timer, the DFI input registers,
+  // the software command handshake, the DFI command register and its command
+  // wait runs on gated_clk. A software command can go out in the cycle its
+  // request arrives, which no registered enable can foresee, so the registers
+  // it loads stay on the free clock.
+  logic gate_enable;
+  logic gated_clk;
+
+  mcdp_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_mode),
+    .gated_clk(gated_clk)
+  );
 
   // derived waits, counted from the decision
   logic [4:0] ras_part;
@@ -136,8 +155,10 @@ module mcdp_dfi (
   logic [5:0] write_to_read;
 
   // The settings change only while the channel is idle, so one cycle of
-  // delay through these registers is never seen by a burst.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // delay through these registers is never seen by a burst. They are read
+  // only by an ACT or a column commit, and the gate is open in the cycle
+  // before either, so they are current whenever they are read.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       act_to_column <= 5'd0;
       reuse_read <= 6'd0;
@@ -159,10 +180,16 @@ module mcdp_dfi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_complete_in <= 1'b0;
+    end else begin
+      init_complete_in <= dfi_init_complete;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dfi_init_start <= 1'b1;
       dfi_cke <= 1'b0;
     end else begin
-      init_complete_in <= dfi_init_complete;
       if (init_complete_in) begin
         dfi_init_start <= 1'b0;
         dfi_cke <= 1'b1;
@@ -174,7 +201,7 @@ module mcdp_dfi (
   logic [7:0] quiet_count;
   logic       returns_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= 8'd0;
       returns_open <= 1'b0;
@@ -191,16 +218,19 @@ module mcdp_dfi (
   // refresh
   logic refresh_pending;
   logic refresh_urgent;
+  logic refresh_active;
   logic refresh_go;
 
   mcdp_dfi_refresh u_refresh (
     .clk,
+    .gated_clk,
     .rst_n,
     .cfg_trefi,
     .cfg_ref_en,
     .refresh_issued(refresh_go),
     .pending(refresh_pending),
-    .urgent(refresh_urgent)
+    .urgent(refresh_urgent),
+    .active(refresh_active)
   );
 
   // burst entries, from head (oldest) through the next to activate to tail
@@ -222,6 +252,7 @@ module mcdp_dfi (
   logic [3:0] bank_activate;
   logic [3:0] bank_close_read;
   logic [3:0] bank_close_write;
+  logic [3:0] bank_busy;
   logic       act_go;
   logic       commit_go;
   logic       commit_read;
@@ -239,7 +270,7 @@ module mcdp_dfi (
       .READ_AHEAD(READ_AHEAD),
       .WRITE_AHEAD(WRITE_AHEAD)
     ) u_bank (
-      .clk,
+      .clk(gated_clk),
       .rst_n,
       .activate(bank_activate[b]),
       .close_read(bank_close_read[b]),
@@ -250,7 +281,8 @@ module mcdp_dfi (
       .reuse_write,
       .act_ready(bank_act_ready[b]),
       .read_ready(bank_read_ready[b]),
-      .write_ready(bank_write_ready[b])
+      .write_ready(bank_write_ready[b]),
+      .busy(bank_busy[b])
     );
   end
 
@@ -338,7 +370,7 @@ module mcdp_dfi (
   assign take_queued = cmd_valid && cmd_ready;
   assign take = take_merged || take_queued;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (take) begin
       entry_write[tail] <= take_merged || (cmd_kind == 2'd1);
       entry_merge[tail] <= take_merged || (cmd_kind == 2'd2);
@@ -347,7 +379,7 @@ module mcdp_dfi (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 2'd0;
       act_index <= 2'd0;
@@ -378,7 +410,7 @@ module mcdp_dfi (
   end
 
   // column pipeline, reads enter at the bus end
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < WRITE_AHEAD; i++) begin
         column_valid[i] <= 1'b0;
@@ -411,11 +443,25 @@ module mcdp_dfi (
     end
   end
 
-  // waits between commands
+  // tRFC, tMRD, tRP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      act_wait <= 4'd0;
       command_wait <= 6'd0;
+    end else if (refresh_go || (dcmd_go && (dcmd_kind == DCMD_REF))) begin
+      command_wait <= cfg_trfc;
+    end else if (dcmd_go && ((dcmd_kind == DCMD_MRS) || (dcmd_kind == DCMD_EMRS))) begin
+      command_wait <= {2'b00, cfg_tmrd};
+    end else if (prea_go || (dcmd_go && (dcmd_kind == DCMD_PREA))) begin
+      command_wait <= {2'b00, cfg_trp};
+    end else if (command_wait != 6'd0) begin
+      command_wait <= command_wait - 6'd1;
+    end
+  end
+
+  // waits between bursts
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_wait <= 4'd0;
       read_wait <= 6'd0;
       write_wait <= 6'd0;
     end else begin
@@ -424,17 +470,6 @@ module mcdp_dfi (
         act_wait <= cfg_trrd;
       end else if (act_wait != 4'd0) begin
         act_wait <= act_wait - 4'd1;
-      end
-
-      // tRFC, tMRD, tRP
-      if (refresh_go || (dcmd_go && (dcmd_kind == DCMD_REF))) begin
-        command_wait <= cfg_trfc;
-      end else if (dcmd_go && ((dcmd_kind == DCMD_MRS) || (dcmd_kind == DCMD_EMRS))) begin
-        command_wait <= {2'b00, cfg_tmrd};
-      end else if (prea_go || (dcmd_go && (dcmd_kind == DCMD_PREA))) begin
-        command_wait <= {2'b00, cfg_trp};
-      end else if (command_wait != 6'd0) begin
-        command_wait <= command_wait - 6'd1;
       end
 
       // burst spacing, turnaround and tWTR
@@ -459,7 +494,7 @@ module mcdp_dfi (
   logic wdata_busy;
 
   mcdp_dfi_wdata u_wdata (
-    .clk,
+    .clk(gated_clk),
     .rst_n,
     .cfg_wrlat,
     .start(commit_write),
@@ -488,6 +523,7 @@ module mcdp_dfi (
 
   mcdp_dfi_return u_return (
     .clk,
+    .gated_clk,
     .rst_n,
     .cfg_rdlat,
     .accept(returns_open),
@@ -507,6 +543,15 @@ module mcdp_dfi (
     .ret_data
   );
 
+  // reset sequence ends with the first PREA
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_done <= 1'b0;
+    end else if (prea_go) begin
+      quiet_done <= 1'b1;
+    end
+  end
+
   // DFI command register
   logic [3:0]  command;
   logic [3:0]  command_next;
@@ -514,7 +559,7 @@ module mcdp_dfi (
   logic [1:0]  bank_next;
 
   always_comb begin
-    command_next = CMD_NOP;
+    command_next = CMD_DESELECT;
     address_next = dfi_address;
     bank_next = dfi_bank;
     if (column_valid[0]) begin
@@ -552,7 +597,7 @@ module mcdp_dfi (
           bank_next = 2'd0;
         end
         default: begin
-          command_next = CMD_NOP;
+          command_next = CMD_DESELECT;
         end
       endcase
     end else if (act_go) begin
@@ -564,19 +609,15 @@ module mcdp_dfi (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command <= CMD_NOP;
+      command <= CMD_DESELECT;
       dfi_address <= 13'd0;
       dfi_bank <= 2'd0;
       dcmd_ack <= 1'b0;
-      quiet_done <= 1'b0;
     end else begin
       command <= command_next;
       dfi_address <= address_next;
       dfi_bank <= bank_next;
       dcmd_ack <= dcmd_go;
-      if (prea_go) begin
-        quiet_done <= 1'b1;
-      end
     end
   end
 
@@ -589,6 +630,27 @@ module mcdp_dfi (
 
   assign column_busy = column_valid[0] || column_valid[1] || column_valid[2] || column_valid[3];
   assign busy = !quiet_done || (entry_count != 3'd0) || column_busy || wdata_busy || return_busy || refresh_pending || dcmd_req;
+
+  // gate enable
+  logic waits_busy;
+  logic gate_wake;
+
+  assign waits_busy = (|bank_busy) || (act_wait != 4'd0) || (read_wait != 6'd0) || (write_wait != 6'd0);
+  assign gate_wake = intake_wake || cmd_valid || mw_valid || busy || waits_busy || refresh_active;
+
+  // The enable is launched from a register placed beside the gate, because
+  // the gate sits near the clock root. It resets open, so that the registers
+  // without a reset see clock edges while the reset lasts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= gate_wake;
+    end
+  end
+
+  // every load of a gated register finds the gate open
+  a_gate_open: assert property (@(posedge clk) !(take || act_go || commit_go || refresh_go || prea_go || ret_valid) || gate_enable);
 
   // MRS always goes to bank 0 and EMRS to bank 1, so dcmd_bank is left over
   logic unused;

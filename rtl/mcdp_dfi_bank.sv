@@ -19,7 +19,8 @@ module mcdp_dfi_bank #(
 
   output logic       act_ready,
   output logic       read_ready,
-  output logic       write_ready
+  output logic       write_ready,
+  output logic       busy
 );
 
   // A wait of N cycles is loaded as N and is over once the counter reads
@@ -72,5 +73,8 @@ module mcdp_dfi_bank #(
   // column commands are committed ahead of the bus
   assign read_ready = open && (column_wait <= 5'(READ_AHEAD + 1));
   assign write_ready = open && (column_wait <= 5'(WRITE_AHEAD + 1));
+
+  // a timer still counting
+  assign busy = (column_wait != '0) || (cycle_wait != '0) || (reuse_wait != '0);
 
 endmodule

@@ -1,36 +1,38 @@
 // Refresh interval timer and count of postponed refreshes
 module mcdp_dfi_refresh (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic [15:0] cfg_trefi,
   input  logic        cfg_ref_en,
   input  logic        refresh_issued,
   output logic        pending,
-  output logic        urgent
+  output logic        urgent,
+  output logic        active
 );
 
   localparam logic [3:0] POSTPONE_LIMIT = 4'd8;
 
   logic [15:0] interval_count;
+  logic [15:0] interval_next;
   logic        tick;
   logic [3:0]  owed;
 
-  // interval
+  // interval, on the free clock
   assign tick = cfg_ref_en && (interval_count <= 16'd1);
+  assign interval_next = (!cfg_ref_en || tick) ? cfg_trefi : interval_count - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_count <= 16'd0;
-    end else if (!cfg_ref_en || tick) begin
-      interval_count <= cfg_trefi;
     end else begin
-      interval_count <= interval_count - 16'd1;
+      interval_count <= interval_next;
     end
   end
 
   // A reset may have cut short a run of postponed refreshes, so we start
   // out owing the full eight and pay them once refresh is enabled.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       owed <= POSTPONE_LIMIT;
     end else if (tick && !refresh_issued && (owed != 4'hf)) begin
@@ -42,5 +44,9 @@ module mcdp_dfi_refresh (
 
   assign pending = cfg_ref_en && (owed != 4'd0);
   assign urgent = cfg_ref_en && (owed >= POSTPONE_LIMIT);
+
+  // The owed count can change in the next cycle. A tick is seen one cycle
+  // ahead in interval_next, whatever cfg_ref_en does meanwhile.
+  assign active = (owed != 4'd0) || tick || (interval_next <= 16'd1);
 
 endmodule

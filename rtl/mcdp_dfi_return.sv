@@ -4,6 +4,7 @@
 // count label each word in the DFI input register.
 module mcdp_dfi_return (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic [3:0]  cfg_rdlat,
   input  logic        accept,
@@ -38,7 +39,7 @@ module mcdp_dfi_return (
 
   assign issue_mask = {{(ENABLE_BITS - 4){1'b0}}, 4'hf} << cfg_rdlat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_due <= '0;
       dfi_rddata_en <= 1'b0;
@@ -51,7 +52,7 @@ module mcdp_dfi_return (
     end
   end
 
-  // DFI input register
+  // DFI input register, on the free clock
   logic        input_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +81,7 @@ module mcdp_dfi_return (
   assign ret_slot = route_slot[head];
   assign pop = ret_valid && (ret_word == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         route_merge[i] <= 1'b0;
@@ -92,7 +93,7 @@ module mcdp_dfi_return (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 3'd0;
       tail <= 3'd0;

@@ -30,7 +30,7 @@ Signals
      - command, encoded as in the table below
    * - ``dfiN_bank[1:0]``, ``dfiN_address[12:0]``
      - out
-     - bank and address of the command, held at their last value during NOP
+     - bank and address of the command, held at their last value during DESELECT
    * - ``dfiN_cke``
      - out
      - clock enable, low in reset and until ``dfiN_init_complete`` has been
@@ -55,8 +55,8 @@ Signals
 Commands
 ~~~~~~~~
 
-``dfiN_cs_n`` is low in every cycle, so the bus carries a NOP whenever it
-carries nothing else. Deselect is not used. A burst address ``B`` inside the
+``dfiN_cs_n`` is low only in a cycle with a command, so the bus carries
+DESELECT whenever it carries nothing else. NOP is not used. A burst address ``B`` inside the
 channel selects bank ``B[1:0]``, row ``B[21:9]`` and column
 ``{B[8:2], 3'b000}``, so a burst always starts on an eight-column boundary.
 
@@ -67,8 +67,8 @@ channel selects bank ``B[1:0]``, row ``B[21:9]`` and column
      - ``cs_n ras_n cas_n we_n``
      - ``bank``
      - ``address``
-   * - NOP
-     - 0 1 1 1
+   * - DESELECT
+     - 1 1 1 1
      - unchanged
      - unchanged
    * - ACT
@@ -292,7 +292,7 @@ While the core domain is in reset the DFI outputs hold these values:
    * - output
      - value in reset
    * - ``dfiN_cs_n``, ``dfiN_ras_n``, ``dfiN_cas_n``, ``dfiN_we_n``
-     - NOP (0 1 1 1)
+     - DESELECT (1 1 1 1)
    * - ``dfiN_address``, ``dfiN_bank``, ``dfiN_wrdata``
      - 0
    * - ``dfiN_cke``, ``dfiN_wrdata_en``, ``dfiN_rddata_en``

@@ -1,0 +1,292 @@
+Testbench and test plan
+=======================
+
+The top-level testbench, ``mcdp_tb``, drives ``mcdp_top`` only at its ports
+and judges every response against a reference model written from
+:doc:`interface`. It is built with ``verilator --binary --timing`` and each
+run is picked with ``+test=NAME``. A run passes when its last line is ``BENCH
+PASS``. Any mismatch prints ``BENCH FAIL`` with the cycle and the reason, and
+after eight mismatches the run stops.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - job
+   * - reference model
+     - ``tb/mcdp_ref_pkg.sv``
+     - SEC-DED encode and decode with the address fold, the fold rule, RS
+       encode and single-symbol decode over GF(2^8), both poison patterns,
+       the merge by linearity with the poison rule, the interleave and AXI4
+       beat addresses, and a memory of 32-bit words as the DRAM should hold
+       them
+   * - AXI4 master
+     - ``tb/mcdp_axi_master.sv``
+     - request queues, the expected B and R of every request, taken from the
+       model when the request is queued, and checked in AW and AR order
+   * - AXI4-Lite master
+     - ``tb/mcdp_axi_lite_master.sv``
+     - one register access at a time on ``cfg_clk``
+   * - DRAM channels
+     - ``tb/mcdp_phy_model.sv``
+     - four instances, PHY and DDR-266 devices with timing checks, refresh
+       starvation check and backdoor access
+   * - bench
+     - ``tb/mcdp_tb.sv``, ``tb/mcdp_tb_pkg.sv``
+     - clocks, resets, DFI monitor, traffic, runs, watchdog and verdict
+
+The model works at the AXI level. Each 32-bit word holds the 48-bit RS word
+that the DRAM should store, whether its state is known, and whether its data
+is known. A write lost to a core reset makes its words unknown, and a lane
+that a merge poisons with both old and new bytes keeps its state but not a
+defined value, so only the state and the poison pattern of ``RUSER`` are
+checked there. The model's code functions are written from the
+specification, not copied from the RTL package. At the start of every run
+they are compared with the generated constants and ``mcdp_pkg`` on random
+words, and the run fails if they disagree.
+
+The bench reads a block only when no write to it lacks its B and writes a
+block only when no read of it is outstanding, so every expected read value
+is defined. The cases that race a read against a write on purpose accept
+the whole burst from before or after the write, as the specification
+allows. A DRAM check compares the stored words with the model once
+``STATUS`` shows every channel idle, because a B only says that the channel
+has taken the write.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at ``+period_ns`` (7.5 ns unless given), and ``cfg_clk`` toggles
+on every rising edge of ``clk``, so it rises with every other one. Both
+resets start high and then fall, so that every asynchronous reset sees an
+edge from any starting state. The DRAM channel models get their clock once
+the reset has reached the design, because the DFI outputs mean nothing
+before that. Every run then initializes the DRAM with the DRAM command
+sequence of :doc:`interface` (Registers, DRAM initialization), waits 200
+cycles for the DLL and applies ``REF_EN``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - drives
+     - checks
+   * - ``workload``
+     - 4,000 cycles of the fixed mix on all channels: writes and reads
+       alternate one for one, one write in four is partial (random strobes
+       or a 32-bit INCR inside one block), full writes and reads are INCR
+       bursts of 1, 2 or 4 beats; then 16 single reads
+     - every B and R beat; DRAM contents; prints ``FIGURE
+       read_latency_cycles``, the largest latency from the first
+       ``dfiN_rddata_valid`` of a burst to the first ``axi_rvalid`` of its
+       beat, counted only for beats that were the oldest outstanding beat
+       when their data returned (nothing ahead of them held R); fails above
+       12
+   * - ``stream``
+     - full-strobe INCR16 writes to consecutive addresses on all channels
+       for 8 refresh intervals, then a 4,160-cycle window
+     - prints ``FIGURE stream_beats_per_kcycle`` (W beats per 1,000 cycles
+       in the window); at least 3 REF per channel in the window; spot reads
+       and DRAM contents
+   * - ``merge``
+     - 256 partial beats to distinct blocks; old words placed by backdoor
+     - every strobe pattern of every lane against every pair of old state
+       (clean, correctable, uncorrectable, RS poison) and new state (clean,
+       correctable, double-bit, SEC-DED poison); read back, DRAM contents
+       (exact for clean words), BRESP, and the error counters (their sum is
+       exact, since events lost in a channel count as uncorrectable)
+   * - ``errors``
+     - single-bit SEC-DED errors on each of the 39 bit positions, double-bit
+       errors, RS single-symbol errors on each of the 6 symbols and
+       double-symbol errors in the DRAM, a one-shot read-path fault, AW
+       address bits 4 to 27 flipped, cases S4 and S5
+     - BRESP, RDATA, RUSER and RRESP of every beat; every error log entry
+       (source, kind, address, syndrome) and that the log empties; DRAM
+       contents after address faults
+   * - ``ordering``
+     - directed hazard cases, listed below
+     - data of every read, B order, no hang (watchdog), DRAM contents;
+       prints the cycles of each O4 burst
+   * - ``core_reset``
+     - a 64-cycle and a 3-cycle core reset in mid-traffic; the short one
+       takes effect after the read enables of an RD on channel 1 and ends
+       before its data, which the PHY holds back to the end of its latency,
+       so that the data returns in the quiet window
+     - no AXI4 ready and no response from 3 cycles after assertion to 64
+       cycles after release; the read and write presented during the reset
+       are taken in the first cycle after it; core registers answer SLVERR
+       with 0 during the reset, ``STATUS[8]`` set, the others as applied;
+       settled data reads back on every channel; refresh at the applied
+       interval afterwards; ``REF_EN`` and the timings still read as applied
+   * - ``cfg_reset``
+     - applies tRCD 4 and a 400-cycle refresh; under traffic writes tRCD 6,
+       refresh 700 and ``APPLY``, a DRAM command, then a configuration reset
+       with a register read waiting through it
+     - AXI4-Lite readies low during the reset; the waiting read is taken
+       within 16 cycles of the release and returns ``ID``; registers read
+       their reset values; traffic goes on with every response correct; the
+       shortest ACT to RD or WR stays at 4 cycles; REF every 400 cycles when
+       idle; the DRAM command reached every channel or none
+   * - ``mbist``
+     - a start on all channels in traffic, then solid and checkerboard runs
+       on quiet channels, then a run on channel 2 with reads waiting
+     - refusal in traffic (a channel that happened to be quiet may start
+       instead, and no traffic is lost); done, no fail, no refusal; the MBIST
+       done interrupt; held reads complete afterwards; DRAM contents intact
+   * - ``registers``
+     - every register after reset, unmapped addresses, all fields, byte
+       strobes, the initialization, a DRAM command while busy, the error log
+       and interrupts
+     - reset values, field masks, SLVERR cases, DCMD read-back, busy refusal
+       (a 63-cycle tRFC holds an MRS behind a REF), exactly one MRS per
+       selected channel at both phases of the 2:1 marker, log order and
+       overflow with 20 events, counters and their clearing, ``irq``
+   * - ``idle``
+     - nothing after initialization, 4,200 cycles
+     - no ACT, RD, WR or data on any channel; 3 to 5 REF per channel
+   * - ``one_channel``
+     - the workload mix on channel 0 alone, 4,000 cycles
+     - every response; no ACT, RD, WR or data on channels 1 to 3; DRAM
+       contents
+
+Every run also fails on an ``$error`` of a DRAM channel model (DDR timing,
+bus collisions, refresh starvation, commands before initialization), on any
+B or R beat that comes out of order or with nothing outstanding, on a run
+that exceeds 60,000 cycles, and on 6,000 cycles without any AXI4 handshake
+while requests are outstanding.
+
+Directed cases
+--------------
+
+The review findings and the cases of the second reading are those of
+:doc:`design_review`. M1 to M8 are the counterexamples of the Murphi models
+(Murphi models of the channel, section Counterexamples).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - covers
+     - run
+     - case
+   * - O1, M4
+     - ``ordering``
+     - 40 writes back up channel 0, a read of X is queued behind them, then
+       a partial write to X; the read returns X from before or after the
+       write, and nothing hangs
+   * - O2, L1
+     - ``ordering``
+     - 20 rounds of partial, full, partial on one burst (each full write
+       closes the entries, so every partial opens a new one), 20 partials
+       to other bursts and 80 full writes, all on channel 0 at once, so that
+       the write queue fills and every merge entry is busy
+   * - O3
+     - ``ordering``
+     - after 96 full writes back up channel 0, AWID 3 writes channel 0 and
+       then channel 1; the second carries an uncorrectable lane, so a B out
+       of AW order shows as a wrong BRESP
+   * - O4
+     - ``ordering``
+     - four 32-bit INCR16 writes, four partial beats per channel burst,
+       cycles from AW to B printed
+   * - O5
+     - ``ordering``
+     - the read of the held write to channel 0 is queued in the cycle its B
+       arrives, behind the full queue, and returns the new data
+   * - L2
+     - ``merge``, ``errors``
+     - poison rule over all strobe patterns with poisoned old and new
+       words; address faults write nothing
+   * - L3
+     - ``core_reset``
+     - read in flight at a short reset, its data returning after release;
+       reads of channel 1 after the reset return settled data
+   * - L4
+     - ``mbist``
+     - start refused in traffic, data intact; SRAM wrapper assertions run
+       in every run
+   * - L5, S6
+     - ``cfg_reset``
+     - configuration reset during a pending apply: old tRCD and refresh
+       interval kept, no mix of old and new
+   * - B4
+     - ``registers``
+     - DCMD after core resets released on each parity of ``cfg_clk``, one
+       MRS per selected channel each time
+   * - S1, M3
+     - ``ordering``
+     - P1, W, P2 to one burst back to back, P1's old data held 5 cycles;
+       the DRAM ends as W with P2's bytes
+   * - S2, M2
+     - ``ordering``
+     - partial write, its B, then a read while the merge waits for old data
+       held 5 cycles; the read returns the merged burst
+   * - S3
+     - ``core_reset``
+     - refresh every 300 cycles after both core resets, the registers read
+       as applied
+   * - S4
+     - ``errors``
+     - a 4-byte write with one flipped bit in its only strobed lane is
+       corrected and written; a beat with the SEC-DED poison pattern on all
+       four lanes is stored poisoned and reads SLVERR
+   * - S5
+     - ``errors``
+     - INCR16 with AW bit 4 flipped: all 16 beats are address faults, and
+       both the intended and the faulty blocks keep their contents
+   * - M1
+     - ``ordering``
+     - read, partial P2, its B, read R3, then partial P4 once R3 is
+       accepted; R3 returns the burst before or after P4, and the DRAM
+       ends with both partial writes
+   * - M5
+     - ``ordering``
+     - a full write whose W beat is held 24 cycles after its AW
+   * - M6, M8
+     - ``ordering``
+     - P1 opens an entry with part of lane 1 strobed and SEC-DED poisoned,
+       and P2 joins it with its W beat held 0 to 23 cycles, sweeping its
+       arrival across the return of the old data; P2 strobes lane 1 whole,
+       which clears the poison, and part of lane 2, whose old word is
+       poisoned; old lane 3 is correctable
+   * - M7
+     - ``ordering``
+     - a read issued 0 to 23 cycles after a partial write's B, sweeping the
+       cycle in which the merged write leaves
+   * - AXI4 bursts
+     - ``ordering``, ``workload``
+     - WRAP4 from the middle of its window, FIXED with two beats, narrow
+       INCR, unaligned and multi-beat INCR
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - limit
+   * - ``read_latency_cycles``
+     - ``workload``
+     - at most 12
+   * - ``stream_beats_per_kcycle``
+     - ``stream``
+     - at least 970
+
+Not covered
+-----------
+
+The bench cannot force a fault inside an SRAM macro, so an MBIST run that
+finds a fault is not exercised. The error counters are not driven to their
+saturation at ``0xFFFF``. Scan and ``test_mode`` are held low. The merge run
+checks the counters by their sum, not by kind, because events that meet in
+one cycle inside a channel are counted without their kind.
