@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: test test-chan test-top model codes designs
+.PHONY: test test-chan test-top top-synth model codes designs
 
 # functional sign-off checks of both levels: lock, design, bench, mutants
 test: test-chan test-top
@@ -13,6 +13,10 @@ test-chan:
 
 test-top:
 	$(SIGNOFF) run signoff/mcdp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-test/mcdp_top
+
+# the top's synthesis alone, for its early sign-off check in CI
+top-synth:
+	$(MAKE) --no-print-directory -f flow/flow.mk DESIGN=mcdp_top THREADS=$(JOBS) synth
 
 # protocol models (rumur), outside CI
 model:

@@ -1,10 +1,14 @@
 include = "signoff/mcdp_chan.limits.toml"
 design = "designs/mcdp_chan.json"
 
+# where the flow builds; -D build=FOLDER points a run at another
+[vars]
+build = "build"
+
 [files]
-synth = "build/mcdp_chan/1_synth.v"
-odb = "build/mcdp_chan/6_final.odb"
-gds = "build/mcdp_chan/6_final.gds"
+synth = "$build/mcdp_chan/1_synth.v"
+odb = "$build/mcdp_chan/6_final.odb"
+gds = "$build/mcdp_chan/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/mcdp_top.limits.toml"
 design = "designs/mcdp_top.json"
 
+# where the flow builds; -D build=FOLDER points a run at another
+[vars]
+build = "build"
+
 [files]
-synth = "build/mcdp_top/1_synth.v"
-odb = "build/mcdp_top/6_final.odb"
-gds = "build/mcdp_top/6_final.gds"
+synth = "$build/mcdp_top/1_synth.v"
+odb = "$build/mcdp_top/6_final.odb"
+gds = "$build/mcdp_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +33,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "mcdp_chan"
-lef = "build/mcdp_chan/mcdp_chan.lef"
-gds = "build/mcdp_chan/6_final.gds"
-lib = { slow = "build/mcdp_chan/mcdp_chan_slow.lib", typical = "build/mcdp_chan/mcdp_chan_typ.lib", fast = "build/mcdp_chan/mcdp_chan_fast.lib" }
+lef = "$build/mcdp_chan/mcdp_chan.lef"
+gds = "$build/mcdp_chan/6_final.gds"
+lib = { slow = "$build/mcdp_chan/mcdp_chan_slow.lib", typical = "$build/mcdp_chan/mcdp_chan_typ.lib", fast = "$build/mcdp_chan/mcdp_chan_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
