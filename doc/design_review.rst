@@ -1,13 +1,18 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it
-and were given only the requirements and the plan. Each finding below comes
-with the case that showed it. A second reading of the plan, also without
-running anything, added the cases S1 to S6. The last column names the bench
-run (see :doc:`testplan`) or the flow run that covers the finding. A run named
-there exists in the bench, but whether it passes on the current RTL is stated
-in the README's results table, not here.
+Before any design work, the plan was read by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it, and each finding below comes with the case that showed it. The
+findings O1 to B4 come from that review, and S1 to S6 from a second reading
+of the plan, also without running anything. The plan was fixed as the table
+says. The last column names the testbench run (Testbench and test plan,
+section Runs) or the flow run that covers the finding. A named bench run
+exists, and the README says which runs last passed.
+
+The rule that a read also closes its burst's merge entries to joins came
+later, from the Murphi models (Murphi models of the channel, section
+Counterexamples, case 1), and has had no review reading of its own.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +31,8 @@ in the README's results table, not here.
      - high
      - A command records, when it is queued, the merge entries open on its
        burst other than its own, and waits only for those.
-     - ``test=ordering`` (read then partial write to one burst); Murphi
-       pipeline model
+     - ``test=ordering``, case read then partial write to one burst. Murphi
+       pipeline model.
    * - O2
      - A write stream fills all 64 write-queue bursts while a merge waits for
        its old data. The merged burst then has no write-queue slot and the
@@ -35,14 +40,14 @@ in the README's results table, not here.
      - high
      - Merged words go back into the merge entry, and the merged write takes
        its data from the entry. Every write command carries its data source.
-     - ``test=ordering`` (full write queue, all entries busy); Murphi
-       pipeline model
+     - ``test=ordering``, case full write queue with all entries busy.
+       Murphi pipeline model.
    * - O3
      - AWID 3 writes one beat to channel 0 and then one to channel 1. Channel
        0 is held, the second burst completes first and its B overtakes.
      - high
      - B responses leave in AW acceptance order.
-     - ``test=ordering`` (held channel)
+     - ``test=ordering``, case held channel
    * - O4
      - A 32-bit INCR16 write gives each channel four partial beats to one
        burst. Serialized read-modify-writes take about 92 cycles per channel
@@ -50,15 +55,15 @@ in the README's results table, not here.
      - medium
      - A partial write to the burst of an entry that has not yet merged joins
        that entry.
-     - ``test=ordering`` (32-bit INCR16, cycles printed); Murphi pipeline
-       model (join racing the old data)
+     - ``test=ordering``, case 32-bit INCR16 with its cycles printed. Murphi
+       pipeline model, join racing the old data.
    * - O5
      - B is sent once the data is in while the command still waits in the
        top. The master then reads the address and the read is queued first.
      - high
      - B leaves only after every beat's command and data have been accepted
        by its channel.
-     - ``test=ordering`` (read after B, full command queue)
+     - ``test=ordering``, case read after B behind a full command queue
    * - L1
      - Sixteen one-byte beats to one burst take every merge entry while full
        writes fill the write queue. The next merged burst has no room.
@@ -70,12 +75,11 @@ in the README's results table, not here.
        stores a valid codeword. A poisoned old word overwritten by a fully
        strobed lane stays poisoned.
      - high
-     - One poison flag per lane with the rule: a fully strobed lane takes the
-       new word, an unstrobed lane keeps the old word and its state, a partly
-       strobed lane is poisoned if either side is. An address fault writes
-       nothing.
-     - ``test=merge`` (16 strobe patterns per lane, poisoned old and new
-       words); ``test=errors`` (fold fault)
+     - One poison flag per lane. A fully strobed lane takes the new word, an
+       unstrobed lane keeps the old word and its state, and a partly strobed
+       lane is poisoned if either side is. An address fault writes nothing.
+     - ``test=merge`` with 16 strobe patterns per lane and poisoned old and
+       new words. ``test=errors``, case fold fault.
    * - L3
      - A read is issued, the core is reset and released, and the PHY returns
        the old burst into the reset return buffer as the first new read's
@@ -92,7 +96,7 @@ in the README's results table, not here.
      - A start is accepted only on a quiet channel and is otherwise refused.
        The SRAM wrapper holds every memory enable low in the cycle before and
        after each change of BIST enable.
-     - ``test=mbist``; assertions in the SRAM wrapper
+     - ``test=mbist`` and the assertions in the SRAM wrapper
    * - L5
      - The core reads timing fields straight from register-file flops, so a
        configuration reset or a register write changes them mid-traffic, and
@@ -100,14 +104,14 @@ in the README's results table, not here.
      - high
      - Core-side shadow copies, loaded only by an apply command while the
        channels are idle and untouched by a configuration reset.
-     - ``test=cfg_reset`` (refresh checked by the DRAM model)
+     - ``test=cfg_reset``, with refresh checked by the DRAM model
    * - B1
      - About 22 XOR levels plus 1.2 mm of wire from the return-buffer band to
        the south edge give about -1.7 ns at the slow corner.
      - high
      - Two stages per converter, each converter placed at its band. Read
        latency becomes 11 cycles.
-     - placed timing at the slow corner (runs/)
+     - Runs P2 and T2, placed timing at the slow corner with ideal clocks.
    * - B2
      - The plan counted cells over the area less macros. OpenROAD and the
        sign-off command count cells and macros over the core, 11.5 points
@@ -121,15 +125,16 @@ in the README's results table, not here.
      - medium
      - The north wires are split over the channels, at most about 100 in any
        one, as the pin table records.
-     - global route of the top without overflow in the channels (not yet
-       run)
+     - Global route of the top without overflow in the channels, not yet
+       run.
    * - B4
      - DRAM command and MBIST handshakes launched on ``cfg_clk`` reach a
        partition that cannot tell the phase, so a command can be taken twice.
      - medium
      - The register bridge is the only logic between the clocks, and every
        partition port is on ``clk``.
-     - ``test=registers`` (DRAM command at both phases of the 2:1 marker)
+     - ``test=registers``, case DRAM command at both phases of the 2:1
+       marker
    * - S1
      - Partial P1, full write W and partial P2 to one burst. P2 joins P1's
        entry before the old burst returns, and W, waiting for that entry,
@@ -137,15 +142,15 @@ in the README's results table, not here.
      - high
      - Queueing a full write closes every open entry of its burst to joins.
        P2 opens a new entry whose merge read follows W.
-     - ``test=ordering`` (case P1, W, P2); Murphi pipeline model
+     - ``test=ordering``, case P1, W, P2. Murphi pipeline model.
    * - S2
      - A read waits for a merge entry's merged write, which would be queued
        behind that read in the in-order queue. The channel hangs.
      - high
      - Merged writes leave from the merge entries straight to the DFI
        formatter, ahead of the queue, with no queue slot.
-     - ``test=ordering`` (partial then read to one burst); Murphi pipeline
-       model
+     - ``test=ordering``, case partial write then read to one burst. Murphi
+       pipeline model.
    * - S3
      - A core-only reset clears the shadow copies to refresh off while the
        register file still reads refresh on. No refresh is issued again.
@@ -153,7 +158,7 @@ in the README's results table, not here.
      - The bridge reloads the shadow copies from the register file after a
        core-only reset, before the refresh timer runs and before any AXI4
        ready rises.
-     - ``test=core_reset`` (the DRAM model reports a starved refresh)
+     - ``test=core_reset``, where the DRAM model reports a starved refresh
    * - S4
      - A single strobed lane with a correctable error, or four lanes all
        carrying the SEC-DED poison pattern, show one common nonzero syndrome
@@ -161,7 +166,7 @@ in the README's results table, not here.
      - high
      - An address fault needs an even common syndrome. The SEC-DED poison
        pattern is an odd syndrome that no column uses.
-     - ``test=errors`` (case single lane, case four poisoned lanes)
+     - ``test=errors``, cases single lane and four poisoned lanes
    * - S5
      - A flipped AW bit moves later beats of an INCR burst by a carry, so
        their addresses differ in a run of bits whose address columns could
@@ -170,8 +175,8 @@ in the README's results table, not here.
      - The address columns are chosen so that the XOR over every run of
        consecutive address bits is nonzero. ``scripts/gen_codes.py`` checks
        this when it writes the matrix.
-     - ``test=errors`` (INCR burst with AW bit 4 flipped); the generator's
-       check
+     - ``test=errors``, case INCR burst with AW bit 4 flipped, and the
+       generator's check
    * - S6
      - The configuration reset falls just before the core edge that loads the
        shadow copies, and the shadows capture a mix of new and reset values.
@@ -179,4 +184,4 @@ in the README's results table, not here.
      - Each domain's reset asserts on its own clock edge. One cycle earlier,
        the bridge blocks new transfers and cancels a pending apply or DRAM
        command.
-     - ``test=cfg_reset`` (configuration reset during a pending apply)
+     - ``test=cfg_reset``, case configuration reset during a pending apply

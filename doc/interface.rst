@@ -3,12 +3,14 @@ MCDP interface specification
 
 The MCDP is the datapath of a four-channel DRAM controller. It takes 128-bit
 AXI4 traffic whose data carries SEC-DED checks with the address folded in, and
-stores it in four DDR-266 channels in a Reed-Solomon code. This document
-specifies what is seen at its ports and registers, fully enough to verify the
-block from. The plan in :doc:`plan` explains how it is built.
+stores it in four DDR-266 channels in a Reed-Solomon code. Each beat goes
+whole to one channel, where it becomes one BL8 burst of four 48-bit words.
+Software sets the DRAM timings, initializes the DRAM, runs the memory BIST and
+reads the error log through an AXI4-Lite register file. How the block is built
+is explained in the MCDP plan.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +18,22 @@ Clocks and resets
    * - port
      - function
    * - ``clk``
-     - core clock, 133.3 MHz (7.5 ns); every AXI4 and DFI port is timed on it
+     - Core clock, 133.3 MHz (7.5 ns). Every AXI4 and DFI port is timed on
+       it.
    * - ``cfg_clk``
-     - configuration clock, 66.7 MHz (15 ns), synchronous with ``clk``; its
-       rising edges coincide with every other rising edge of ``clk``; the
-       AXI4-Lite ports, ``irq`` and ``cfg_rst_n`` are timed on it
+     - Configuration clock, 66.7 MHz (15 ns). It is synchronous with
+       ``clk``, and its rising edges coincide with every other rising edge
+       of ``clk``. The AXI4-Lite ports and ``irq`` are timed on it.
    * - ``rst_n``
-     - core-domain reset, active low
+     - Core-domain reset, active low, sampled on ``clk``.
    * - ``cfg_rst_n``
-     - configuration-domain reset, active low
+     - Configuration-domain reset, active low, sampled on ``cfg_clk``.
 
-Both resets may be asserted at any time. Each is taken into its own domain by a
-synchronizer, and the domain's registers are reset and released on that
-domain's clock edges. Both clocks must run while a reset is asserted, for at
-least three cycles of the domain's clock.
+The resets may be asserted at any time. What each of them does is given under
+Resets at the end of this specification.
 
-A reset of both domains returns every register to its reset value. Refresh is
-then off until software has initialized the DRAM and applied ``REF_EN``.
-
-A reset of the core domain alone drops every transaction in flight without a
-response. Every AXI4 ready stays low while it lasts and for 64 core cycles after
-it ends, while each channel ignores returning read data and then precharges
-all banks. In that time the core-side copies of the timing and refresh
-settings are reloaded from the register file, so refresh and timings resume as
-software last applied them. While the core domain is in reset, the registers
-whose logic is in the core domain (``DCMD``, ``MBIST_CTRL``, ``MBIST_STATUS``,
-the error log and both error counters) answer SLVERR, and their reads return 0.
-DRAM contents survive if the core reset is shorter than the refresh time that
-the DRAM can postpone (eight refresh intervals).
-
-A reset of the configuration domain alone returns the register file to its
-reset values and holds every AXI4-Lite ready low while it lasts. The core keeps
-its copies of the settings, so traffic and refresh go on unchanged. A pending
-apply or DRAM command that has not yet reached the channels is cancelled.
-
-Port list
----------
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
@@ -60,39 +42,49 @@ Port list
      - direction
      - clock
      - content
-   * - ``axi_aw*``: ``awid[3:0]``, ``awaddr[27:0]``, ``awlen[7:0]``,
-       ``awsize[2:0]``, ``awburst[1:0]``, ``awvalid``, ``awready``
+   * - ``axi_awid[3:0]``, ``axi_awaddr[27:0]``, ``axi_awlen[7:0]``,
+       ``axi_awsize[2:0]``, ``axi_awburst[1:0]``, ``axi_awvalid``,
+       ``axi_awready``
      - in, ready out
      - ``clk``
      - AXI4 write address
-   * - ``axi_w*``: ``wdata[127:0]``, ``wstrb[15:0]``, ``wuser[27:0]``,
-       ``wlast``, ``wvalid``, ``wready``
+   * - ``axi_wdata[127:0]``, ``axi_wstrb[15:0]``, ``axi_wuser[27:0]``,
+       ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
      - in, ready out
      - ``clk``
-     - AXI4 write data, seven check bits per 32-bit lane in ``wuser``
-   * - ``axi_b*``: ``bid[3:0]``, ``bresp[1:0]``, ``bvalid``, ``bready``
+     - AXI4 write data with seven check bits per 32-bit lane in ``wuser``
+   * - ``axi_bid[3:0]``, ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
      - out, ready in
      - ``clk``
      - AXI4 write response
-   * - ``axi_ar*``: as ``axi_aw*``
+   * - ``axi_arid[3:0]``, ``axi_araddr[27:0]``, ``axi_arlen[7:0]``,
+       ``axi_arsize[2:0]``, ``axi_arburst[1:0]``, ``axi_arvalid``,
+       ``axi_arready``
      - in, ready out
      - ``clk``
      - AXI4 read address
-   * - ``axi_r*``: ``rid[3:0]``, ``rdata[127:0]``, ``ruser[27:0]``,
-       ``rresp[1:0]``, ``rlast``, ``rvalid``, ``rready``
+   * - ``axi_rid[3:0]``, ``axi_rdata[127:0]``, ``axi_ruser[27:0]``,
+       ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
      - out, ready in
      - ``clk``
-     - AXI4 read data, seven check bits per lane in ``ruser``
-   * - ``axil_*``: write address ``[11:0]``, write data ``[31:0]`` with
-       ``wstrb[3:0]``, ``bresp``, read address ``[11:0]``, ``rdata[31:0]``,
-       ``rresp``, each with valid and ready
+     - AXI4 read data with seven check bits per lane in ``ruser``
+   * - ``axil_awaddr[11:0]``, ``axil_awvalid``, ``axil_awready``,
+       ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``,
+       ``axil_wready``, ``axil_bresp[1:0]``, ``axil_bvalid``,
+       ``axil_bready``
      - AXI4-Lite slave
      - ``cfg_clk``
-     - registers
+     - register writes
+   * - ``axil_araddr[11:0]``, ``axil_arvalid``, ``axil_arready``,
+       ``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid``,
+       ``axil_rready``
+     - AXI4-Lite slave
+     - ``cfg_clk``
+     - register reads
    * - ``irq``
      - out
      - ``cfg_clk``
-     - interrupt, active high, from a register
+     - interrupt, active high, driven from a register
    * - ``dfiN_address[12:0]``, ``dfiN_bank[1:0]``, ``dfiN_cs_n``,
        ``dfiN_ras_n``, ``dfiN_cas_n``, ``dfiN_we_n``, ``dfiN_cke``
      - out
@@ -113,85 +105,45 @@ Port list
    * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - both
-     - test; ``test_mode`` low and ``scan_en`` low in functional use
+     - Scan test. ``test_mode`` and ``scan_en`` are held low in functional
+       use.
 
 Codes
 -----
 
-Inside the AXI4 port, each 32-bit lane carries a (39,32) SEC-DED code whose
-checks include the lane's word address (byte address bits [27:2]). Lane ``k``
-of a beat is ``data[32k+31:32k]`` with checks ``user[7k+6:7k]``. Check bit
-``r`` is the parity of the data bits and address bits marked in row ``r`` of
-the matrix below. Data columns have weight three, check columns weight one,
-and address columns even weight. The XOR of the address columns over any run
-of consecutive address bits is nonzero, so an address that is wrong in any
-such run (as a carry produces) gives a nonzero even syndrome and is never
+On the AXI4 side each 32-bit lane carries a (39,32) SEC-DED code whose checks
+include the lane's word address (byte address bits [27:2]). Check bit ``r`` is
+the parity of the data bits and address bits marked in row ``r`` of the matrix
+below. Data columns have weight three, check columns weight one, and address
+columns even weight. The XOR of the address columns over any run of
+consecutive address bits is nonzero. An address that is wrong in such a run
+(as a carry produces) therefore gives a nonzero even syndrome, which is never
 taken for a correctable error.
 
 The syndrome of a lane is the XOR of its received checks and the checks
 recomputed from its data and address. Zero is clean. A syndrome equal to a
 data column flips that data bit, and a one-hot syndrome flips a check bit.
-Any other syndrome is uncorrectable. The SEC-DED poison pattern is the
-encoded word with its checks XORed with ``7'h7f``. Its syndrome is odd and is
-no column's, so it decodes as uncorrectable, and it stays uncorrectable with
-one more bit flipped.
+Any other syndrome is uncorrectable. The SEC-DED poison pattern is the encoded
+word with its checks XORed with ``7'h7f``. Its syndrome is odd and belongs to
+no column, so it decodes as uncorrectable, and it stays uncorrectable with one
+more bit flipped.
 
-In the DRAM each word is a Reed-Solomon code over GF(2^8) (field polynomial
-x^8 + x^4 + x^3 + x^2 + 1, primitive element alpha = 2) with two check bytes.
-A stored word is 48 bits: ``data[31:0]`` on the x16 device over both edges and
-``{check1, check0}`` on the x8 device. Data byte ``k`` is symbol ``k+2``, and
-check bytes 0 and 1 are symbols 0 and 1. The generator polynomial is
-(x + 1)(x + alpha) = x^2 + 3x + 2, and the code is systematic. The syndromes
-are S0, the XOR of all six symbols, and S1, the sum of symbol ``i`` times
-alpha^i. Both zero is clean. S0 nonzero and S1 = S0 alpha^i for one ``i`` in 0
-to 5 is a single-symbol error of value S0 at symbol ``i``, which is corrected.
-Anything else is uncorrectable. The RS poison pattern XORs both check bytes
-with ``8'hff``, which gives S0 = 0 and S1 nonzero. Note that the code has
-distance 3, so some double-symbol errors, and some poisoned words with one
-more symbol in error, are miscorrected into valid words.
+In the DRAM each word is a systematic Reed-Solomon code over GF(2^8) with two
+check bytes. The field polynomial is x^8 + x^4 + x^3 + x^2 + 1 and the
+primitive element is alpha = 2. A stored word is 48 bits, with ``data[31:0]``
+on the x16 device over both edges and ``{check1, check0}`` on the x8 device.
+Data byte ``k`` is symbol ``k+2``, and check bytes 0 and 1 are symbols 0 and
+1 in that order. The generator polynomial is (x + 1)(x + alpha), which is
+x^2 + 3x + 2. The syndromes are S0, the XOR of all six symbols, and S1, the
+sum of symbol ``i`` times alpha^i. When both are zero the word is clean. When
+S0 is nonzero and S1 equals S0 alpha^i for one ``i`` in 0 to 5, symbol ``i``
+is in error by S0 and is corrected. Anything else is uncorrectable. The RS
+poison pattern XORs both check bytes with ``8'hff``, which gives S0 = 0 and
+S1 nonzero. Note that the code has distance 3, so some double-symbol errors,
+and some poisoned words with one more symbol in error, are miscorrected into
+valid words.
 
 .. include:: codes.rst
-
-Where requests meet
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - requests
-     - outcome
-   * - read after a write to the same bytes, the read accepted after the
-       write's B was issued
-     - the read returns the write's data, also after a partial write's merge
-   * - two writes to the same bytes
-     - they take effect in AW order, whatever their IDs
-   * - partial write, then full write, then partial write to one burst
-     - the DRAM ends with the full write and the second partial write's
-       bytes on top
-   * - partial write, then read of the same burst
-     - the read waits for the merged write and returns the merged data
-   * - two partial writes to one burst before the first has merged
-     - the second joins the first's merge entry; strobed bytes of the later
-       write win
-   * - read and write to the same burst with no B between them
-     - order free: the read returns the whole burst either before or after
-       the write
-   * - B responses
-     - in AW acceptance order, each once every beat of its burst has been
-       accepted by its channel
-   * - R beats
-     - in AR acceptance order across all IDs
-   * - DRAM command written during traffic
-     - issued on each selected channel between two bursts, with all banks
-       closed; traffic before and after it keeps its order
-   * - MBIST start during traffic
-     - refused on each selected channel that is not quiet (``MBIST_STATUS``
-       refused bit); a quiet channel runs and holds its requests until done
-   * - timing or refresh register written during traffic
-     - no effect until ``APPLY``; the apply waits until every channel is idle
-   * - error events when the log is full
-     - dropped from the log and flagged as overflow; the counters still count
-       them
 
 .. include:: interface/axi.rst
 
@@ -200,3 +152,137 @@ Where requests meet
 .. include:: interface/dfi.rst
 
 .. include:: interface/mbist.rst
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - Any read
+     - The read returns a whole burst as some number of whole writes left
+       it, never part of a write.
+   * - Read of a burst accepted after the B of a write to it
+     - The read returns the write's data. This holds for a partial write
+       too, although its merge may still be waiting for the old data.
+   * - Read and write of one burst with no B between them
+     - Order free. The read returns the whole burst as it was either before
+       or after the write.
+   * - Two writes to the same bytes
+     - They take effect in AW order, whatever their IDs.
+   * - Partial write, full write, partial write to one burst
+     - The DRAM ends with the full write's data and the second partial
+       write's bytes on top.
+   * - Several partial writes to one burst
+     - The result, bytes and poison, is that of merging them one at a time
+       in AW order. For example, a lane whose old word is uncorrectable and
+       whose four bytes are written by two partial writes of two bytes each
+       stays poisoned. A lane that one write strobes whole takes that
+       write's word and poison.
+   * - Partial write P1, its B, read R, then partial write P2, all to one
+       burst
+     - R returns the burst with P1's bytes. R and P2 have no B between them,
+       so R returns the burst either without P2's bytes or with them, and
+       the DRAM ends with P2's bytes on top of P1's. Inside the channel, R
+       closes P1's merge entry to later partial writes, so P2 opens an
+       entry of its own whose old data is read after R.
+   * - B responses of different bursts
+     - In AW acceptance order, as given under AXI4 port, Write responses.
+   * - R beats of different bursts
+     - In AR acceptance order, as given under AXI4 port, Reads.
+   * - DRAM command written during traffic
+     - Each selected channel issues it once between two bursts, and no
+       burst is lost or reordered, as given under DFI, Software commands.
+   * - DRAM command written while the previous one is busy
+     - Refused with SLVERR (Registers, Access rules).
+   * - MBIST start during traffic
+     - Refused on each selected channel that is not quiet, as given under
+       Memory BIST, Starting and refusal.
+   * - Timing or refresh register written during traffic
+     - No effect until an apply, as given under Registers, Applying
+       settings.
+   * - AXI4-Lite read and write waiting in the same cycle
+     - Order free. The two take turns.
+   * - Error events of one cycle, or with the log full
+     - As given under Registers, Error log.
+
+Resets
+------
+
+Each reset pin passes a synchronizer in its own domain, so that the domain's
+registers are reset and released on its own clock edges. Both clocks must run
+while either reset is asserted, and a reset must last at least three cycles
+of its domain's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - state
+     - both domains
+     - core domain alone
+     - configuration domain alone
+   * - configuration-domain registers
+     - Reset values. Every AXI4-Lite ready is low while the configuration
+       reset lasts.
+     - Kept.
+     - Reset values. Every AXI4-Lite ready is low while the reset lasts.
+   * - core-domain registers (``DCMD``, ``MBIST_CTRL``, ``MBIST_STATUS``,
+       error log and counters)
+     - Reset values. The log is emptied.
+     - Reset values. The log is emptied. Every access answers SLVERR with
+       read data 0 until ``STATUS[8]`` clears.
+     - Kept. A DRAM command that the core has already taken is carried out.
+   * - the channels' copies of the settings
+     - Reset values. Refresh is off.
+     - Reloaded from the register file before the channels leave reset.
+     - Kept, so traffic and refresh go on unchanged.
+   * - AXI4 transactions in flight
+     - Dropped without a response.
+     - Dropped without a response.
+     - Not affected.
+   * - pending ``APPLY``, and a ``DCMD`` write that the core has not taken
+     - Cancelled.
+     - A pending apply completes after the reset as usual. A ``DCMD`` write
+       during the reset is refused with SLVERR.
+     - Cancelled.
+
+After a reset of both domains, refresh stays off until software has
+initialized the DRAM and applied ``REF_EN`` (Registers, DRAM initialization).
+
+After a core reset alone, refresh and timings resume as software last
+applied them, without another apply. Note that the reload takes the register
+file as it stands, so a timing field written but not yet applied takes effect
+too.
+
+A core reset is seen at the ports on these edges of ``clk``. Edges are
+numbered from the channels' release, edge 1 being the fourth rising edge at
+which ``rst_n`` is sampled high. What the DFI of each channel does in the same
+time is given, with the same numbering, under DFI, Reset and initialization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - second edge at which ``rst_n`` is low
+     - Every AXI4 ready falls.
+   * - 1
+     - The channels leave reset, with their settings reloaded.
+   * - 65
+     - Every AXI4 ready rises.
+   * - 65 or 66, with the phase of ``cfg_clk``
+     - ``STATUS[8]`` clears.
+
+A configuration reset alone is handled so that the core never sees a
+half-reset register file. One ``cfg_clk`` cycle before the register file
+clears, the bridge stops taking register accesses and loads.
+
+The DRAM keeps its contents through a core reset only while refresh stays
+within the eight refreshes that the DRAM may postpone. A channel may already
+owe eight when the reset comes, and this is guaranteed only for a core reset
+shorter than about 900 core cycles at the default refresh interval. After
+the reset the channel counts eight refreshes owed (DFI, Refresh).

@@ -3,7 +3,7 @@ P1 and P2: partition size against MERGE_ENTRIES
 
 The first synthesis of ``mcdp_chan`` with 16 merge entries gave 28,526 cells
 with 2,582 buffers, so about 25,900 cells without buffers against the 16,500
-that the specification estimates. ``mcdp_merge`` alone was about 12,000 cells,
+that the requirements estimate. ``mcdp_merge`` alone was about 12,000 cells,
 4,200 of them flops, mostly the entries' four RS words and the two 64-word
 read multiplexers. With 8 entries the same flow gave 18,651 cells with 1,654
 buffers, about 17,000 without, which is the count nearest 16,500 in the
@@ -41,6 +41,9 @@ timing decided the setting. P1 was placed on an outline sized for 16 entries
    * - setup WNS / TNS (ns)
      - +0.031 / 0
      - +0.657 / 0
+   * - hold WNS before the clock tree (ns)
+     - -0.404
+     - -0.286
 
 Lines from P2's reports (``reports/timing.txt`` and the global placement
 log)::
@@ -51,16 +54,18 @@ log)::
     hold WNS (before the tree)   -0.286 ns
     [INFO GPL-1013] Total timing-driven delta area: 16995.12 (+3.94%)
 
-Flow run times of P2 on 8 threads: synthesis 22 s, floorplan 2 s, global
-placement 30 s, detailed placement and repair 9 s.
+On 8 threads, P2's flow took 22 s for synthesis, 2 s for the floorplan, 30 s
+for global placement and 9 s for detailed placement and repair.
 
-.. image:: images/p2_mcdp_chan_place.png
+.. figure:: images/p2_mcdp_chan_place.png
+
+   ``mcdp_chan`` after placement, run P2
 
 The picture shows the macro column against the west edge and the logic
 drawn toward the south-edge pins, which hold both the DFI bus and the
-corridor interfaces. The north-east quarter is nearly empty. That is
-acceptable at placement, but the clock tree and routing runs must show
-whether the south half congests.
+corridor interfaces. The north-east quarter is nearly empty. That does no
+harm at placement, but the clock tree and routing runs must show whether the
+south half congests.
 
-Not done in these runs: clock tree, routing, hold repair, power. The hold
+These runs had no clock tree, routing, hold repair or power analysis. The hold
 figures are with ideal clocks and only show how much repair is coming.

@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV derates and 0.23 ns setup uncertainty. Before the
-clock tree the clocks are ideal, and hold is shown only as a guide. Area is
-standard-cell area without macros. The RTL and flow commits are those the run
-was made from.
+Each run that decided something has a row here and a record of its own,
+named in the last column. Timing is at the slow corner (1.08 V, 125 C) with
+5% OCV derates and 0.23 ns setup uncertainty. Before the clock tree the
+clocks are ideal, so hold is shown only as a guide to the repair to come.
+Area is standard-cell area without macros. The commits are those the run was
+made from.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ was made from.
      - not routed
      - not routed
      - 661,218
-     - :doc:`p1_p2_merge_entries`
+     - P1 and P2
    * - P2
      - ``mcdp_chan``, 8 entries
      - ``ee823b9``, ``c3bff78``
@@ -42,7 +43,7 @@ was made from.
      - not routed
      - not routed
      - 447,295
-     - :doc:`p1_p2_merge_entries`
+     - P1 and P2
    * - T1
      - ``mcdp_top``
      - ``ee823b9``, flow before ``c3bff78``
@@ -53,7 +54,7 @@ was made from.
      - not routed
      - not routed
      - 814,802
-     - :doc:`t1_t2_top_placement`
+     - T1 and T2
    * - T2
      - ``mcdp_top`` on P2's views
      - ``ee823b9``, ``c3bff78``
@@ -64,4 +65,4 @@ was made from.
      - not routed
      - not routed
      - 803,033
-     - :doc:`t1_t2_top_placement`
+     - T1 and T2

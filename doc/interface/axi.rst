@@ -5,9 +5,9 @@ The AXI4 slave on ``clk`` carries 128-bit data, 4-bit IDs and a 28-bit byte
 address (256 MiB). Every beat goes whole to one channel and becomes one DRAM
 burst there, so the unit of work inside the block is the beat, not the
 burst. ``WUSER`` and ``RUSER`` carry seven SEC-DED check bits per 32-bit
-lane, with the lane's word address folded into them. ``AWREADY``,
-``WREADY`` and ``ARREADY`` are driven from registers and stay low while the
-core domain is in reset and until it is ready again (see Clocks and resets).
+lane, with the lane's word address folded into them. ``AWREADY``, ``WREADY``
+and ``ARREADY`` are driven from registers, and they are low during a core
+reset and its restart (see Resets).
 
 Transfers
 ~~~~~~~~~
@@ -20,20 +20,20 @@ Transfers
    * - ``AxID``
      - any of 16
    * - ``AxADDR``
-     - any byte address; a WRAP burst must start aligned to its size
+     - Any byte address. A WRAP burst must start aligned to its size.
    * - ``AxLEN``
-     - 0 to 255 for FIXED and INCR, 1, 3, 7 or 15 for WRAP
+     - 0 to 255 for FIXED and INCR, and 1, 3, 7 or 15 for WRAP
    * - ``AxSIZE``
      - 0 to 4 (1 to 16 bytes)
    * - ``AxBURST``
      - FIXED, INCR and WRAP
    * - ``WLAST``
-     - not checked; the number of beats comes from ``AWLEN``
+     - Not checked. The number of beats comes from ``AWLEN``.
 
-The port has no ``AxLOCK``, ``AxCACHE``, ``AxPROT`` or ``AxQOS`` signals.
-Every access is a normal, non-exclusive access. Beat addresses follow the
-AMBA AXI Protocol Specification, section A3.4.1 (Address structure),
-including an unaligned first beat of an INCR or FIXED burst.
+The port has no ``AxLOCK``, ``AxCACHE``, ``AxPROT`` or ``AxQOS`` signals, and
+every access is a normal, non-exclusive access. Beat addresses follow the
+AMBA AXI Protocol Specification, section A3.4.1 (Address structure), including
+an unaligned first beat of an INCR or FIXED burst.
 
 For example, a WRAP burst with ``AWADDR`` ``0x4038``, ``AWSIZE`` 2 (4 bytes)
 and ``AWLEN`` 15 covers the 64-byte window ``0x4000`` to ``0x403F``. Its
@@ -50,8 +50,8 @@ address inside that channel is ``A[27:6]``. Lane ``k`` of the beat is
 ``WDATA[32k+31:32k]`` (bytes ``4k`` to ``4k+3``) with its checks in
 ``WUSER[7k+6:7k]``, and it is stored as word ``k`` of the burst. The checks of
 lane ``k`` are the data checks of the lane XORed with the address term of its
-word address ``{A[27:4], k}`` (byte address bits [27:2]), both as defined in
-Codes above. ``RDATA`` and ``RUSER`` use the same layout.
+word address ``{A[27:4], k}``, both as defined under Codes. ``RDATA`` and
+``RUSER`` use the same layout.
 
 A narrow beat goes to the channel of its 16-byte-aligned address. Four 4-byte
 beats of an INCR burst inside one 16-byte block are therefore four partial
@@ -70,19 +70,22 @@ reported as errors.
    * - beat
      - result
    * - all 16 strobes set, no address fault
-     - full write of the burst
+     - Full write of the burst.
    * - some strobes set, no address fault
-     - partial write: the channel reads the old burst, corrects it and
-       replaces the strobed bytes
+     - Partial write. The channel reads the old burst, corrects it and
+       replaces the strobed bytes.
    * - no strobe set
-     - nothing is written, no error
+     - Nothing is written, and there is no error.
    * - address fault
-     - nothing is written, the burst's B is SLVERR, the error log records it
+     - Nothing is written. The burst's B is SLVERR, and the error log
+       records the fault.
 
-Each strobed lane with a single-bit error (data or check bit) is corrected by
+A strobed lane with a single-bit error (data or check bit) is corrected by
 its channel and logged as a corrected write. A strobed lane with an
 uncorrectable error is stored poisoned, logged, and makes the burst's B
-SLVERR. In a partial write, each lane follows the poison rule below.
+SLVERR. In a partial write each lane follows the poison rule below. Errors
+that the merge finds in the old data are logged as merge events, also in
+lanes that the write replaces whole, but they never change ``BRESP``.
 
 .. list-table:: Poison rule of a partial write, per lane
    :header-rows: 1
@@ -101,9 +104,9 @@ Fold check
 ~~~~~~~~~~
 
 Before a write beat is sent to its channel, the port computes for every
-strobed lane the syndrome ``s_k``, the received checks XORed with the checks
-recomputed from the lane's data and word address. The beat is an address
-fault when all three of these hold:
+strobed lane the syndrome ``s_k``, which is the received checks XORed with
+the checks recomputed from the lane's data and word address. The beat is an
+address fault when all three of these hold:
 
 * at least one lane is strobed,
 * every strobed lane has the same ``s_k``,
@@ -112,11 +115,10 @@ fault when all three of these hold:
 A wrong address changes the syndrome of every lane by the same even-weight
 value, while data errors differ from lane to lane. An address fault is not
 written at all, because even a poisoned write would land on another owner's
-data. It is logged with source 4, kind 6, the beat's aligned 16-byte address
-and the common 7-bit syndrome, and counted in ``UNCORR_COUNT``. The other
-beats of the burst are written as usual. Every beat that is not an address
-fault goes to its channel with each lane's address term XORed out of its
-checks.
+data. It is logged as an address fault and counted in ``UNCORR_COUNT``. The
+other beats of the burst are written as usual. Every beat that is not an
+address fault goes to its channel with each lane's address term XORed out of
+its checks.
 
 .. list-table:: Fold check cases
    :header-rows: 1
@@ -126,16 +128,16 @@ checks.
      - result
    * - one strobed lane with a single-bit data error
      - one data column, odd weight
-     - written, corrected, B OKAY
+     - Written and corrected. B is OKAY.
    * - one strobed lane with a double-bit data error
      - one nonzero even value
      - address fault
    * - all four lanes poisoned by the master (checks XOR ``0x7F``)
      - ``0x7F`` in every lane, odd weight
-     - written with every lane poisoned, B SLVERR
+     - Written with every lane poisoned. B is SLVERR.
    * - two strobed lanes with different even syndromes
      - two different values
-     - written with both lanes poisoned, B SLVERR
+     - Written with both lanes poisoned. B is SLVERR.
    * - checks computed for another address
      - one nonzero even value in every lane
      - address fault
@@ -152,20 +154,20 @@ error log gets source 4, kind 6, address ``0x0009200`` and syndrome ``0x24``.
 Write responses
 ~~~~~~~~~~~~~~~
 
-There is one B per burst. B responses leave in AW acceptance order, whatever
-their IDs. A burst's B is issued only once every beat of the burst has had
-its command and data accepted by its channel, or has been dropped as an
-address fault or a beat without strobes. A read accepted after that B
+There is one B per burst, and B responses leave in AW acceptance order,
+whatever their IDs. A burst's B is issued only once every beat of the burst
+has had its command and data accepted by its channel, or has been dropped as
+an address fault or a beat without strobes. A read accepted after that B
 therefore returns the write's data.
 
 ``BRESP`` is SLVERR (``2'b10``) when any beat of the burst was an address
 fault or had an uncorrectable strobed lane, and OKAY otherwise. Note that
-SLVERR does not mean that nothing was written. For example, a burst of four
-beats whose third beat is an address fault has its other three beats
+SLVERR does not mean that nothing was written. A burst of four beats whose
+third beat is an address fault, for example, has its other three beats
 written.
 
 A busy channel delays the B of every later burst. If ID 3 writes one beat to
-channel 0 and then one beat to channel 1, and channel 0 is still busy with
+channel 0 and then one beat to channel 1 while channel 0 is still busy with
 earlier traffic, the second burst's B waits for the first.
 
 Reads
@@ -205,13 +207,15 @@ Flow control and performance
      - value
    * - write data beats taken ahead of their address
      - 2
-   * - write bursts waiting for B
-     - 32, and ``AWREADY`` falls two addresses later
+   * - write bursts waiting for their B
+     - 32 bursts, and ``AWREADY`` falls once two more addresses wait
    * - read beats between AR and R
-     - 64, and ``ARREADY`` falls once the burst in progress and two more
-       addresses wait
-   * - sustained write rate, full-strobe INCR over all channels
-     - one beat per cycle, less refresh and read-write turnarounds
-   * - read latency, first ``dfiN_rddata_valid`` in cycle 0
-     - ``axi_rvalid`` in cycle 11 when the R channel is free (the
-       specification's limit is 12)
+     - 64 beats, and ``ARREADY`` falls once the burst in progress and two
+       more addresses wait
+   * - sustained full-strobe INCR write stream over all channels, refresh
+       at the default interval
+     - at least 970 W beats per 1,000 cycles
+   * - read latency, from the first ``dfiN_rddata_valid`` of a burst
+       (cycle 0) to the first cycle with ``axi_rvalid`` for its beat, with
+       nothing ahead of it holding the R channel
+     - at most 12 cycles (11 by design)

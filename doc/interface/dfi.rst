@@ -2,9 +2,9 @@ DFI
 ---
 
 Each channel drives its own DFI bus, ``dfiN_``, at a 1:1 clock ratio on
-``clk``. Behind it the PHY runs one x16 and one x8 DDR-266 device, so one
-48-bit stored word crosses the bus per cycle and a BL8 burst is four words in
-four consecutive cycles. Word ``k`` of a burst is lane ``k`` of the AXI beat.
+``clk``. Behind it the PHY runs one x16 and one x8 DDR-266 device. One 48-bit
+stored word crosses the bus per cycle, and a BL8 burst is four words in four
+consecutive cycles. Word ``k`` of a burst is lane ``k`` of the AXI beat.
 Every DFI output is driven from a register, and ``dfiN_rddata`` and
 ``dfiN_rddata_valid`` go straight into a register.
 
@@ -12,9 +12,8 @@ The channel runs the DRAM with a closed page. Every burst is one ACT followed
 by one RD or WR with auto-precharge, so a bank is open only between the ACT
 and the column command of one burst. ACTs and column commands appear in the
 same order, and the ACT of the next burst is normally issued while the data of
-the one before is still on the bus. The channel never starts the DRAM on its
-own. Software initializes it with DRAM commands and then enables refresh, as
-described under Registers.
+the one before is still on the bus. Software initializes the DRAM through the
+registers (Registers, DRAM initialization).
 
 Signals
 ~~~~~~~
@@ -30,7 +29,8 @@ Signals
      - command, encoded as in the table below
    * - ``dfiN_bank[1:0]``, ``dfiN_address[12:0]``
      - out
-     - bank and address of the command, held at their last value during DESELECT
+     - bank and address of the command, held at their last value during
+       DESELECT
    * - ``dfiN_cke``
      - out
      - clock enable, low in reset and until ``dfiN_init_complete`` has been
@@ -56,8 +56,8 @@ Commands
 ~~~~~~~~
 
 ``dfiN_cs_n`` is low only in a cycle with a command, so the bus carries
-DESELECT whenever it carries nothing else. NOP is not used. A burst address ``B`` inside the
-channel selects bank ``B[1:0]``, row ``B[21:9]`` and column
+DESELECT whenever it carries nothing else. NOP is not used. A burst address
+``B`` inside the channel selects bank ``B[1:0]``, row ``B[21:9]`` and column
 ``{B[8:2], 3'b000}``, so a burst always starts on an eight-column boundary.
 
 .. list-table::
@@ -100,65 +100,50 @@ channel selects bank ``B[1:0]``, row ``B[21:9]`` and column
      - 1
      - ``DCMD`` address field
 
-MRS always goes to bank 0 and EMRS to bank 1, whatever the bank field of
-``DCMD`` holds. For example, a read of burst address ``22'h123456`` is an ACT
-to bank 2 with address ``13'h091A``, followed by a RD to bank 2 with address
-``13'h04A8``.
+For example, a read of burst address ``22'h123456`` is an ACT to bank 2 with
+address ``13'h091A``, followed by a RD to bank 2 with address ``13'h04A8``.
 
 Timing
 ~~~~~~
 
 All times are in ``clk`` cycles between the cycles in which the commands are
 on the bus. The settings come from the core's copies of ``TIMING0``,
-``TIMING1`` and ``REFRESH``. The defaults below are the DDR-266 values that
-those registers reset to. Every rule is a minimum unless it says exactly, and
-the channel may leave more time.
+``TIMING1`` and ``REFRESH``, whose reset values are the DDR-266 defaults
+(Registers, Fields). Every rule is a minimum unless it says exactly, and the
+channel may leave more time.
 
 .. list-table::
    :header-rows: 1
 
    * - parameter
-     - default
      - rule at the DFI
    * - tRCD
-     - 3
      - from an ACT to the RD or WR of the same bank
    * - tRAS
-     - 6
      - from an ACT to the start of that bank's auto-precharge. The channel
        meets it by issuing the RD or WR no earlier than tRAS - 4 after the ACT.
    * - tRP
-     - 3
      - from the start of a bank's auto-precharge to its next ACT, and from a
        PREA to the next command
    * - tRC
-     - 9
      - from an ACT to the next ACT of the same bank
    * - tRRD
-     - 2
      - from an ACT to the next ACT of any bank
    * - tWR
-     - 2
      - from the cycle after the last word of a write burst to the start of
        its auto-precharge
    * - tWTR
-     - 1
      - from the cycle after the last word of a write burst to the next RD
    * - tRFC
-     - 10
      - from a REF to the next command
    * - tMRD
-     - 2
      - from an MRS or EMRS to the next command
    * - write latency (``wrlat``)
-     - 1
      - exactly, from a WR to the first cycle of ``dfiN_wrdata_en``
    * - read enable latency (``rdlat``)
-     - 2
      - exactly, from a RD to the first cycle of ``dfiN_rddata_en``
    * - refresh interval (tREFI)
-     - 1040
-     - from one due refresh to the next (7.8 us)
+     - from one due refresh to the next
 
 Auto-precharge starts 4 cycles after a RD, and ``wrlat + 4 + tWR`` cycles
 after a WR. Two column commands are at least 4 cycles apart, the length of
@@ -183,8 +168,8 @@ read is outstanding is dropped.
 
 The table shows a short sequence with the defaults and a PHY that returns data
 3 cycles after ``dfiN_rddata_en``. Three reads go to banks 2, 3 and 0, the
-first at burst address ``22'h123456``, then two writes to banks 1 and 2 and one
-more read to bank 3. Only the cycles with a command are listed.
+first at burst address ``22'h123456``, then two writes to banks 1 and 2 and
+one more read to bank 3. Only the cycles with a command are listed.
 
 .. list-table::
    :header-rows: 1
@@ -232,41 +217,36 @@ more read to bank 3. Only the cycles with a command are listed.
 A stream of reads alone, or of writes alone, whose bursts visit the four banks
 in turn keeps ``dfiN_rddata_en`` (or ``dfiN_wrdata_en``) high in every cycle
 between refreshes, because with the defaults a bank is free again well within
-the 16 cycles before the stream comes back to it. A forced refresh costs about
-15 data cycles in a read stream and 21 in a write stream (tRFC plus the drain
-and refill of the banks), so a long stream fills about 98.9% of the cycles
-with reads, or 98.1% with writes. Bursts that hit the same bank back to back
-are spaced by tRC or by the write recovery, and each change of direction costs
-one turnaround.
+the 16 cycles before the stream comes back to it. Bursts that hit the same
+bank back to back are spaced by tRC or by the write recovery, and each change
+of direction costs one turnaround.
 
 Refresh
 ~~~~~~~
 
 While refresh is enabled (``REF_EN`` in the core's copy), a refresh falls due
 every tREFI cycles, and the channel counts the refreshes that are due and not
-yet issued. It issues REF in two cases:
+yet issued. While at least one is owed and no burst waits in the formatter,
+the owed refreshes go out back to back, tRFC apart. Once eight are owed, the
+channel opens no more banks, lets the bursts it has already activated finish,
+and issues REF as soon as every bank has precharged.
 
-- at least one refresh is owed and the channel holds no burst, in which case
-  owed refreshes go out back to back, tRFC apart
-- eight refreshes are owed, in which case the channel opens no more banks,
-  lets the bursts it has already activated finish, and issues REF as soon as
-  every bank has precharged
-
-So refresh is postponed while traffic flows, never by more than eight
+Refresh is therefore postponed while traffic flows, never by more than eight
 intervals, and under sustained traffic a REF follows every due refresh once
 eight are owed. The longest time between two REF commands is eight intervals
 plus the drain of the open banks, well within nine. Every REF is issued with
 all banks precharged (tRP and tRC met) and is followed by tRFC without any
-other command. With ``REF_EN`` off, the channel issues no REF of its own. A REF
-written by software through ``DCMD`` does not change the count.
+other command. With ``REF_EN`` off, the channel issues no REF of its own. A
+REF written by software through ``DCMD`` does not change the count.
 
-A reset returns the count to eight owed refreshes, because a reset may have cut
-short a run of postponed refreshes and the channel cannot know how many. As soon
-as refresh is enabled after a reset, one REF therefore goes out before any bank
-is opened, and the other seven follow by the rules above (back to back, tRFC
-apart, if no traffic comes). After a reset of both domains this happens when
-software first sets ``REF_EN``. After a core reset alone it happens right
-after the channel's PREA, since the core's copy of ``REF_EN`` is restored.
+A reset returns the count to eight owed refreshes, because a reset may have
+cut short a run of postponed refreshes and the channel cannot know how many.
+As soon as refresh is enabled after a reset, one REF therefore goes out before
+any bank is opened, and the other seven follow by the rules above (back to
+back, tRFC apart, if no traffic comes). After a reset of both domains this
+happens when software first applies ``REF_EN``. After a core reset alone it
+happens right after the channel's PREA, since the core's copy of ``REF_EN`` is
+restored.
 
 Software commands
 ~~~~~~~~~~~~~~~~~
@@ -276,10 +256,9 @@ channel then opens no more banks, lets the bursts it has already activated
 finish, waits until every bank has precharged and any tRFC, tMRD or tRP of an
 earlier command has passed, and issues the command once. Bursts that were
 accepted but not yet activated wait and follow the command, each in its turn.
-If eight refreshes are owed at the same time, the REF goes first. A kind that
-is not MRS, EMRS, PREA or REF completes in the same way without putting
-anything on the bus. The command is followed by tMRD (MRS, EMRS), tRP (PREA)
-or tRFC (REF) before the next command.
+If eight refreshes are owed at the same time, the REF goes first. The command
+is followed by tMRD (MRS, EMRS), tRP (PREA) or tRFC (REF) before the next
+command.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,10 +279,8 @@ While the core domain is in reset the DFI outputs hold these values:
    * - ``dfiN_init_start``
      - 1
 
-Times below count rising edges of ``clk`` from the channel's release from
-reset, edge 1 being the first edge at which the channel is out of reset. The
-core reset synchronizer and the reload of the core's settings place that edge
-a few cycles after the ``rst_n`` pin rises.
+Edges of ``clk`` are numbered from the channel's release as under Resets, edge
+1 being the first edge at which the channel is out of reset.
 
 ``dfiN_init_start`` stays high until ``dfiN_init_complete`` is seen. If
 ``dfiN_init_complete`` is high at edge ``n``, ``dfiN_init_start`` falls and

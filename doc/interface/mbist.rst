@@ -2,9 +2,9 @@ Memory BIST
 -----------
 
 Each channel has its own MBIST engine, which tests the channel's four SRAM
-macros through their BIST ports: WQ32 and WQ16 hold the write queue, RB32 and
-RB16 the read return buffer. The engine runs March C- on all four macros at
-once, with the same address and data on each. It performs one operation per
+macros through their BIST ports. WQ32 and WQ16 hold the write queue, and RB32
+and RB16 the read return buffer. The engine runs March C- on all four macros
+at once, with the same address and data on each. It performs one operation per
 core cycle, writing through port A and reading through port B, so every
 address is read and written in strict March order and no read meets a write
 in the same cycle. Each word read is compared with the expected pattern two
@@ -70,16 +70,15 @@ The patterns are given on the 48-bit buffer word. The 32-bit macros hold bits
 
 The checkerboard alternates between neighbouring bits of a word and between
 consecutive addresses. It does not follow the macro's internal column and row
-scrambling. To cover both backgrounds, software runs the test twice: solid,
-then checkerboard.
+scrambling. To cover both backgrounds, software runs the test twice, first
+solid and then checkerboard.
 
 Duration
 ~~~~~~~~
 
 A run takes 2,565 core cycles (19.2 us at 7.5 ns), counted from the cycle in
 which the channel accepts the start to the cycle in which it reports done. The
-register bridge adds its own few cycles on each side. The run breaks down as
-follows:
+register bridge adds its own few cycles on each side.
 
 .. list-table::
    :header-rows: 1
@@ -106,45 +105,31 @@ at the start and the end of a run.
 Starting and refusal
 ~~~~~~~~~~~~~~~~~~~~
 
-A channel accepts a start only while it is quiet: no AXI traffic to the
-channel in progress, and its write queue, merge entries, command queue and
-outstanding reads all empty. Otherwise it refuses the start and sets its
-refused bit in ``MBIST_STATUS``. A refused start changes nothing else, and
-the result of the previous run stays readable. A start that reaches a channel
-while its run is in progress is refused in the same way and does not disturb
-the run.
+A channel accepts a start only while it is quiet. It is quiet when it holds no
+request or write data in its input buffers, and its write queue, merge
+entries, command queue, return buffer and converters are empty with no read
+outstanding. Otherwise it refuses the start and sets its refused bit in
+``MBIST_STATUS``. A refused start does not touch the macros. A start that
+reaches a channel while its run is in progress is refused in the same way and
+does not disturb the run.
 
 The test writes over the whole write queue and return buffer, which is why it
 needs an empty channel. No data that has been acknowledged on AXI can be lost
-by a run. While the run lasts, the channel holds its AXI requests, and it takes
-them again after done. Traffic to other channels goes on.
+by a run. While the run lasts the channel takes no requests, and it takes them
+again after done. Beats leave the AXI4 port in order, so traffic to the other
+channels goes on only until a request for the channel under test reaches the
+head of the write or read stream. That request and every later one then wait
+for the end of the run.
 
 Results
 ~~~~~~~
 
-The channel's results are held from the end of its run until its next
-accepted start, which clears them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - result in ``MBIST_STATUS``
-     - meaning
-   * - busy
-     - the channel is running March C-
-   * - done
-     - the channel has finished a run
-   * - fail
-     - at least one read of the last run differed from the expected pattern
-   * - refused
-     - the channel refused a start because it was not quiet or already running
-   * - failing macro
-     - one bit per macro whose reads differed (WQ32, WQ16, RB32, RB16 from the
-       lowest bit), set together with fail
-
-A failing-macro bit names the macro but not the address or the element in
-which the fault showed. A stuck bit on a macro's read data, for example, sets
-only that macro's bit, with either background.
+``MBIST_STATUS`` gives each channel's busy, done, fail, refused and
+failing-macro bits, and the field table under Registers says how long each is
+held. Fail is set when at least one read of the run differed from the expected
+pattern. A failing-macro bit names the macro but not the address or the
+element in which the fault showed. A stuck bit on a macro's read data, for
+example, sets only that macro's bit, with either background.
 
 Reset during a run
 ~~~~~~~~~~~~~~~~~~
@@ -152,5 +137,5 @@ Reset during a run
 A core reset aborts a run. The memory enables drop with the reset and the
 BIST enable one cycle later, so the datasheet rule still holds. The results
 return to their reset values (all zero), and the buffers' contents are lost.
-After the reset's quiet window, the channel can be tested again with a new
-start.
+Once the AXI4 readies have risen after the reset (Resets), the channel can
+be tested again with a new start.

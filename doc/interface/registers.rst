@@ -11,10 +11,11 @@ those copies, which change only when software applies new settings.
 
 The slave takes one write and one read at a time. A new write address or
 write data is accepted only after the previous write's B handshake, and a
-new read address only after the previous R handshake. Address bits [1:0]
-are ignored. The response latency is not fixed. A register of the
-configuration domain answers within a few ``cfg_clk`` cycles, and a register
-of the core domain takes about two cycles more.
+new read address only after the previous R handshake. When a write and a read
+wait together they take turns. Address bits [1:0] are ignored. The response
+latency is not fixed. A register of the configuration domain answers within a
+few ``cfg_clk`` cycles, and a register of the core domain takes about two
+cycles more.
 
 .. list-table:: Access rules
    :header-rows: 1
@@ -22,19 +23,19 @@ of the core domain takes about two cycles more.
    * - access
      - response
    * - read or write of an address not in the map below
-     - SLVERR, read data 0, nothing changes
+     - SLVERR with read data 0. Nothing changes.
    * - write to a read-only register
-     - OKAY, ignored
+     - OKAY. The write is ignored.
    * - read of a write-only register
-     - OKAY, read data 0
+     - OKAY with read data 0.
    * - any access to a core-domain register while ``STATUS[8]`` is set
-     - SLVERR, read data 0, nothing changes
+     - SLVERR with read data 0. Nothing changes.
    * - write to ``DCMD`` while a DRAM command is busy
-     - SLVERR, ignored
+     - SLVERR. The write is ignored.
    * - write with some ``WSTRB`` bits low
-     - in ``CTRL``, ``TIMING0``, ``TIMING1``, ``REFRESH``, ``IRQ_STATUS``
-       and ``IRQ_ENABLE`` only the strobed bytes are written, and the
-       core-domain registers take the whole word whatever the strobes
+     - ``CTRL``, ``TIMING0``, ``TIMING1``, ``REFRESH``, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` take only the strobed bytes. The core-domain
+       registers take the whole word whatever the strobes.
 
 Register map
 ~~~~~~~~~~~~
@@ -151,14 +152,14 @@ of 7.5 ns.
      - [0]
      - ``REF_EN``
      - 0
-     - refresh enable, takes effect on ``APPLY``
+     - Refresh enable. It takes effect on ``APPLY``.
    * - ``CTRL``
      - [1]
      - ``APPLY``
      - 0
-     - write 1 to request that the core load its copies of ``TIMING0``,
-       ``TIMING1``, ``REFRESH`` and ``REF_EN``, which then reads 1 until
-       the load has happened (writing 0 has no effect)
+     - Write 1 to have the core load its copies of ``TIMING0``,
+       ``TIMING1``, ``REFRESH`` and ``REF_EN``. The bit reads 1 until the
+       load has happened. Writing 0 has no effect.
    * - ``STATUS``
      - [3:0]
      - init complete
@@ -173,8 +174,8 @@ of 7.5 ns.
      - [8]
      - core in reset
      - 1
-     - the core domain is in reset, or has left it and its AXI4 ports are
-       not yet ready (``core_ready`` low)
+     - The core domain is in reset, or has left it and its AXI4 ports are
+       not yet ready.
    * - ``STATUS``
      - [9]
      - apply pending
@@ -244,18 +245,18 @@ of 7.5 ns.
      - [15:0]
      - refresh interval
      - 1040
-     - core cycles between REF commands (7.8 us)
+     - core cycles from one due refresh to the next (7.8 us)
    * - ``DCMD``
      - [2:0]
      - kind
      - 0
-     - 1 MRS, 2 EMRS, 3 PREA, 4 REF (0 and 5 to 7 issue nothing)
+     - 1 MRS, 2 EMRS, 3 PREA, 4 REF. Kinds 0 and 5 to 7 issue nothing.
    * - ``DCMD``
      - [5:4]
      - bank
      - 0
-     - read back as written, but the channel always puts MRS on bank 0
-       and EMRS on bank 1
+     - Read back as written. The channel always puts MRS on bank 0 and
+       EMRS on bank 1.
    * - ``DCMD``
      - [11:8]
      - channel mask
@@ -270,7 +271,9 @@ of 7.5 ns.
      - [31]
      - busy
      - 0
-     - read only, 1 until every selected channel has issued the command
+     - Read only. It is 1 until every selected channel has issued the
+       command. A write that issues nothing (another kind, or an empty
+       mask) leaves it at 0 and raises no interrupt.
    * - ``MBIST_CTRL``
      - [0]
      - start
@@ -295,24 +298,26 @@ of 7.5 ns.
      - [7:4]
      - done
      - 0
-     - channel N finished a run (held until its next start)
+     - Channel N finished a run. Cleared by the next start written for
+       the channel, whether accepted or refused.
    * - ``MBIST_STATUS``
      - [11:8]
      - fail
      - 0
-     - channel N found a fault in its last run (held until its next start)
+     - Channel N found a fault in its last run. Held until the channel
+       accepts its next start.
    * - ``MBIST_STATUS``
      - [15:12]
      - refused
      - 0
-     - channel N refused a start because it was not quiet (held until its
-       next start)
+     - Channel N refused its last start. Cleared by the next start written
+       for the channel.
    * - ``MBIST_STATUS``
      - [31:16]
      - failing macro
      - 0
-     - four bits per channel, channel 0 in [19:16]: WQ32, WQ16, RB32, RB16
-       from the lowest bit
+     - Four bits per channel, channel 0 in [19:16]. From the lowest bit
+       they stand for WQ32, WQ16, RB32 and RB16. Held like fail.
    * - ``ERRLOG_STATUS``
      - [4:0]
      - entries
@@ -322,36 +327,37 @@ of 7.5 ns.
      - [8]
      - overflow
      - 0
-     - an event was lost (held until cleared through ``ERRLOG_POP[1]``)
+     - An event was lost. Held until cleared through ``ERRLOG_POP[1]``.
    * - ``ERRLOG_INFO``
      - [2:0]
      - source
      - 0
-     - head entry: 0 to 3 channel, 4 fold check of the AXI4 port
+     - Head entry. 0 to 3 is a channel, 4 the fold check of the AXI4
+       port.
    * - ``ERRLOG_INFO``
      - [6:4]
      - kind
      - 0
-     - head entry: 0 write corrected, 1 write uncorrectable, 2 read
+     - Head entry. 0 write corrected, 1 write uncorrectable, 2 read
        corrected, 3 read uncorrectable, 4 merge corrected, 5 merge
-       uncorrectable, 6 address fault
+       uncorrectable, 6 address fault.
    * - ``ERRLOG_INFO``
      - [31:16]
      - syndrome
      - 0
-     - head entry: the 7-bit SEC-DED syndrome in [22:16] for write events
-       and address faults, the RS syndrome ``{S1, S0}`` for read and merge
-       events
+     - Head entry. Write events and address faults have the 7-bit SEC-DED
+       syndrome in [22:16]. Read and merge events have the RS syndrome
+       ``{S1, S0}``.
    * - ``ERRLOG_ADDR``
      - [27:0]
      - address
      - 0
-     - head entry: byte address of the word, bits [1:0] zero
+     - Head entry. Byte address of the word, with bits [1:0] zero.
    * - ``ERRLOG_POP``
      - [0]
      - pop
      - \-
-     - write 1 to remove the head entry (no effect on an empty log)
+     - Write 1 to remove the head entry. No effect on an empty log.
    * - ``ERRLOG_POP``
      - [1]
      - clear overflow
@@ -361,13 +367,13 @@ of 7.5 ns.
      - [15:0]
      - count
      - 0
-     - corrected events, saturating at ``0xFFFF``
+     - Corrected events. Saturates at ``0xFFFF``.
    * - ``UNCORR_COUNT``
      - [15:0]
      - count
      - 0
-     - uncorrectable events, address faults and events lost by a channel,
-       saturating at ``0xFFFF``
+     - Uncorrectable events and address faults, plus one for every cycle
+       in which a channel dropped events. Saturates at ``0xFFFF``.
    * - ``IRQ_STATUS``
      - [0]
      - error logged
@@ -399,31 +405,30 @@ Applying settings
 
 Writing ``TIMING0``, ``TIMING1``, ``REFRESH`` or ``REF_EN`` changes only the
 register file. The channels run on the core's copies, one set shared by all
-four, and those are loaded from the register file in one core cycle when an
-apply is carried out. The apply waits until all four channels report idle in
-the same cycle, so a channel never sees a timing change in the middle of a
-command. ``CTRL[1]`` and ``STATUS[9]`` read 1 from the write of ``APPLY``
-until the load has happened.
+four, which are loaded from the register file in one core cycle when an apply
+is carried out. The apply waits until all four channels report idle in the
+same cycle, so a channel never sees a timing change in the middle of a
+command.
 
 Because the apply waits for all four channels at once, software should stop
-its AXI4 traffic before applying, otherwise the apply may wait for as long as
-traffic keeps a channel busy. Writing ``APPLY`` again while one is pending
-has no further effect. For example, to change the refresh interval to 780
-cycles (5.85 us), software writes ``REFRESH = 780``, then ``CTRL = 0x3``, and
-polls ``CTRL`` until bit 1 reads 0.
+its AXI4 traffic before applying. Otherwise the apply may wait for as long as
+traffic keeps a channel busy. The load takes the register file as it stands
+when it happens, so a second ``APPLY`` written while one is pending is simply
+merged with it. For example, to change the refresh interval to 780 cycles
+(5.85 us), software writes ``REFRESH = 780``, then ``CTRL = 0x3``, and polls
+``CTRL`` until bit 1 reads 0.
 
 DRAM initialization
 ~~~~~~~~~~~~~~~~~~~
 
-The channels never start the DRAM themselves. After a reset of both domains,
-refresh is off (``REF_EN`` is 0 in the copies) and each channel drives
-``dfiN_init_start`` until its PHY raises ``dfiN_init_complete``. Software then
-runs the DDR initialization through ``DCMD``, waits for each command to
-finish (``DCMD[31]`` low, or ``IRQ_STATUS[3]``), and finally turns refresh on.
-A ``DCMD`` write is issued on every channel of its mask between two bursts,
-with all banks closed, and exactly once per channel.
+The channels never start the DRAM themselves. After a reset of both domains
+refresh is off, and each channel drives ``dfiN_init_start`` until its PHY
+raises ``dfiN_init_complete``. Software then runs the DDR initialization
+through ``DCMD``, waits for each command to finish (``DCMD[31]`` low, or
+``IRQ_STATUS[3]``), and finally turns refresh on. The sequence below
+initializes all four channels for CAS latency 2 and BL8.
 
-.. list-table:: Initialization sequence, all four channels, CAS latency 2, BL8
+.. list-table::
    :header-rows: 1
 
    * - step
@@ -451,12 +456,13 @@ with all banks closed, and exactly once per channel.
      - ``DCMD = 0x00230F01``
      - MRS, CL 2, sequential BL8
    * - 8
-     - ``CTRL = 0x3``, poll ``CTRL[1]`` until 0
+     - ``CTRL = 0x3``, then poll ``CTRL[1]`` until 0
      - refresh on, settings applied
 
-Software writes each step only after the previous command has finished,
-because a ``DCMD`` write while busy is refused with SLVERR. The DDR part needs
-200 clock cycles after the DLL reset of step 4 before the first read.
+Software writes each step only after the previous command has finished. The
+block does not
+count the 200 cycles that the DDR part needs after the DLL reset of step 4
+before its first read, so software must wait for them.
 
 Error log
 ~~~~~~~~~
@@ -467,21 +473,30 @@ FIFO of 16 entries. ``ERRLOG_INFO`` and ``ERRLOG_ADDR`` show the oldest entry
 (all zero while the log is empty), and a write of 1 to ``ERRLOG_POP[0]``
 removes it. An entry holds the source, the kind, the syndrome and the byte
 address of the word. For a channel event the address is rebuilt from the
-channel number, the burst address inside the channel and the lane (a read
-of lane 2 of burst ``0x12345`` in channel 1 gives ``0x0048D158``). For an
-address fault it is the beat's aligned 16-byte address.
+channel number, the burst address inside the channel and the lane. A read
+error in lane 2 of burst ``0x12345`` in channel 1, for example, gives
+``0x0048D158``. For an address fault the address is the beat's aligned
+16-byte address.
 
-Up to five events can arrive in one cycle. They enter the log in the order
-fold check, channel 0, channel 1, channel 2, channel 3. An event that finds
-the log full is dropped and sets ``ERRLOG_STATUS[8]``, and so does an event
-that a channel itself had to drop because it had two in one cycle. Overflow
-stays set until software writes 1 to ``ERRLOG_POP[1]``. An entry freed by a
-pop is available to events one cycle later.
+Each channel reports at most one event a cycle. When its write converter, read
+converter and merge find errors in the same cycle, it reports one of them and
+drops the others. It reports the first uncorrectable event or, if there is
+none, the first corrected event, taking the read converter first, then the
+merge, then the write converter. The fold check and the four channels can thus
+give five events in one cycle, and these enter the log in the order fold
+check, channel 0, channel 1, channel 2, channel 3. Events of one source enter
+the log in the order in which that source reports them. Events of different
+sources enter in the order in which they reach the log, which need not be the
+order of the AXI4 requests that caused them.
 
-The counters see every event, logged or not. ``CORR_COUNT`` counts corrected
-events. ``UNCORR_COUNT`` counts uncorrectable events, address faults and
-events lost inside a channel, because the kind of a lost event is not known.
-Both saturate at ``0xFFFF`` and are cleared by any write.
+An event that finds the log full is dropped and sets the overflow bit
+``ERRLOG_STATUS[8]``, and so does a cycle in which a channel dropped events.
+An entry freed by a pop is available to events one cycle later.
+
+The counters see every event, logged or not. A cycle in which a channel
+dropped events counts as one uncorrectable event, because the kind of a
+dropped event is not known. Note that a channel cycle with three events
+therefore adds only one to ``UNCORR_COUNT`` for the two it dropped.
 
 Interrupt
 ~~~~~~~~~
@@ -491,47 +506,3 @@ any bit of ``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set.
 ``IRQ_STATUS`` bits are set by the events listed under Fields and cleared by
 writing 1 to them. If an event and a clearing write fall in the same cycle,
 the bit stays set.
-
-Resets
-~~~~~~
-
-Each domain's reset is taken through a synchronizer in its own domain, and
-the domain's registers clear and release on that domain's clock edges. The
-bridge keeps the channels' copies of the settings in the core domain, so
-which registers a reset clears depends on their domain.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - configuration-domain registers
-     - core-domain registers
-     - channels' copies of the settings
-   * - both domains
-     - reset values
-     - reset values, log emptied
-     - reset values, so refresh is off
-   * - core domain alone
-     - kept
-     - reset values, log emptied, and every access answers SLVERR until
-       ``STATUS[8]`` clears
-     - reloaded from the register file before the channels leave reset
-   * - configuration domain alone
-     - reset values, with every AXI4-Lite ready low while the reset lasts
-     - kept, including a DRAM command already issued and the log
-     - kept, so traffic and refresh go on unchanged
-
-After a core reset alone the channels come out of reset only once the bridge
-has reloaded the copies from the register file, so refresh and timings resume
-as they were before, without another apply. Note that the reload takes the
-register file as it is, so a timing field written but not yet applied takes
-effect too. An apply that was pending across the core reset completes
-afterwards as usual. ``STATUS[8]`` clears, and the AXI4 ports become ready, 64
-core cycles after the channels leave reset.
-
-A configuration reset alone cancels a pending apply and a ``DCMD`` write that
-the core has not yet taken, before the register file clears. One
-configuration cycle before the register file clears, the bridge stops taking
-register accesses and loads, so the core never sees a half-reset register
-file. A DRAM command that the core has already passed to the channels is
-carried out, and ``DCMD`` stays busy until it is done.
