@@ -27,3 +27,6 @@ codes:
 
 designs:
 	python3 scripts/gen_designs.py
+
+# the project's own sign-off scripts
+include scripts/checks.mk

@@ -1,0 +1,88 @@
+# Flat timing of mcdp_top on the partitions' own netlists, one corner and mode a session
+
+proc fail {text} {
+  puts "FAIL flat_timing: $text"
+  exit 1
+}
+
+foreach name {CORNER MODE LIBERTY CHAN_NETLIST TOP_NETLIST CHAN_SPEF TOP_SPEF SDC} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set label ${mode}_$corner
+foreach file [concat $::env(LIBERTY) $::env(CHAN_NETLIST) $::env(TOP_NETLIST) $::env(SDC)] {
+  if {![file exists $file]} {
+    fail "$label: $file is missing"
+  }
+}
+
+# Without parasitics the session still reports, as an estimate, but the
+# check fails.
+set missing {}
+foreach file [list $::env(CHAN_SPEF) $::env(TOP_SPEF)] {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+
+# netlists
+foreach file $::env(LIBERTY) {
+  read_liberty $file
+}
+read_verilog $::env(CHAN_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {![link_design mcdp_top]} {
+  fail "$label: mcdp_top does not link"
+}
+set partitions [get_cells -filter "ref_name == mcdp_chan" *]
+if {[llength $partitions] != 4} {
+  fail "$label: [llength $partitions] partitions linked, 4 expected"
+}
+
+# parasitics
+if {![llength $missing]} {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(CHAN_SPEF)
+  }
+}
+
+# constraints; the clocks are propagated once the trees are built
+set ::MODE $mode
+set ::env(MODE) $mode
+unset -nocomplain ::env(FLOW_SDC)
+if {![llength $missing]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {![llength $missing]} {
+  set_propagated_clock [all_clocks]
+}
+
+# slack
+report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -digits 3
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_total [total_negative_slack -max]
+set hold_total [total_negative_slack -min]
+puts [format "FIGURE flat_setup_wns_ns_%s %.3f" $label $setup]
+puts [format "FIGURE flat_setup_tns_ns_%s %.3f" $label $setup_total]
+puts [format "FIGURE flat_hold_wns_ns_%s %.3f" $label $hold]
+puts [format "FIGURE flat_hold_tns_ns_%s %.3f" $label $hold_total]
+
+set failed 0
+if {$setup < 0 || $hold < 0} {
+  puts [format "FAIL flat_timing: %s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
+  set failed 1
+}
+if {[llength $missing]} {
+  fail "$label: no parasitics ([join $missing {, }] missing), so the slack above is without wires"
+}
+if {$failed} {
+  exit 1
+}
+puts [format "PASS flat_timing: %s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
