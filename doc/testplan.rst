@@ -33,7 +33,8 @@ Structure
      - one register access at a time on ``cfg_clk``
    * - DRAM channels
      - ``tb/mcdp_phy_model.sv``
-     - four instances, PHY and DDR-266 devices with timing checks, refresh
+     - four instances, PHY and DDR-266 devices with timing checks against
+       the timings last applied, DESELECT checks between commands, refresh
        starvation check and backdoor access
    * - bench
      - ``tb/mcdp_tb.sv``, ``tb/mcdp_tb_pkg.sv``
@@ -94,8 +95,8 @@ Runs
      - full-strobe INCR16 writes to consecutive addresses on all channels
        for 8 refresh intervals, then a 4,160-cycle window
      - prints ``FIGURE stream_beats_per_kcycle`` (W beats per 1,000 cycles
-       in the window); at least 3 REF per channel in the window; spot reads
-       and DRAM contents
+       in the window) and fails below 970; at least 3 REF per channel in the
+       window; spot reads and DRAM contents
    * - ``merge``
      - 256 partial beats to distinct blocks; old words placed by backdoor
      - every strobe pattern of every lane against every pair of old state
@@ -129,7 +130,7 @@ Runs
    * - ``cfg_reset``
      - applies tRCD 4 and a 400-cycle refresh; under traffic writes tRCD 6,
        refresh 700 and ``APPLY``, a DRAM command, then a configuration reset
-       with a register read waiting through it
+       with a register read waiting through it; then the timing cases below
      - AXI4-Lite readies low during the reset; the waiting read is taken
        within 16 cycles of the release and returns ``ID``; registers read
        their reset values; traffic goes on with every response correct; the
@@ -137,10 +138,12 @@ Runs
        idle; the DRAM command reached every channel or none
    * - ``mbist``
      - a start on all channels in traffic, then solid and checkerboard runs
-       on quiet channels, then a run on channel 2 with reads waiting
+       on quiet channels, a 16-cycle core reset 600 cycles into a run on all
+       channels, then a run on channel 2 with reads waiting
      - refusal in traffic (a channel that happened to be quiet may start
        instead, and no traffic is lost); done, no fail, no refusal; the MBIST
-       done interrupt; held reads complete afterwards; DRAM contents intact
+       done interrupt; ``MBIST_STATUS`` all zero after the reset and a new
+       run passes; held reads complete afterwards; DRAM contents intact
    * - ``registers``
      - every register after reset, unmapped addresses, all fields, byte
        strobes, the initialization, a DRAM command while busy, the error log
@@ -158,8 +161,11 @@ Runs
        contents
 
 Every run also fails on an ``$error`` of a DRAM channel model (DDR timing,
-bus collisions, refresh starvation, commands before initialization), on any
-B or R beat that comes out of order or with nothing outstanding, on a run
+bus collisions, refresh starvation, commands before initialization, a cycle
+without a command that is not DESELECT or changes bank or address), on any
+B or R beat that comes out of order or with nothing outstanding, on a
+``STATUS`` read that shows a channel idle before the PREA that follows a
+reset (reads accepted 12 cycles or more after ``rst_n`` falls), on a run
 that exceeds 60,000 cycles, and on 6,000 cycles without any AXI4 handshake
 while requests are outstanding.
 
@@ -224,7 +230,9 @@ The review findings and the cases of the second reading are those of
    * - S1, M3
      - ``ordering``
      - P1, W, P2 to one burst back to back, P1's old data held 5 cycles;
-       the DRAM ends as W with P2's bytes
+       the DRAM ends as W with P2's bytes. The case is repeated after 1 to 7
+       partial writes to other bursts of the channel, whose old data is held
+       12 cycles, so that P1 opens each merge entry in turn
    * - S2, M2
      - ``ordering``
      - partial write, its B, then a read while the merge waits for old data
@@ -265,6 +273,21 @@ The review findings and the cases of the second reading are those of
      - ``ordering``, ``workload``
      - WRAP4 from the middle of its window, FIXED with two beats, narrow
        INCR, unaligned and multi-beat INCR
+   * - timings
+     - ``cfg_reset``
+     - once idle, slow timings are applied (tRCD 4, tRP 4, tRAS 12, tRC 20,
+       tRRD 3, tWR 3, tWTR 2, tRFC 16, tMRD 3, both DFI latencies 15) and
+       the PHY returns every word 8 cycles after its read enable: eight
+       writes and then eight reads to bank 0 of channel 2, which follow each
+       other at tRC, eight lone reads on channel 1 and 1,000 cycles of the
+       mix. Then the default DDR timings with both latencies at 15: 48 writes
+       and 48 reads on channel 0, which keep 8 reads in flight, the mix, and
+       INCR16 reads of the whole range. The DRAM models check the applied
+       timings, and every response and the DRAM contents are checked
+   * - MBIST reset
+     - ``mbist``
+     - a core reset aborts a run on all channels, the results read 0 after
+       it and a new run passes (Memory BIST, Reset during a run)
 
 Figures
 -------
@@ -280,7 +303,7 @@ Figures
      - at most 12
    * - ``stream_beats_per_kcycle``
      - ``stream``
-     - at least 970
+     - at least 970, the run fails below
 
 Not covered
 -----------
@@ -290,3 +313,38 @@ finds a fault is not exercised. The error counters are not driven to their
 saturation at ``0xFFFF``. Scan and ``test_mode`` are held low. The merge run
 checks the counters by their sum, not by kind, because events that meet in
 one cycle inside a channel are counted without their kind.
+
+Some internal conditions are never reached in functional use, or change
+nothing at the ports, so no run can check them. The sign-off mutant check
+leaves changes to them as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - condition
+     - why no run sees it
+   * - a 17th write queue slot in use
+     - at most 16 full writes hold a slot at once (8 in the command queue, 4
+       in the formatter and 4 committed), because a bank takes its next
+       write only after the write latency, recovery and precharge of the
+       one before, which is as long as a committed write keeps its slot
+   * - the formatter's read tracker full
+     - with the longest latencies (read enable 15, PHY 8 cycles a word) 8
+       reads are in flight for one cycle before the oldest completes, and
+       the next read is still held by the 4-cycle burst spacing then
+   * - the formatter's busy terms for its column stages and read returns
+     - whenever one is set, the write data fetch, the read tracker or the
+       channel's idle detect (outstanding reads, open merge entries) is
+       busy as well
+   * - the MBIST compare and the checkerboard of odd addresses
+     - no fault can be placed in a macro, and a wrong pattern is written and
+       expected alike, so the run still passes
+   * - the reset value of the core's copies of the settings
+     - the bridge reloads every copy from the register file before the
+       channels leave reset
+   * - the ``test_mode`` path of the reset synchronizers
+     - ``test_mode`` is held low
+   * - which of a read and a write waiting at one channel goes first, and
+       which ready merged write goes first
+     - the specification leaves both open, so only the timing changes

@@ -87,6 +87,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["dcmd_bank"]
+reason = "MRS goes to bank 0 and EMRS to bank 1 by the command kind, so the formatter never reads the bank of a software command"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -187,6 +187,14 @@ module mcdp_axi_master
     return 1'b0;
   endfunction
 
+  // The stall watchdog counts from the last handshake, or from the request
+  // that ended a quiet spell.
+  function automatic void restart_stall_count();
+    if (quiet()) begin
+      last_progress = cycle;
+    end
+  endfunction
+
   // Enqueues a write burst. aw_addr is the address put on AW; the checks in
   // user were computed by the caller, so a bad AW address shows in the fold.
   function automatic int write(
@@ -206,6 +214,7 @@ module mcdp_axi_master
     logic [1:0] resp;
     request = '{id: id, addr: aw_addr, len: len, size: size, burst: burst};
     resp = RESP_OKAY;
+    restart_stall_count();
     for (int beat = 0; beat <= int'(len); beat++) begin
       addr = beat_addr(aw_addr, len, size, burst, beat);
       resp |= write_beat(addr, data[beat], strb[beat], user[beat], expected_events);
@@ -241,6 +250,7 @@ module mcdp_axi_master
     read_beat_expect_t expect_item;
     logic [27:0] addr;
     request = '{id: id, addr: ar_addr, len: len, size: size, burst: burst};
+    restart_stall_count();
     for (int beat = 0; beat <= int'(len); beat++) begin
       addr = beat_addr(ar_addr, len, size, burst, beat);
       expect_item.id = id;

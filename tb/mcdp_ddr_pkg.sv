@@ -42,10 +42,11 @@ package mcdp_ddr_pkg;
     RULE_WRITE_DATA_MISSING,
     RULE_READ_ENABLE_UNEXPECTED,
     RULE_READ_ENABLE_MISSING,
-    RULE_REFRESH_STARVED
+    RULE_REFRESH_STARVED,
+    RULE_DESELECT
   } ddr_rule_e;
 
-  localparam int DDR_RULES = 26;
+  localparam int DDR_RULES = 27;
 
   function automatic string command_name(input ddr_command_e kind);
     case (kind)
@@ -90,6 +91,7 @@ package mcdp_ddr_pkg;
       RULE_READ_ENABLE_UNEXPECTED: return "dfi_rddata_en without RD";
       RULE_READ_ENABLE_MISSING: return "dfi_rddata_en missing";
       RULE_REFRESH_STARVED: return "refresh starved";
+      RULE_DESELECT: return "bus not at DESELECT between commands";
       default: return "unknown rule";
     endcase
   endfunction

@@ -1,10 +1,11 @@
 // Model of one DDR-266 channel behind its DFI PHY at a 1:1 clock ratio. The x16
 // data device and the x8 check device work in lockstep, so the channel stores one
 // 48-bit word per cycle and four words per BL8 burst. Every command is checked
-// against the bank state and the DDR-266 timings. Data moves on a modelled DQ bus,
-// where a WR owns four cycles from the write latency after it and a RD four cycles
-// from the read-enable latency after it, and the PHY returns each word taken with
-// dfi_rddata_en READ_LATENCY cycles later.
+// against the bank state and the timings the controller was given (the DDR-266
+// defaults unless the bench sets others). Data moves on a modelled DQ bus, where
+// a WR owns four cycles from the write latency after it and a RD four cycles from
+// the read-enable latency after it, and the PHY returns each word taken with
+// dfi_rddata_en READ_LATENCY cycles later, or as the bench sets it.
 module mcdp_phy_model
   import mcdp_ddr_pkg::*;
 #(
@@ -79,10 +80,24 @@ module mcdp_phy_model
   int cycle = 0;
   int write_latency = WRITE_LATENCY;
   int read_enable_latency = READ_ENABLE_LATENCY;
+  int read_latency = READ_LATENCY;
   int refresh_interval = REFRESH_INTERVAL;
   int read_delay = 0;
 
-  // bank state
+  // DDR timings, changed by the bench to what the controller was given
+  int trcd = TRCD;
+  int trp = TRP;
+  int tras = TRAS;
+  int trc = TRC;
+  int trrd = TRRD;
+  int twr = TWR;
+  int twtr = TWTR;
+  int trfc = TRFC;
+  int tmrd = TMRD;
+
+  // Bank and device state. Each wait keeps the timing that was in force at
+  // the command it starts from, because the bench sets new timings a few
+  // cycles after the controller has taken them.
   logic        bank_open [4];
   logic [12:0] bank_row [4];
   int          bank_activate [4];
@@ -90,11 +105,18 @@ module mcdp_phy_model
   ddr_rule_e   bank_ready_rule [4];
   int          bank_write_recovery [4];
   int          bank_read_end [4];
+  int          bank_trcd [4];
+  int          bank_tras [4];
+  int          bank_trc [4];
+  int          bank_trrd [4];
+  int          bank_trp [4];
 
-  // device state
   int   last_refresh = LONG_AGO;
+  int   last_refresh_trfc = TRFC;
   int   last_mode = LONG_AGO;
+  int   last_mode_tmrd = TMRD;
   int   write_data_end = LONG_AGO;
+  int   write_twtr = TWTR;
   logic mode_seen = 1'b0;
   logic refresh_seen = 1'b0;
   logic refresh_starved = 1'b0;
@@ -144,6 +166,11 @@ module mcdp_phy_model
       bank_ready_rule[b] = RULE_TRP;
       bank_write_recovery[b] = LONG_AGO;
       bank_read_end[b] = LONG_AGO;
+      bank_trcd[b] = TRCD;
+      bank_tras[b] = TRAS;
+      bank_trc[b] = TRC;
+      bank_trrd[b] = TRRD;
+      bank_trp[b] = TRP;
     end
     for (int s = 0; s < BUS_SLOTS; s++) begin
       bus_use[s] = BUS_IDLE;
@@ -204,6 +231,8 @@ module mcdp_phy_model
       RULE_WRITE_DATA_MISSING, RULE_READ_ENABLE_MISSING: return $sformatf("word %0d of the %s of burst %h", violation.other, command, 22'(violation.value));
       RULE_REFRESH_STARVED: return $sformatf("no REF since cycle %0d, interval %0d", violation.value, violation.needed);
       RULE_WRITE_DATA_UNEXPECTED, RULE_READ_ENABLE_UNEXPECTED: return $sformatf("no %s owns this bus cycle", command);
+      RULE_DESELECT: return $sformatf("{cs_n, ras_n, cas_n, we_n} = %b with bank %0d and address %h, after bank %0d and address %h",
+                                       4'(violation.value), violation.bank, 13'(violation.needed >> 13), violation.other, 13'(violation.needed));
       default: return command;
     endcase
   endfunction
@@ -241,6 +270,27 @@ module mcdp_phy_model
     endcase
   endfunction
 
+  // Between commands the bus carries DESELECT, with bank and address held.
+  // A controller reset (dfi_init_start high) clears them, so the hold is
+  // checked only between two cycles outside it.
+  logic [12:0] last_address = '0;
+  logic [1:0]  last_bank = '0;
+  logic        last_init_start = 1'b1;
+
+  function automatic void check_deselect();
+    logic [3:0] code;
+    logic held;
+    code = {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n};
+    held = dfi_address == last_address && dfi_bank == last_bank;
+    reported = '0;
+    if (code == 4'b0111 || (dfi_cs_n && code != 4'b1111) || (dfi_cs_n && !held && !dfi_init_start && !last_init_start)) begin
+      report(RULE_DESELECT, DDR_NOP, int'(dfi_bank), int'(last_bank), int'(code), int'({dfi_address, last_address}));
+    end
+    last_address = dfi_address;
+    last_bank = dfi_bank;
+    last_init_start = dfi_init_start;
+  endfunction
+
   // DQ bus reservation
   function automatic void reserve_bus(input bus_use_e usage, input logic [21:0] burst, input int latency, input ddr_command_e kind, input int bank);
     logic [4:0] slot;
@@ -274,8 +324,8 @@ module mcdp_phy_model
   endfunction
 
   function automatic void check_bank_ready(input int bank, input ddr_command_e kind);
-    if (cycle < bank_precharge[bank] + TRP) begin
-      report(bank_ready_rule[bank], kind, bank, 0, bank_precharge[bank] + TRP, 0);
+    if (cycle < bank_precharge[bank] + bank_trp[bank]) begin
+      report(bank_ready_rule[bank], kind, bank, 0, bank_precharge[bank] + bank_trp[bank], 0);
     end
   endfunction
 
@@ -289,17 +339,21 @@ module mcdp_phy_model
     end else begin
       check_bank_ready(bank, DDR_ACTIVATE);
     end
-    if (cycle < bank_activate[bank] + TRC) begin
-      report(RULE_TRC, DDR_ACTIVATE, bank, 0, cycle - bank_activate[bank], TRC);
+    if (cycle < bank_activate[bank] + bank_trc[bank]) begin
+      report(RULE_TRC, DDR_ACTIVATE, bank, 0, cycle - bank_activate[bank], bank_trc[bank]);
     end
     for (int b = 0; b < 4; b++) begin
-      if (b != bank && cycle < bank_activate[b] + TRRD) begin
-        report(RULE_TRRD, DDR_ACTIVATE, bank, b, cycle - bank_activate[b], TRRD);
+      if (b != bank && cycle < bank_activate[b] + bank_trrd[b]) begin
+        report(RULE_TRRD, DDR_ACTIVATE, bank, b, cycle - bank_activate[b], bank_trrd[b]);
       end
     end
     bank_open[bank] = 1'b1;
     bank_row[bank] = row;
     bank_activate[bank] = cycle;
+    bank_trcd[bank] = trcd;
+    bank_tras[bank] = tras;
+    bank_trc[bank] = trc;
+    bank_trrd[bank] = trrd;
   endfunction
 
   // RD and WR, with auto-precharge on A10
@@ -313,11 +367,11 @@ module mcdp_phy_model
       reserve_bus(BUS_VOID, '0, write ? write_latency : read_enable_latency, kind, bank);
       return;
     end
-    if (cycle < bank_activate[bank] + TRCD) begin
-      report(RULE_TRCD, kind, bank, 0, cycle - bank_activate[bank], TRCD);
+    if (cycle < bank_activate[bank] + bank_trcd[bank]) begin
+      report(RULE_TRCD, kind, bank, 0, cycle - bank_activate[bank], bank_trcd[bank]);
     end
-    if (!write && cycle < write_data_end + TWTR) begin
-      report(RULE_TWTR, kind, bank, 0, cycle - write_data_end, TWTR);
+    if (!write && cycle < write_data_end + write_twtr) begin
+      report(RULE_TWTR, kind, bank, 0, cycle - write_data_end, write_twtr);
     end
     if (address[2:0] != 3'd0) begin
       report(RULE_COLUMN_ALIGN, kind, bank, 0, int'(address[9:0]), 0);
@@ -329,7 +383,8 @@ module mcdp_phy_model
     if (write) begin
       reserve_bus(BUS_WRITE, burst, write_latency, kind, bank);
       write_data_end = cycle + write_latency + BURST_CYCLES;
-      bank_write_recovery[bank] = write_data_end + TWR;
+      write_twtr = twtr;
+      bank_write_recovery[bank] = write_data_end + twr;
       precharge_start = bank_write_recovery[bank];
     end else begin
       reserve_bus(BUS_READ, burst, read_enable_latency, kind, bank);
@@ -338,11 +393,12 @@ module mcdp_phy_model
     end
 
     if (address[10]) begin
-      if (precharge_start < bank_activate[bank] + TRAS) begin
-        report(RULE_TRAS, kind, bank, 0, precharge_start - bank_activate[bank], TRAS);
+      if (precharge_start < bank_activate[bank] + bank_tras[bank]) begin
+        report(RULE_TRAS, kind, bank, 0, precharge_start - bank_activate[bank], bank_tras[bank]);
       end
       bank_open[bank] = 1'b0;
       bank_precharge[bank] = precharge_start;
+      bank_trp[bank] = trp;
       bank_ready_rule[bank] = write ? RULE_TWR : RULE_TRP;
     end
   endfunction
@@ -351,8 +407,8 @@ module mcdp_phy_model
   function automatic void precharge(input logic [3:0] banks, input ddr_command_e kind);
     for (int b = 0; b < 4; b++) begin
       if (banks[b] && (bank_open[b] || cycle < bank_precharge[b])) begin
-        if (cycle < bank_activate[b] + TRAS) begin
-          report(RULE_TRAS, kind, b, 0, cycle - bank_activate[b], TRAS);
+        if (cycle < bank_activate[b] + bank_tras[b]) begin
+          report(RULE_TRAS, kind, b, 0, cycle - bank_activate[b], bank_tras[b]);
         end
         if (cycle < bank_write_recovery[b]) begin
           report(RULE_TWR, kind, b, 0, bank_write_recovery[b], 0);
@@ -362,6 +418,7 @@ module mcdp_phy_model
         end
         bank_open[b] = 1'b0;
         bank_precharge[b] = cycle;
+        bank_trp[b] = trp;
         bank_ready_rule[b] = RULE_TRP;
       end
     end
@@ -381,6 +438,7 @@ module mcdp_phy_model
   function automatic void refresh();
     check_all_closed(RULE_REFRESH_BANK_OPEN, DDR_REFRESH);
     last_refresh = cycle;
+    last_refresh_trfc = trfc;
     refresh_seen = 1'b1;
     refresh_starved = 1'b0;
   endfunction
@@ -394,6 +452,7 @@ module mcdp_phy_model
       mode_seen = 1'b1;
     end
     last_mode = cycle;
+    last_mode_tmrd = tmrd;
   endfunction
 
   function automatic void command();
@@ -413,11 +472,11 @@ module mcdp_phy_model
     if (!dfi_cke) begin
       report(RULE_CKE_LOW, kind, bank, 0, 0, 0);
     end
-    if (cycle < last_refresh + TRFC) begin
-      report(RULE_TRFC, kind, bank, 0, cycle - last_refresh, TRFC);
+    if (cycle < last_refresh + last_refresh_trfc) begin
+      report(RULE_TRFC, kind, bank, 0, cycle - last_refresh, last_refresh_trfc);
     end
-    if (cycle < last_mode + TMRD) begin
-      report(RULE_TMRD, kind, bank, 0, cycle - last_mode, TMRD);
+    if (cycle < last_mode + last_mode_tmrd) begin
+      report(RULE_TMRD, kind, bank, 0, cycle - last_mode, last_mode_tmrd);
     end
 
     case (kind)
@@ -446,7 +505,7 @@ module mcdp_phy_model
 
   function automatic void queue_return(input logic [47:0] data);
     int due;
-    due = cycle + READ_LATENCY + read_delay;
+    due = cycle + read_latency + read_delay;
     read_delay = 0;
     if (due <= last_return_due) begin
       due = last_return_due + 1;
@@ -513,6 +572,7 @@ module mcdp_phy_model
     if (dfi_init_start && dfi_init_complete) begin
       excuse_bus();
     end
+    check_deselect();
     command();
     move_data();
     check_refresh();
@@ -574,6 +634,26 @@ module mcdp_phy_model
     end
     write_latency = write_cycles;
     read_enable_latency = read_enable_cycles;
+  endfunction
+
+  function automatic void set_read_latency(input int cycles);
+    if (cycles < 1 || cycles > MAX_READ_LATENCY) begin
+      $fatal(1, "%m: read latency %0d is outside 1 to %0d", cycles, MAX_READ_LATENCY);
+    end
+    read_latency = cycles;
+  endfunction
+
+  function automatic void set_timings(input int rcd, input int rp, input int ras, input int rc, input int rrd,
+                                      input int wr, input int wtr, input int rfc, input int mrd);
+    trcd = rcd;
+    trp = rp;
+    tras = ras;
+    trc = rc;
+    trrd = rrd;
+    twr = wr;
+    twtr = wtr;
+    trfc = rfc;
+    tmrd = mrd;
   endfunction
 
   function automatic void set_refresh_interval(input int cycles);

@@ -382,6 +382,29 @@ module mcdp_tb;
     g_phy[3].u_phy.set_refresh_interval(cycles);
   endfunction
 
+  // the DRAM models check the timings and latencies that were applied
+  function automatic void dram_timings(input logic [31:0] timing0, input logic [31:0] timing1);
+    g_phy[0].u_phy.set_timings(int'(timing0[3:0]), int'(timing0[7:4]), int'(timing0[12:8]), int'(timing0[20:16]), int'(timing0[27:24]),
+                               int'(timing1[3:0]), int'(timing1[7:4]), int'(timing1[13:8]), int'(timing1[19:16]));
+    g_phy[1].u_phy.set_timings(int'(timing0[3:0]), int'(timing0[7:4]), int'(timing0[12:8]), int'(timing0[20:16]), int'(timing0[27:24]),
+                               int'(timing1[3:0]), int'(timing1[7:4]), int'(timing1[13:8]), int'(timing1[19:16]));
+    g_phy[2].u_phy.set_timings(int'(timing0[3:0]), int'(timing0[7:4]), int'(timing0[12:8]), int'(timing0[20:16]), int'(timing0[27:24]),
+                               int'(timing1[3:0]), int'(timing1[7:4]), int'(timing1[13:8]), int'(timing1[19:16]));
+    g_phy[3].u_phy.set_timings(int'(timing0[3:0]), int'(timing0[7:4]), int'(timing0[12:8]), int'(timing0[20:16]), int'(timing0[27:24]),
+                               int'(timing1[3:0]), int'(timing1[7:4]), int'(timing1[13:8]), int'(timing1[19:16]));
+    g_phy[0].u_phy.set_dfi_latency(int'(timing1[23:20]), int'(timing1[27:24]));
+    g_phy[1].u_phy.set_dfi_latency(int'(timing1[23:20]), int'(timing1[27:24]));
+    g_phy[2].u_phy.set_dfi_latency(int'(timing1[23:20]), int'(timing1[27:24]));
+    g_phy[3].u_phy.set_dfi_latency(int'(timing1[23:20]), int'(timing1[27:24]));
+  endfunction
+
+  function automatic void dram_read_latency(input int cycles);
+    g_phy[0].u_phy.set_read_latency(cycles);
+    g_phy[1].u_phy.set_read_latency(cycles);
+    g_phy[2].u_phy.set_read_latency(cycles);
+    g_phy[3].u_phy.set_read_latency(cycles);
+  endfunction
+
   function automatic int dram_violations();
     return g_phy[0].u_phy.total_violations() + g_phy[1].u_phy.total_violations() +
            g_phy[2].u_phy.total_violations() + g_phy[3].u_phy.total_violations();
@@ -568,6 +591,46 @@ module mcdp_tb;
     if (cfg_ready_check && (axil_awready || axil_wready || axil_arready)) begin
       fail("AXI4-Lite ready high during a configuration reset");
       cfg_ready_check = 1'b0;
+    end
+  end
+
+  // A channel is not idle before the PREA that follows every reset, so
+  // STATUS must not report it idle then. A read taken shortly after the
+  // reset pin falls may still show the state from before, so only reads
+  // accepted 12 cycles or more after it count.
+  localparam int STATUS_RESET_MARGIN = 12;
+  bit reset_prea_seen [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint reset_fell = 0;
+  logic rst_n_seen = 1'b1;
+  bit status_read = 1'b0;
+  longint status_read_accepted = 0;
+
+  always @(posedge clk) begin
+    if (rst_n_seen && !rst_n) begin
+      reset_fell = cycle;
+    end
+    rst_n_seen = rst_n;
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) begin
+        reset_prea_seen[c] = 1'b0;
+      end else if ({dfi_cs_n[c], dfi_ras_n[c], dfi_cas_n[c], dfi_we_n[c]} == 4'b0010 && dfi_address[c][10]) begin
+        reset_prea_seen[c] = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (axil_arvalid && axil_arready) begin
+      status_read = axil_araddr == REG_STATUS;
+      status_read_accepted = cycle;
+    end
+    if (axil_rvalid && axil_rready && status_read && axil_rresp == RESP_OKAY &&
+        status_read_accepted >= reset_fell + STATUS_RESET_MARGIN) begin
+      for (int c = 0; c < 4; c++) begin
+        if (axil_rdata[4 + c] && !reset_prea_seen[c]) begin
+          fail($sformatf("STATUS %08h shows channel %0d idle before its PREA after reset", axil_rdata, c));
+        end
+      end
     end
   end
 
@@ -843,6 +906,7 @@ module mcdp_tb;
     end
     dram_refresh_interval(int'(refresh[15:0]));
     apply_settings(1'b1);
+    dram_timings(timing0, timing1);
     reg_expect(REG_CTRL, 32'h3, 32'h1, "REF_EN after apply");
     note($sformatf("DRAM initialized, refresh on every %0d cycles", refresh[15:0]));
   endtask
@@ -1076,6 +1140,9 @@ module mcdp_tb;
     wait_quiet(4000);
     note($sformatf("stream: %0d beats in %0d cycles, %0d REF on four channels", beats_in_window, WINDOW, refreshes));
     $display("FIGURE stream_beats_per_kcycle %0d", beats_in_window * 1000 / WINDOW);
+    if (beats_in_window * 1000 / WINDOW < 970) begin
+      fail($sformatf("stream: %0d beats per 1,000 cycles, limit 970", beats_in_window * 1000 / WINDOW));
+    end
 
     // spot check of what was written
     for (int n = 0; n < 64; n++) begin
@@ -1467,6 +1534,23 @@ module mcdp_tb;
     wait_quiet(1000);
     dram_check(target, 1);
 
+    // S1 again in each merge entry: partial writes to other bursts of the
+    // channel, their old data held back, keep the lower entries busy
+    for (int held = 1; held < 8; held++) begin
+      target = FIRST_BLOCK + 3840 + 32 * held + 1;
+      dram_delay_read(1, 12);
+      for (int n = 0; n < held; n++) begin
+        void'(write_partial(4'(n), block_addr(target + 4 * (n + 1)), 16'h0f00));
+      end
+      void'(write_partial(4'd1, block_addr(target), 16'h000f));
+      void'(write_full(4'd2, block_addr(target)));
+      void'(write_partial(4'd3, block_addr(target), 16'hf0f0));
+      wait_quiet(2000);
+      void'(read_one(4'd4, block_addr(target)));
+      wait_quiet(1000);
+    end
+    dram_check(FIRST_BLOCK + 3840, 256);
+
     // S2: partial P, its B, then a read while the merge still waits
     target = FIRST_BLOCK + 3600 + 2;
     dram_delay_read(2, 5);
@@ -1769,6 +1853,67 @@ module mcdp_tb;
     monitor_clear();
     wait_cycles(1300);
     check_refresh_interval(400, "after the configuration reset");
+    slow_timings();
+  endtask
+
+  // new timings applied while idle; the DRAM models follow once the apply
+  // is done, and a command just before it still ran on the old timings
+  task automatic apply_timings(input logic [31:0] timing0, input logic [31:0] timing1, input logic [31:0] refresh);
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
+    reg_write(REG_REFRESH, refresh);
+    dram_refresh_interval(int'(refresh[15:0]));
+    apply_settings(1'b1);
+    dram_timings(timing0, timing1);
+    wait_cycles(20);
+  endtask
+
+  // Timings away from the defaults, and a PHY that returns every word 8
+  // cycles after its read enable. First slow DDR timings with the longest
+  // DFI latencies: bursts to bank 0 of channel 2 follow each other at tRC,
+  // and lone reads on channel 1 return long after their bank has closed.
+  // Then the default DDR timings with the longest latencies, where a read
+  // stream keeps the most bursts in flight (8 in channel 0).
+  task automatic slow_timings();
+    localparam int FIRST_BLOCK = 40960;
+    localparam logic [31:0] TIMING0_SLOW = 32'h03140C44;
+    localparam logic [31:0] TIMING1_SLOW = 32'h0FF31023;
+    localparam logic [31:0] TIMING1_LATE = 32'h0FF20A12;
+    backdoor_fill(FIRST_BLOCK, 1024);
+    dram_read_latency(8);
+    apply_timings(TIMING0_SLOW, TIMING1_SLOW, REFRESH_RESET);
+
+    for (int n = 0; n < 8; n++) begin
+      void'(write_full(4'(n), block_addr(FIRST_BLOCK + 512 + 16 * n + 2)));
+    end
+    wait_quiet(2000);
+    for (int n = 0; n < 8; n++) begin
+      void'(read_one(4'(n), block_addr(FIRST_BLOCK + 512 + 16 * n + 2)));
+    end
+    wait_quiet(2000);
+    for (int n = 0; n < 8; n++) begin
+      void'(read_one(4'(n), block_addr(FIRST_BLOCK + 256 + 4 * n + 1)));
+      wait_quiet(400);
+    end
+    traffic(1000, 4'hf, FIRST_BLOCK, 1024);
+    wait_quiet(4000);
+
+    apply_timings(TIMING0_RESET, TIMING1_LATE, REFRESH_RESET);
+    for (int n = 0; n < 48; n++) begin
+      void'(write_full(4'(n % 16), block_addr(FIRST_BLOCK + 4 * n)));
+    end
+    wait_quiet(4000);
+    for (int n = 0; n < 48; n++) begin
+      void'(read_one(4'(n % 16), block_addr(FIRST_BLOCK + 4 * n)));
+    end
+    wait_quiet(4000);
+    traffic(1000, 4'hf, FIRST_BLOCK, 1024);
+    wait_quiet(4000);
+    for (int n = 0; n < 64; n++) begin
+      void'(u_axi.read(4'(n), block_addr(FIRST_BLOCK + 16 * n), 8'd15, 3'd4, 2'b01));
+    end
+    wait_quiet(4000);
+    dram_check(FIRST_BLOCK, 1024);
   endtask
 
   // MBIST: refused in traffic, passes when quiet, both backgrounds
@@ -1817,6 +1962,21 @@ module mcdp_tb;
     if (!irq) begin
       fail("irq low with MBIST done enabled");
     end
+    reg_write(REG_IRQ_STATUS, 32'h4);
+
+    // a core reset aborts a run, clears the results, and a new start runs
+    reg_write(REG_MBIST_CTRL, 32'h00000F01);
+    wait_cycles(600);
+    reg_expect(REG_MBIST_STATUS, 32'h000000ff, 32'h0000000f, "MBIST running before the core reset");
+    rst_n = 1'b0;
+    wait_cycles(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reg_poll(REG_STATUS, 32'h100, 32'h0, 200, "core ready after a reset in MBIST");
+    reg_expect(REG_MBIST_STATUS, 32'hffffffff, 32'h0, "MBIST results after a core reset in the run");
+    reg_write(REG_MBIST_CTRL, 32'h00000F01);
+    reg_poll(REG_MBIST_STATUS, 32'h000000f0, 32'h000000f0, 2000, "MBIST done after the core reset");
+    reg_expect(REG_MBIST_STATUS, 32'hffffff0f, 32'h0, "MBIST pass after the core reset");
     reg_write(REG_IRQ_STATUS, 32'h4);
 
     // one channel in BIST holds its own requests only
@@ -1914,6 +2074,7 @@ module mcdp_tb;
     // that follows a REF waiting, so that the third write finds it busy.
     reg_write(REG_TIMING1, (TIMING1_RESET & ~32'h00003f00) | 32'h00003f00);
     apply_settings(1'b1);
+    dram_timings(TIMING0_RESET, (TIMING1_RESET & ~32'h00003f00) | 32'h00003f00);
     dram_command(32'h00000F04);
     reg_write(REG_DCMD, 32'h00230F01);
     u_regs.write(REG_DCMD, 32'h00000F03, resp);
@@ -1924,6 +2085,7 @@ module mcdp_tb;
     reg_poll(REG_DCMD, 32'h8000_0000, 32'h0, 200, "MRS done");
     reg_write(REG_TIMING1, TIMING1_RESET);
     apply_settings(1'b1);
+    dram_timings(TIMING0_RESET, TIMING1_RESET);
 
     // DRAM command at both phases of the 2:1 marker: the core reset is
     // released once on each parity of cfg_clk, which sets the marker's phase
