@@ -1,4 +1,4 @@
-# MCDP: the physical flow through placement, and the project's own targets
+# MCDP: the physical flow of both levels, and the project's own targets
 
 THREADS ?= 8
 BUILD_ROOT ?= build
@@ -6,20 +6,28 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS) BUILD_ROO
 OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
 BAD_CASE = $(BUILD_ROOT)/mcdp_chan/reports/floorplan_bad_case.txt
 
-.PHONY: all chan chan-views top ci-place check-floorplan clean-chan clean-top
+.PHONY: all chan-place chan chan-views top-place top ci-place check-floorplan clean-chan clean-top
 
 all: top
 
-# partition through placement, then its abstract and one timing view a corner
-chan:
+# Each stage runs again only when its inputs' contents change. RTL_ROOT
+# points the flow at another copy of the RTL and design descriptions.
+chan-place:
 	$(FLOW) DESIGN=mcdp_chan place
+
+# the partition to GDS, then its abstract and one timing view a corner
+chan:
+	$(FLOW) DESIGN=mcdp_chan place final
 
 chan-views: chan
 	$(FLOW) DESIGN=mcdp_chan views
 
-# the top on the partition's views
-top: chan-views
+# the top on the partition's views, to GDS with the partitions merged in
+top-place: chan-views
 	$(FLOW) DESIGN=mcdp_top place
+
+top: chan-views
+	$(FLOW) DESIGN=mcdp_top place final
 
 # CI: the partition through placement, failing on an unmatched constraint,
 # an unconstrained endpoint, an illegal macro or an unconnected supply

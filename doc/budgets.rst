@@ -23,10 +23,16 @@ to 2.3 mm, the same 1.8 ns as the corridor.
 
 A scan flop's clock-to-output and setup together take about 0.84 ns at the
 slow corner, which we split as 0.55 ns and 0.3 ns. The skew allowance of
-0.2 ns covers the difference between the top's clock arrival at a partition's
-``clk`` pin and the partition's own mean arrival at its registers. The top's
-tree must reach each ``clk`` pin earlier than its own registers by the
-partition's insertion delay, which the partition's timing view reports.
+0.2 ns covers the difference between the top's mean clock arrival at its
+registers and a partition's mean arrival at its own. The top's tree must
+therefore reach each ``clk`` pin earlier than its own registers by the
+partition's mean insertion delay. The partition's timing view gives the
+earliest and the latest register (``min_clock_tree_path`` and
+``max_clock_tree_path``, 2.08 and 2.63 ns at the slow corner for the routed
+partition), and the flow takes their midpoint, 2.36 ns, against a measured
+mean of 2.34 ns. The tree builder itself balances against the latest, so the
+flow then delays each pin by a few buffers to meet the midpoint (see the
+integration notes, section Clock trees).
 
 .. table:: Budgets in func and mbist (ns, against the mean clock arrival)
 

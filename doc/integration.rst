@@ -192,3 +192,96 @@ and a TopMetal2 trunk, 10 um wide, runs north to south over every strap of
 that grid. The trunks are joined to the straps and pins beneath them by
 TopVia2 cuts every 4 um. A VDD trunk stops short of the VSS bus and reaches
 the VDD bus through the TopMetal1 strap beneath it.
+
+Clock trees
+-----------
+
+Each partition builds its own tree from its ``clk`` pin. The root clock gate
+(``u_root_gate``) sits next to the pin and feeds the gated branch, whose
+clock gates in turn feed their register groups. The input registers, the
+refresh timer and the idle detect hang on the free branch, which the tree
+builder delays with buffers until its registers meet the gated ones. Liberty's
+fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 sinks.
+The builder moves every clock gate next to its registers, which leaves long
+enable wires behind, so the repair after the tree buffers those wires and
+sizes up the cells on the enable paths. The resizer leaves those paths alone
+otherwise.
+
+The top's ``clk`` tree has two kinds of sinks: its own registers and clock
+gates, and the four partitions' ``clk`` pins. Each pin carries the
+partition's insertion delay from its timing view (``min_clock_tree_path``
+and ``max_clock_tree_path``), and the tree builder balances the top's
+registers against the larger of the two. The partition's registers then
+arrive about half the spread of its tree earlier than the top's, so each
+partition pin gets a short chain of buffers in front of it until the pin's
+arrival plus the view's mean insertion delay (the midpoint of the two) meets
+the mean arrival of the top's registers.
+
+``cfg_clk`` clocks only the register file at the corridor's centre. Its tree
+is built on its own and then delayed at the port, with buffers between the
+port and the tree, until its registers' mean arrival meets ``clk``'s mean at
+the register bridge (``u_ctrl.u_bridge``). The 2:1 crossing is then timed as
+ordinary synchronous paths, and hold repair takes care of what is left.
+
+After the tree every stage reads the SDC with ``::clock_tree_built`` set, so
+the port budgets count from the registers' mean arrival. Setup is repaired
+at the slow corner and hold at the slow and the fast corner, in ``func``
+first and then once more in ``shift`` (``test_mode`` and ``scan_en`` at 1),
+where every clock gate is open and scan paths run between gated and free
+branches.
+
+Routing, antennas and fill
+--------------------------
+
+Signals of both levels route on Metal2 to TopMetal1. At the top, TopMetal2
+carries only the supply. The global router takes away 65% of Metal2, 50% of
+Metal3 and 15% of each layer above, which keeps Metal2 free for pin access.
+Global routing stops on an overflow and keeps its congestion map.
+
+The partition's abstract has no antenna values, so a wire into one of its
+inputs, or out of one of its outputs to a gate at the top, can break the
+rule in the GDS while ``check_antennas`` passes. The top therefore places an
+``sg13g2_antennanp`` beside every partition input and beside every gate that
+a partition output drives, before global routing. The repair of both levels
+then adds diodes and jumpers as global routing shows them, and again after
+detailed routing, until ``check_antennas`` is clean.
+
+Timing is judged on extracted parasitics as sign-off extracts them: IHP's
+nominal OpenRCX rules, the via resistances of the technology LEF, and
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+Where the routed database misses setup or hold on those figures, the repair
+runs once more on them, the nets it changed lose their wires, and the router
+routes them again. The fill cells are plain ``sg13g2_fill_*`` cells, since
+IHP's decap cells break M1.b.
+
+The GDS is streamed by KLayout from the final DEF with the kit's layer map.
+The standard cells and SRAMs come from the kit's GDS, and at the top each
+partition from its own final GDS. Pin shapes are copied to their layer's
+drawing datatype, so that a pin is metal too.
+
+Rebuilding
+----------
+
+The flow rebuilds a stage when the checksum of its inputs changes, not their
+dates: the stage's scripts, the RTL, the SDC, the pin table, the upstream
+database or view, and the values of the settings its scripts read. Each
+stage keeps its checksums in ``build/LEVEL/stamps``. A stage that writes the
+same database as before therefore leaves everything downstream alone, which
+happens when only a report or picture in its script changed. The flow can take the RTL from another
+root with ``RTL_ROOT``, for example a copy of a commit.
+
+.. table:: Stages of both levels
+
+   ==========================  ====================================================
+   Database                    Stage
+   ==========================  ====================================================
+   ``1_synth.v``               synthesis
+   ``2_1`` to ``2_3``          floorplan, scan flops, power grid
+   ``3_1`` to ``3_place``      global placement, scan chains, repair and legalizing
+   ``4_1_cts``                 clock tree, alignment of partition pins and ``cfg_clk``
+   ``4_2_func``, ``4_cts``     repair after the tree, in ``func``, then ``shift``
+   ``5_1_grt``                 global route, repair, antennas
+   ``5_2_route``               detailed route, antennas
+   ``5_3_eco``                 repair on extracted parasitics, rerouting what changed
+   ``6_final``                 fill, DEF, extraction, timing of every mode, GDS, views
+   ==========================  ====================================================

@@ -9,6 +9,12 @@ SC_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SC_LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SC_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# port budgets against the mean clock arrival, sourced by the SDC
+ARRIVAL_TCL = /opt/signoff/sdc.tcl
 
 # the SRAMs come from the kit, the platform has only the one-port ones
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -16,6 +22,7 @@ SRAM_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 SRAM_LIBS_SLOW = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIBS_TYP = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 SRAM_LIBS_FAST = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # synthesis
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -34,3 +41,27 @@ MIN_ROUTING_LAYER = Metal2
 PLACE_DENSITY = 0.60
 SETUP_MARGIN = 0.05
 MAX_WIRE_LENGTH = 400
+
+# clock tree: Liberty's fanout limit of 8 binds clock nets too
+CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 100
+
+# Repair after the tree: setup at the slow corner, with a margin for what
+# routing takes, and hold at both. The final timing covers every mode.
+MODES = func mbist shift
+CTS_SETUP_MARGIN = 0.3
+ECO_SETUP_MARGIN = 0.1
+HOLD_MARGIN = 0.05
+HOLD_BUFFER_PERCENT = 30
+
+# routing: Metal2 and Metal3 kept free for pin access
+LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+ROUTE_ITERATIONS = 64
+
+# antennas and fill; IHP's decap cells break M1.b, so plain fill only
+ANTENNA_CELL = sg13g2_antennanp
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN = 15
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

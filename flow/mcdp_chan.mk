@@ -1,11 +1,12 @@
 # Partition mcdp_chan, hardened once and placed four times at the top
 
 # RTL files as the design description lists them
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcdp_chan.json"))["files"]))')
+DESIGN_FILES = $(addprefix $(RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_ROOT)/designs/mcdp_chan.json"))["files"]))'))
 SDC_FILE = constraints/mcdp_chan.sdc
 CLOCK_PERIOD_PS = 7500
 BLACK_BOXES =
 MACRO_VIEWS =
+MACRO_GDS =
 
 # floorplan
 DIE_WIDTH = 1176
@@ -23,7 +24,13 @@ MACRO_HALO = 10
 WQ_PATTERN = *wq*
 RB_PATTERN = *rb*
 
-# routing layers and supply
+# clock tree: the partition's own, with its root gate
+CLOCK_ALIGN =
+CTS_SCRIPTS =
+MAX_DISPLACEMENT =
+
+# routing layers and supply; signals stop at SIGNAL_TOP_LAYER
+SIGNAL_TOP_LAYER = TopMetal1
 MAX_ROUTING_LAYER = TopMetal1
 SUPPLY_PIN_LAYER = TopMetal1
 STRAP_PITCH = 75.99

@@ -1,11 +1,12 @@
 # Top level mcdp_top with four placed copies of mcdp_chan
 
 # RTL files as the design description lists them
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcdp_top.json"))["files"]))')
+DESIGN_FILES = $(addprefix $(RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_ROOT)/designs/mcdp_top.json"))["files"]))'))
 SDC_FILE = constraints/mcdp_top.sdc
 CLOCK_PERIOD_PS = 7500
 BLACK_BOXES = mcdp_chan
 MACRO_VIEWS = $(BUILD_ROOT)/mcdp_chan/mcdp_chan
+MACRO_GDS = $(BUILD_ROOT)/mcdp_chan/6_final.gds
 
 # floorplan
 DIE_WIDTH = 4883.04
@@ -19,7 +20,16 @@ PARTITION_SOUTH = 315
 PARTITION_CHANNEL = 39.84
 PARTITION_HALO = 5
 
-# routing layers and supply
+# clock tree: cfg_clk follows clk's latency at the register bridge, and
+# buffers no larger than buf_8 keep the corridor's centre from filling up
+CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+CLOCK_ALIGN = cfg_clk clk u_ctrl.u_bridge.*
+CLOCK_ALIGN_CELL = sg13g2_buf_8
+MAX_DISPLACEMENT = 600 600
+CTS_SCRIPTS = flow/scripts/clock_align.tcl
+
+# routing layers and supply; signals stop at SIGNAL_TOP_LAYER
+SIGNAL_TOP_LAYER = TopMetal1
 MAX_ROUTING_LAYER = TopMetal2
 SUPPLY_PIN_LAYER = TopMetal2
 STRAP_PITCH = 75.99

@@ -1,16 +1,23 @@
 source flow/scripts/load.tcl
 
-# one corner in this session
+# One corner in this session: with several loaded, every view gets the slow
+# corner's clock-to-output.
 set corner $::env(CORNER)
 read_libs $corner
-read_db $build/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-estimate_parasitics -placement
+read_db $build/6_final.odb
 
-# The model would count the clock port's driver and source latency into
-# every arc; the top's own tree gives them instead.
-set_drive 0 [get_ports clk]
+# The view's arcs must not count the ports' driving cells, which the top
+# brings itself: the SDC is read with set_driving_cell turned off.
+set ::clock_tree_built 1
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
+set_propagated_clock [all_clocks]
+read_corner_spefs $build/6_final $corner
+
+# the top's own tree gives the source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 

@@ -56,6 +56,4 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Rows/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-set die [$block getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 1200 $reports/placement.png
+layout_image placement

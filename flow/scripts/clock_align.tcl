@@ -1,0 +1,115 @@
+# Clock arrivals that the tree builder can't see to, made up by buffers:
+#   each partition's clk pin gets the top's mean register arrival less the
+#   partition's own mean insertion delay, from its view;
+#   the follower clock of CLOCK_ALIGN gets the leader's mean arrival at the
+#   registers that its pattern names (cfg_clk, clk's at the register bridge),
+#   so that the crossing is timed as ordinary synchronous paths.
+lassign $::env(CLOCK_ALIGN) follower leader pattern
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(CLOCK_ALIGN_CELL)]
+set lines {}
+
+# mean of the registers' clock pins that the pattern names, partitions aside
+proc mean_arrival {clock pattern} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match $pattern $name] || [lsearch -exact $::env(PARTITIONS) [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    set sum [expr {$sum + [pin_arrival $pin]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock matches $pattern"
+  }
+  return [expr {$sum / $count}]
+}
+
+# midway between the early and the late rising arrival
+proc pin_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# a buffer between an iterm and the net that fed it, or between a port and
+# every load of its net
+proc insert_buffer_before {block master term name x y} {
+  set old [$term getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {[catch {$term getInst}]} {
+    foreach iterm [$old getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } else {
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm A] connect $old
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffers go in batches: the step is the mean delay that a buffer has added
+# so far, and a batch stays short of the gap, so the chain never overshoots.
+proc delay_to {block master term prefix x y measure target} {
+  set start [uplevel #0 $measure]
+  set arrival $start
+  set count 0
+  set batch [expr {$target - $start > 0.05 ? 1 : 0}]
+  while {$batch > 0 && $count < 100} {
+    for {set i 0} {$i < $batch} {incr i} {
+      insert_buffer_before $block $master $term ${prefix}_$count $x $y
+      incr count
+    }
+    global_connect
+    estimate_parasitics -placement
+    set arrival [uplevel #0 $measure]
+    set step [expr {max(0.02, ($arrival - $start) / $count)}]
+    set batch [expr {min(10, int(floor(($target - $arrival) / $step)))}]
+  }
+  return [list $start $arrival $count]
+}
+
+# partitions, against the mean of the top's own registers
+if {$::env(PARTITIONS) ne ""} {
+  set handle [open [lindex $::env(MACRO_VIEWS) 0]_slow.lib]
+  set view [read $handle]
+  close $handle
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view]
+  if {[llength $paths] != 4} {
+    error "the partition's view gives no clock tree path"
+  }
+  set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+  set registers [mean_arrival $leader *]
+  foreach name $::env(PARTITIONS) {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $leader]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {[$box yMin] - 4000}]
+    lassign [delay_to $block $master $iterm ${name}_clk_align $x $y "pin_arrival \[get_pins $name/$leader\]" \
+      [expr {$registers - $insertion}]] start arrival count
+    lappend lines [format "%s/%s: %.3f ns to %.3f ns with %d buffers (registers %.3f ns, insertion %.3f ns)" \
+      $name $leader $start $arrival $count $registers $insertion]
+  }
+}
+
+# the follower clock at its port
+set port [$block findBTerm $follower]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - 4000)}]
+set target [mean_arrival $leader $pattern]
+lassign [delay_to $block $master $port ${follower}_align [$pin_box xMin] $y [list mean_arrival $follower *] $target] \
+  start arrival count
+lappend lines [format "%s: %.3f ns to %.3f ns with %d buffers (%s at %s %.3f ns)" \
+  $follower $start $arrival $count $leader $pattern $target]
+
+puts [join $lines \n]
+set handle [open $reports/clock_align.txt w]
+puts $handle [join $lines \n]
+close $handle

@@ -1,0 +1,79 @@
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route {slow fast}
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Placement estimates for the nets that repair makes or changes, the
+# extracted parasitics for every other one.
+estimate_parasitics -placement
+read_corner_spefs $build/5_2_route
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold_paths.txt
+stage_summary 5_3_eco_before "routed, extracted, before repair"
+
+set repaired 0
+if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Buffers are neither removed nor pins swapped, so that every wire that
+  # stays still ends on the pins it was routed to.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  detailed_placement
+
+  # new, resized and moved cells lose the wires of their nets
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  puts "ECO: [llength $touched] nets rerouted"
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set round 0
+  while {[check_antennas] && $round < $::env(ANTENNA_ITERATIONS)} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    incr round
+  }
+  global_connect
+  set repaired [llength $touched]
+}
+
+set markers 0
+if {$repaired && [file exists $reports/eco_drc.rpt]} {
+  set handle [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+stage_summary 5_3_eco "repaired on extracted parasitics (changed nets estimated)" \
+  [list "nets rerouted" $repaired "router violations" $markers "antenna violations" [ant::antenna_violation_count]]
+
+save_stage 5_3_eco
+if {$markers > 0} {
+  error "$markers routing violations remain after the repair, see $reports/eco_drc.rpt"
+}

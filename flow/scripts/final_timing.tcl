@@ -1,0 +1,16 @@
+source flow/scripts/load.tcl
+
+# one mode a session, both corners, on the extracted final database
+set ::clock_tree_built 1
+set mode $::env(MODE)
+load_stage 6_final {slow fast}
+read_corner_spefs $build/6_final
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/final_${mode}_setup.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/final_${mode}_hold.txt
+set violators [report_check_types -max_slew -max_capacitance -max_fanout -violators]
+stage_summary final_$mode "final, mode $mode" [list "slew, cap, fanout" \
+  [expr {[string trim $violators] eq "" ? "clean" : "see final_${mode}_electrical.txt"}]]
+set handle [open $reports/final_${mode}_electrical.txt w]
+puts $handle $violators
+close $handle

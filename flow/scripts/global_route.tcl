@@ -1,0 +1,103 @@
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_stage 4_cts {slow fast}
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The partition's abstract has no antenna values, so a wire into one of its
+# inputs, or out of one of its outputs to a gate here, can break the rule in
+# the GDS while check_antennas passes. Each such input and each gate that a
+# partition drives gets a diode beside it.
+if {$::env(PARTITIONS) ne ""} {
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set protected {}
+  foreach name $::env(PARTITIONS) {
+    set partition [$block findInst $name]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend protected $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend protected $load
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach iterm $protected {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set diode [odb::dbInst_create $block $diode_master "partition_diode_$count"]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr count
+  }
+  puts "antenna diodes beside the partitions: $count"
+  global_connect
+  detailed_placement
+  check_placement
+}
+
+# Metal2 and Metal3 are kept free for pin access. At the top, TopMetal2 is
+# left to the supply.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc congestion_image {name} {
+  gui::clear_highlights -1
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing rebuild
+  layout_image $name
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+}
+
+# an overflow stops the stage, with the map and the database kept
+pin_access
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose} message]} {
+  congestion_image 5_1_grt_failed
+  save_stage 5_1_grt_failed
+  error $message
+}
+estimate_parasitics -global_routing
+stage_summary 5_1_grt_before "global route, before repair"
+
+# repair on global-route parasitics, only where the tree's slack is gone
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+# Antennas as far as global routing shows them. The jumpers and diodes cost
+# some delay, but timing can't be repaired after them in this session: the
+# estimator then stops with EST-0104.
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement
+estimate_parasitics -global_routing
+check_antennas -report_file $reports/grt_antennas.txt
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/grt_hold_paths.txt
+stage_summary 5_1_grt "global route, repaired"
+congestion_image 5_1_grt
+
+save_stage 5_1_grt
