@@ -66,3 +66,14 @@ made from.
      - not routed
      - 803,033
      - T1 and T2
+   * - R1
+     - ``mcdp_chan``
+     - ``c3bff78``, the routing flow of the next commit
+     - GDS, sign-off run
+     - -0.363 (flow), -0.813 (sign-off)
+     - -3.010 (flow)
+     - -0.084 (fast, sign-off)
+     - none
+     - 0
+     - 520,655
+     - R1

@@ -12,17 +12,20 @@ partition, `mcdp_chan`, and 16 two-port SRAM macros.
 ![mcdp_top after placement, run T2](runs/images/t2_mcdp_top_place.png)
 
 The design is **not signed off**. Both levels are placed with positive setup
-slack at the slow corner. The clock trees, routing, GDS and the whole
-sign-off run are still to come, so most targets below are not measured yet.
+slack at the slow corner, and the partition has been routed to GDS once (run
+R1, on the RTL of `c3bff78`), where the sign-off command passed DRC, LVS,
+routing, antennas, equivalence and crossings and failed setup by 0.81 ns.
+The top is not routed yet, so most targets below are not measured.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | +0.657 ns partition and +0.084 ns top, placed with ideal clocks | runs P2 and T2 |
-| hold, slow and fast corners | >= 0 ns | not measured, no clock tree in a recorded run | |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `29767fa` |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `29767fa` |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition -0.813 ns routed and extracted (53 endpoints); top +0.084 ns placed with ideal clocks | runs R1 and T2 |
+| hold, slow and fast corners | >= 0 ns | partition -0.084 ns at the fast corner (35 endpoints on SRAM address pins); top not measured | run R1 |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `ee1502a` |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `ee1502a` |
 | idle standard-cell power | <= 15% of full load | not measured | |
 | one channel busy | <= 40% of full load | not measured | |
 | flops behind clock gates | >= 90% | 97.4% of the partition's flops in synthesis. The top's share is not counted yet. | synthesis at `29767fa` |
@@ -53,9 +56,15 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
 
 CI (`.ci/run`) checks that the generated files match their generators, runs
-`make test`, takes the partition through placement and builds its views,
-synthesizes the top, runs `signoff run --early` on both levels and finishes
-with `make check-floorplan`.
+`make test`, takes the partition through placement, synthesizes the top, runs
+`signoff run --early` on both levels and finishes with `make
+check-floorplan`. The partition's timing views come from its routed database,
+which CI does not build, so the top's early check in CI cannot trace paths
+into the partitions and says so in a note. `make checks` runs the project's
+own checks (flat timing, scan shift, four-state reset, power ratios, clock
+gate share, SRAM enables, IR sum, pin order, March C- on the netlist) on the
+final databases, and `make checks-cases` shows each of them rejecting its bad
+input from `tests/cases/`.
 
 ## Layout of the repository
 
@@ -66,7 +75,7 @@ with `make check-floorplan`.
 | `murphi/` | protocol models of the channel's ordering and merge rules |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script per stage |
-| `signoff/` | sign-off configurations and locked limits |
+| `signoff/` | sign-off configurations, locked limits and the open items (`pending`) |
 | `designs/` | design descriptions for the sign-off command, written by `scripts/gen_designs.py` |
 | `doc/` | the plan, the interface specification, integration notes, port budgets, the design review and the test plan |
 | `runs/` | the run table, run records and layout pictures |
@@ -75,13 +84,13 @@ with `make check-floorplan`.
 
 ## Status
 
-Done so far are the specification and its review table, the Murphi models,
-the RTL of both levels, the testbench and placement of both levels. The
-sign-off runs of the functional checks made just before commit `29767fa`
-passed all 11 testbench runs on both levels and the mutant check at the top.
-The partition's mutant check failed there, with 83.3% of mutants caught
-against a limit of 85%. Coverage passed at the top at `a571aaf`.
+Done: the specification and its review table, the Murphi models, the RTL of
+both levels, the testbench (all 11 runs pass on both levels), the mutant
+check at both levels (partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of
+20 at `ee1502a`), coverage at both levels, placement of both levels, and one
+routed partition (run R1) with a whole sign-off run.
 
-Still open are the partition's mutant score, the clock trees, routing, GDS
-and the whole sign-off run at both levels, the project's own checks on the
-final netlists, the power and IR figures, and RTL freeze.
+Open: the partition's setup, hold and electrical misses of run R1; a routed
+partition on the current RTL; the top's clock trees, routing and GDS; the
+whole sign-off run of the top; the project's own checks on final netlists;
+the power and IR figures; and RTL freeze, which is not declared.
