@@ -41,7 +41,7 @@ The clock tree reaches the 4,180 registers at 2.17 to 2.67 ns at the slow
 corner and 0.98 to 1.20 ns at the fast one.
 
 The sign-off command then ran on this database (``signoff run
-signoff/mcdp_chan.toml``, stopped once every check but ``rtl`` had reported).
+signoff/mcdp_chan.toml``, stopped before ``rtl``, ``goals``, ``levels``, ``faults`` and ``record`` had reported).
 These lines are its own:
 
 ::
