@@ -69,6 +69,15 @@ module mcdp_merge
   output logic               empty
 );
 
+  // Check bytes of each data byte alone. The code is linear, so stage 2
+  // adds these up for the bytes it replaces, and stage 1 takes them from
+  // the words it captures, which keeps the check tree out of stage 2.
+  function automatic logic [3:0][15:0] lane_checks(input logic [31:0] data);
+    for (int k = 0; k < 4; k++) begin
+      lane_checks[k] = rs_checks(data & (32'h000000ff << (8 * k)));
+    end
+  endfunction
+
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   // entry state
@@ -98,7 +107,11 @@ module mcdp_merge
   logic [15:0] stage_fix;
   logic        stage_poison;
   logic [3:0]  stage_strb;
+  logic [3:0]  stage_keep;
+  logic [3:0][15:0] stage_data_checks;
+  logic [3:0][15:0] stage_syndrome_checks;
   logic [31:0] copy_data;
+  logic [3:0][15:0] copy_checks;
   logic [3:0]  copy_strb;
   logic        copy_poison;
   logic        copy_covered;
@@ -273,6 +286,11 @@ module mcdp_merge
   // takes the stage 2 result instead of the entry register.
   assign bypass = stage_write && (stage_entry == capture_entry) && (stage_word == capture_word);
 
+  // the strobes that the copy takes, which also give stage 2 its byte select
+  logic [3:0] copy_strb_next;
+
+  assign copy_strb_next = bypass ? result_strb : word_strb[capture_entry[ENTRY_BITS-1:0]][capture_word];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -293,21 +311,26 @@ module mcdp_merge
     stage_entry <= capture_entry;
     stage_word <= capture_word;
     stage_data <= old_valid ? old_data[31:0] : new_data[31:0];
+    stage_data_checks <= lane_checks(old_valid ? old_data[31:0] : new_data[31:0]);
+    stage_syndrome_checks <= lane_checks(old_valid ? {4{old_syndrome[7:0]}} : 32'h00000000);
     stage_checks <= old_valid ? old_data[47:32] : new_data[47:32];
     stage_syndrome <= old_valid ? old_syndrome : 16'h0000;
     stage_position <= old_valid ? old_position : 6'h00;
     stage_fix <= old_valid ? old_fix : 16'h0000;
-    stage_poison <= new_poison;
+    stage_poison <= !old_valid && new_poison;
     stage_strb <= new_strb;
+    stage_keep <= old_valid ? ~copy_strb_next : new_strb;
     if (bypass) begin
       copy_data <= result_word[31:0];
-      copy_strb <= result_strb;
+      copy_checks <= lane_checks(result_word[31:0]);
+      copy_strb <= copy_strb_next;
       copy_poison <= result_poison;
       copy_covered <= result_covered;
       copy_loaded <= result_loaded;
     end else begin
       copy_data <= word_data[capture_entry[ENTRY_BITS-1:0]][capture_word][31:0];
-      copy_strb <= word_strb[capture_entry[ENTRY_BITS-1:0]][capture_word];
+      copy_checks <= lane_checks(word_data[capture_entry[ENTRY_BITS-1:0]][capture_word][31:0]);
+      copy_strb <= copy_strb_next;
       copy_poison <= word_poison[capture_entry[ENTRY_BITS-1:0]][capture_word];
       copy_covered <= word_covered[capture_entry[ENTRY_BITS-1:0]][capture_word];
       copy_loaded <= word_loaded[capture_entry[ENTRY_BITS-1:0]][capture_word];
@@ -324,6 +347,7 @@ module mcdp_merge
   logic [3:0]  keep_base;
   logic [31:0] merged;
   logic [31:0] delta;
+  logic [15:0] delta_checks;
   logic        new_full;
   logic        new_none;
 
@@ -340,16 +364,29 @@ module mcdp_merge
   // Old data fills the bytes the entry has not been written in; new data
   // replaces the bytes it strobes. A new lane without strobes changes
   // nothing and is not written back.
-  assign base_data = stage_old ? corrected : stage_data;
-  assign base_checks = stage_old ? (stage_checks ^ stage_fix) : stage_checks;
-  assign base_poison = !stage_old && stage_poison;
-  assign keep_base = stage_old ? ~copy_strb : stage_strb;
+  // A new word enters stage 1 with no syndrome, position or fix and an old
+  // word with no poison, so the base needs no select on stage_old, and the
+  // bytes it keeps are chosen in stage 1: stage_old alone would otherwise
+  // fan out to every byte select and check of the result.
+  assign base_data = corrected;
+  assign base_checks = stage_checks ^ stage_fix;
+  assign base_poison = stage_poison;
+  assign keep_base = stage_keep;
   assign stage_write = stage_valid && (stage_old || !new_none);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       merged[8 * k +: 8] = keep_base[k] ? base_data[8 * k +: 8] : copy_data[8 * k +: 8];
       delta[8 * k +: 8] = keep_base[k] ? 8'h00 : (base_data[8 * k +: 8] ^ copy_data[8 * k +: 8]);
+    end
+  end
+
+  always_comb begin
+    delta_checks = 16'h0000;
+    for (int k = 0; k < 4; k++) begin
+      if (!keep_base[k]) begin
+        delta_checks = delta_checks ^ stage_data_checks[k] ^ copy_checks[k] ^ (stage_position[k + 2] ? stage_syndrome_checks[k] : 16'h0000);
+      end
     end
   end
 
@@ -367,7 +404,7 @@ module mcdp_merge
   assign result_strb = stage_old ? copy_strb : (copy_strb | stage_strb);
   assign result_covered = copy_covered || (!stage_old && new_full);
   assign result_loaded = copy_loaded || stage_old;
-  assign result_word = {base_checks ^ rs_checks(delta) ^ ((result_poison != base_poison) ? RS_POISON : 16'h0000), merged};
+  assign result_word = {base_checks ^ delta_checks ^ ((result_poison != base_poison) ? RS_POISON : 16'h0000), merged};
 
   // error events of old words
   logic event_clk;
@@ -463,6 +500,10 @@ module mcdp_merge
       assert (!alloc_en || !valid[alloc_entry[ENTRY_BITS-1:0]]);
       assert (!stage_valid || (valid[stage_entry[ENTRY_BITS-1:0]] && !sending[stage_entry[ENTRY_BITS-1:0]]));
       assert (!(stage_valid && stage_old) || !copy_loaded);
+      assert (!stage_valid || stage_old || (stage_position == 6'h00 && stage_fix == 16'h0000 && stage_syndrome == 16'h0000));
+      assert (!stage_valid || !stage_old || !stage_poison);
+      assert (!stage_valid || keep_base == (stage_old ? ~copy_strb : stage_strb));
+      assert (!stage_valid || delta_checks == rs_checks(delta));
       assert (!me_sent_en || sending[me_sent_entry[ENTRY_BITS-1:0]]);
       assert (!me_rd_en || me_rd_entry < 5'(ENTRIES));
       assert (!me_rd_en || sending[me_rd_entry[ENTRY_BITS-1:0]]);

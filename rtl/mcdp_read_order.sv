@@ -68,14 +68,35 @@ module mcdp_read_order #(
     assign entries[e] = entry;
   end
 
-  // head entry
+  // Head entry, held in a register of its own: the 64-way select would
+  // otherwise sit ahead of the pop, whose wires cross the corridor twice.
+  // The register loads the entry behind the head on a pop, or the pushed
+  // entry where that is the one to become the head.
   logic [13:0]           head;
   logic [1:0]            head_channel;
   logic [3:0]            head_id;
   logic                  head_last;
   logic [6:0]            head_term;
+  logic [POINTER_BITS:0] read_next;
+  logic                  head_from_push;
+  logic                  head_load;
+  logic                  head_clk;
 
-  assign head = entries[read_pointer[POINTER_BITS-1:0]];
+  assign read_next = read_pointer + 1'b1;
+  assign head_from_push = push && (pop ? (write_pointer == read_next) : (write_pointer == read_pointer));
+  assign head_load = pop || head_from_push;
+
+  mcdp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_from_push ? {push_channel, push_id, push_last, push_term} : entries[read_next[POINTER_BITS-1:0]];
+  end
+
   assign head_channel = head[13:12];
   assign head_id = head[11:8];
   assign head_last = head[7];
@@ -103,13 +124,18 @@ module mcdp_read_order #(
   logic                  skid_valid;
   logic [162:0]          skid;
 
-  assign pop = (write_pointer != read_pointer) && beat_valid[head_channel] && !skid_valid;
+  // The select comes from registers alone, so each pop is formed beside its
+  // width converter.
+  logic [3:0]            beat_select;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      beat_pop[c] = pop && (head_channel == 2'(c));
+      beat_select[c] = (write_pointer != read_pointer) && !skid_valid && (head_channel == 2'(c));
     end
   end
+
+  assign beat_pop = beat_select & beat_valid;
+  assign pop = |beat_pop;
 
   // R register and skid register
   logic                  out_free;
@@ -162,6 +188,14 @@ module mcdp_read_order #(
       push_ready <= count_next != (POINTER_BITS + 1)'(ENTRIES);
       skid_valid <= skid_valid ? !out_free : skid_load;
       axi_rvalid <= out_load || (axi_rvalid && !out_free);
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      assert ((write_pointer == read_pointer) || (head == entries[read_pointer[POINTER_BITS-1:0]]));
     end
   end
 
