@@ -5,14 +5,14 @@ JOBS ?= 8
 
 .PHONY: test test-chan test-top top-synth model codes designs
 
-# functional sign-off checks of both levels: lock, design, bench, mutants
+# functional sign-off checks of both levels: lock, design, bench, coverage, mutants
 test: test-chan test-top
 
 test-chan:
-	$(SIGNOFF) run signoff/mcdp_chan.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-test/mcdp_chan
+	$(SIGNOFF) run signoff/mcdp_chan.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-test/mcdp_chan
 
 test-top:
-	$(SIGNOFF) run signoff/mcdp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-test/mcdp_top
+	$(SIGNOFF) run signoff/mcdp_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-test/mcdp_top
 
 # the top's synthesis alone, for its early sign-off check in CI
 top-synth:

@@ -234,9 +234,13 @@ Routing, antennas and fill
 --------------------------
 
 Signals of both levels route on Metal2 to TopMetal1. At the top, TopMetal2
-carries only the supply. The global router takes away 65% of Metal2, 50% of
-Metal3 and 15% of each layer above, which keeps Metal2 free for pin access.
-Global routing stops on an overflow and keeps its congestion map.
+carries only the supply. In the partition the global router takes away 65%
+of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free
+for pin access. The top's corridor is a wiring channel first: with the same
+figures its centre overflowed on Metal3 and Metal5 (23,400 edges after one
+pass), so the top takes away only 50% of Metal2, 20% of Metal3 and 10 to 15%
+above (1,600 edges after one pass). Global routing stops on an overflow and
+keeps its congestion map.
 
 The partition's abstract has no antenna values, so a wire into one of its
 inputs, or out of one of its outputs to a gate at the top, can break the
@@ -249,6 +253,10 @@ detailed routing, until ``check_antennas`` is clean.
 Timing is judged on extracted parasitics as sign-off extracts them: IHP's
 nominal OpenRCX rules, the via resistances of the technology LEF, and
 capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+The estimates before routing use the same via resistances and scaling on the
+platform's wire figures. With the platform's own figures (2 ohm a via, no
+scaling) the partition read -0.03 ns at global route and -0.81 ns once routed
+and extracted; with ours it read -0.47 ns at global route.
 Where the routed database misses setup or hold on those figures, the repair
 runs once more on them, the nets it changed lose their wires, and the router
 routes them again. The fill cells are plain ``sg13g2_fill_*`` cells, since

@@ -8,7 +8,8 @@ SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SC_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SC_LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SC_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+PLATFORM_RC = $(PLATFORM_DIR)/setRC.tcl
+RC_TCL = flow/scripts/rc.tcl
 RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 SC_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -41,6 +42,10 @@ MIN_ROUTING_LAYER = Metal2
 PLACE_DENSITY = 0.60
 SETUP_MARGIN = 0.05
 MAX_WIRE_LENGTH = 400
+# Slew and capacitance are repaired to this share (%) below Liberty's limits,
+# since routed wires and antenna diodes load nets beyond the estimates: in
+# run R1, SRAM outputs reached 82.6 fF against 64 and diode pins 2.97 ns.
+ELECTRICAL_MARGIN = 20
 
 # clock tree: Liberty's fanout limit of 8 binds clock nets too
 CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
@@ -52,6 +57,7 @@ CTS_BUF_DISTANCE = 100
 # routing takes, and hold at both. The final timing covers every mode.
 MODES = func mbist shift
 CTS_SETUP_MARGIN = 0.3
+GRT_SETUP_MARGIN = 0.3
 ECO_SETUP_MARGIN = 0.1
 HOLD_MARGIN = 0.05
 HOLD_BUFFER_PERCENT = 30

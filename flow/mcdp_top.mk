@@ -28,7 +28,11 @@ CLOCK_ALIGN_CELL = sg13g2_buf_8
 MAX_DISPLACEMENT = 600 600
 CTS_SCRIPTS = flow/scripts/clock_align.tcl
 
-# routing layers and supply; signals stop at SIGNAL_TOP_LAYER
+# routing layers and supply; signals stop at SIGNAL_TOP_LAYER. The
+# corridor's centre needs the horizontal layers: with the partition's
+# adjustments Metal3 and Metal5 overflowed there (23,400 edges), with these
+# 1,600 after a single pass.
+LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
 SIGNAL_TOP_LAYER = TopMetal1
 MAX_ROUTING_LAYER = TopMetal2
 SUPPLY_PIN_LAYER = TopMetal2

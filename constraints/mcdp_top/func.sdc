@@ -1,16 +1,18 @@
 # functional mode
 
-# test mode off: clock gates follow their enables, reset synchronizers work
-set_case_analysis 0 [get_ports test_mode]
-
-# The flow leaves scan_en free, so that shift paths get hold repair at the
-# core period; sign-off holds it at its functional value.
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair at the core period and both nets get buffered against the slew
+# limit; sign-off holds them at their functional values.
 if {[info exists ::env(FLOW_SDC)]} {
-  # scan_en changes only for shift, at 40 ns, so the flow gives its paths
-  # five core periods for setup and keeps their hold check on the launch edge
-  set_multicycle_path -setup 5 -from [get_ports scan_en]
-  set_multicycle_path -hold 4 -end -from [get_ports scan_en]
+  # scan_en changes only for shift, at 40 ns, and test_mode only between
+  # modes, so the flow gives their paths five core periods for setup and
+  # keeps their hold check on the launch edge
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -end -from [get_ports {scan_en test_mode}]
 } else {
+  # test mode off: clock gates follow their enables, reset synchronizers work
+  set_case_analysis 0 [get_ports test_mode]
+
   # scan shift off: flops capture their functional inputs
   set_case_analysis 0 [get_ports scan_en]
 }

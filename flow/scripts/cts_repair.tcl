@@ -64,6 +64,53 @@ proc upsize_gate_enables {margin {rounds 10}} {
   puts "clock-gate enable paths: $sized cells sized up"
 }
 
+# repair_timing can string dozens of rebuffer cells along one side path and
+# then fail on it. Chains of at least the given length are taken out again,
+# and the paths repaired once more without new buffers.
+proc remove_buffer_chains {length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set chained [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set chained [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  dict for {start load} $next {
+    if {[dict exists $chained $start]} {
+      continue
+    }
+    set chain [list $start]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "rebuffer chains of $length or more: [llength $names] buffers removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # The port budgets follow the tree: with the flag set, the SDC counts them
 # from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -79,7 +126,7 @@ set legalize [expr {$::env(MAX_DISPLACEMENT) eq "" ? {} : [list -max_displacemen
 # The tree builder moves each clock gate to its registers, which leaves long
 # enable wires behind: buffer them first.
 if {$mode eq "func"} {
-  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
   detailed_placement {*}$legalize
   estimate_parasitics -placement
 }
@@ -90,6 +137,10 @@ if {$mode eq "func"} {
 # count.
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+  if {[remove_buffer_chains 6]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+  }
   upsize_gate_enables $::env(CTS_SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -30,12 +30,14 @@ if {[file exists $reports/route_drc.rpt]} {
   close $handle
 }
 set antenna_nets [ant::antenna_violation_count]
-stage_summary 5_2_route "detailed route" [list "router violations" $markers "antenna repair rounds" $round \
+estimate_parasitics -global_routing
+stage_summary 5_2_route "detailed route, timing on global-route estimates" [list "router violations" $markers "antenna repair rounds" $round \
   "antenna violations" $antenna_nets]
 
 # routing, without the supply
 gui::clear_highlights -1
 gui::set_display_controls "*" visible true
+gui::set_display_controls "Heat Maps/*" visible false
 gui::set_display_controls "Rows/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false

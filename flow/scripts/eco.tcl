@@ -19,10 +19,11 @@ if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_c
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Buffers are neither removed nor pins swapped, so that every wire that
-  # stays still ends on the pins it was routed to.
+  # Setup is repaired by sizing alone: rebuffering here needs global routes
+  # for every net and stops with RSZ-0074 on a routed database.
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -skip_pin_swap -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
 

@@ -25,6 +25,7 @@ stage_summary 6_final "routed and filled, extracted, func"
 # layout pictures: everything, then the clock nets alone
 gui::clear_highlights -1
 gui::set_display_controls "*" visible true
+gui::set_display_controls "Heat Maps/*" visible false
 gui::set_display_controls "Rows/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false

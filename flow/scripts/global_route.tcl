@@ -75,11 +75,12 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -conges
 estimate_parasitics -global_routing
 stage_summary 5_1_grt_before "global route, before repair"
 
-# repair on global-route parasitics, only where the tree's slack is gone
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# repair on global-route parasitics, keeping a margin for what detailed
+# routing and extraction take
+if {[sta::worst_slack_cmd max] < $::env(GRT_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
@@ -90,6 +91,17 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 # some delay, but timing can't be repaired after them in this session: the
 # estimator then stops with EST-0104.
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+
+# The diodes load the long nets they sit on: slew and capacitance are
+# repaired again with them in place. After the antenna repair,
+# repair_design stops with EST-0104 on global-route parasitics, so it runs
+# on placement estimates.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
 global_connect
 check_placement
 estimate_parasitics -global_routing

@@ -4,8 +4,9 @@ load_stage 3_2_stitched
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# electrical repair, then legal placement
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+# a buffer at every port, then electrical repair and legal placement
+buffer_ports
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 global_connect
 detailed_placement
 check_placement
