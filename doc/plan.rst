@@ -301,9 +301,13 @@ core cycles.
 Each partition's clock passes a root clock gate that is closed while the
 partition has no command, no return data, no refresh due and no MBIST run. The
 input buffers, the idle detect and the DFI formatter stay on the free branch.
-The formatter has a gate of its own, outside which only its refresh timer,
-its DFI input and command registers and the wait after a command stay free,
-because a software command can go out in the cycle its request arrives. Each
+The formatter has a gate of its own, outside which only the low four bits of
+its refresh timer, its command register, the read-data valid and the wait
+after a command stay free, because a software command can go out in the
+cycle its request arrives. The timer's upper bits, the DFI address and bank
+and the read-data register have small gates of their own that open on a
+borrow, a command and an outstanding burst. At the top, the write response
+unit runs on a gate that is open while a burst is in its table. Each
 gate's enable is launched from a register placed beside the gate, because a
 gate near the root leaves its enable less than a period after the leaf
 clocks. Below the root gate every register group with an enable has its own

@@ -40,11 +40,26 @@ module mcdp_bresp #(
   localparam int BURSTS = 1 << TAG_BITS;
   localparam int ENTRIES = 1 << QUEUE_BITS;
 
+  // The whole unit runs on a gate that is open while a burst is in the
+  // table, arriving, or waiting for BREADY. A beat, its tag and its write
+  // status all belong to a burst still in the table, because the burst
+  // completes only once every queue has popped its tags.
+  logic [TAG_BITS:0]   head;
+  logic [TAG_BITS:0]   tail;
+  logic                table_clk;
+
+  mcdp_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(alloc_valid || (head != tail) || axi_bvalid),
+    .test_enable(test_mode),
+    .gated_clk(table_clk)
+  );
+
   // write status, registered at the top
   logic [3:0]          status_valid;
   logic [3:0]          status_uncorr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_valid <= 4'b0000;
       status_uncorr <= 4'b0000;
@@ -77,7 +92,7 @@ module mcdp_bresp #(
       logic [TAG_BITS-1:0] tag;
 
       mcdp_clock_gate u_gate (
-        .clk(clk),
+        .clk(table_clk),
         .enable(push && (write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(e))),
         .test_enable(test_mode),
         .gated_clk(entry_clk)
@@ -90,7 +105,7 @@ module mcdp_bresp #(
       assign tags[e] = tag;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
@@ -108,8 +123,6 @@ module mcdp_bresp #(
   end
 
   // burst table
-  logic [TAG_BITS:0]   head;
-  logic [TAG_BITS:0]   tail;
   logic [3:0]          ids [BURSTS];
   logic [BURSTS-1:0]   error;
   logic [BURSTS-1:0]   finished;
@@ -124,7 +137,7 @@ module mcdp_bresp #(
     logic [3:0] id;
 
     mcdp_clock_gate u_gate (
-      .clk(clk),
+      .clk(table_clk),
       .enable(alloc && (alloc_tag == TAG_BITS'(b))),
       .test_enable(test_mode),
       .gated_clk(id_clk)
@@ -182,7 +195,7 @@ module mcdp_bresp #(
   assign complete = (head != tail) && finished[head_tag] && (&clear);
   assign respond = complete && (!axi_bvalid || axi_bready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
@@ -206,7 +219,7 @@ module mcdp_bresp #(
   logic                response_clk;
 
   mcdp_clock_gate u_response_gate (
-    .clk(clk),
+    .clk(table_clk),
     .enable(respond),
     .test_enable(test_mode),
     .gated_clk(response_clk)

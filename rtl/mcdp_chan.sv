@@ -5,8 +5,9 @@
 // Returned words go to the return buffer and the read converter, or back into
 // their merge entry. Everything but the input buffers, the formatter and the
 // idle detect runs on a root clock gate that closes while the channel has
-// nothing to do. The formatter has a gate of its own, which leaves only its
-// refresh timer, DFI registers and command wait on the free clock.
+// nothing to do. The formatter has a gate of its own, which leaves only the
+// low bits of its refresh timer, its command register, the read-data valid
+// and the command wait on the free clock.
 module mcdp_chan #(
   parameter int MERGE_ENTRIES = 8
 ) (

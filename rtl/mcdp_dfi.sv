@@ -225,6 +225,7 @@ module mcdp_dfi (
     .clk,
     .gated_clk,
     .rst_n,
+    .test_mode,
     .cfg_trefi,
     .cfg_ref_en,
     .refresh_issued(refresh_go),
@@ -525,6 +526,7 @@ module mcdp_dfi (
     .clk,
     .gated_clk,
     .rst_n,
+    .test_mode,
     .cfg_rdlat,
     .accept(returns_open),
     .push(commit_read),
@@ -610,14 +612,32 @@ module mcdp_dfi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command <= CMD_DESELECT;
-      dfi_address <= 13'd0;
-      dfi_bank <= 2'd0;
       dcmd_ack <= 1'b0;
     end else begin
       command <= command_next;
+      dcmd_ack <= dcmd_go;
+    end
+  end
+
+  // Address and bank hold through a deselect, so they load only with a
+  // command. The enable is the command decode itself, because a software
+  // command can go out in the cycle its request arrives.
+  logic address_clk;
+
+  mcdp_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(command_next != CMD_DESELECT),
+    .test_enable(test_mode),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfi_address <= 13'd0;
+      dfi_bank <= 2'd0;
+    end else begin
       dfi_address <= address_next;
       dfi_bank <= bank_next;
-      dcmd_ack <= dcmd_go;
     end
   end
 

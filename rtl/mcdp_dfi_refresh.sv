@@ -3,6 +3,7 @@ module mcdp_dfi_refresh (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [15:0] cfg_trefi,
   input  logic        cfg_ref_en,
   input  logic        refresh_issued,
@@ -19,14 +20,36 @@ module mcdp_dfi_refresh (
   logic [3:0]  owed;
 
   // interval, on the free clock
+  logic reload;
+
   assign tick = cfg_ref_en && (interval_count <= 16'd1);
-  assign interval_next = (!cfg_ref_en || tick) ? cfg_trefi : interval_count - 16'd1;
+  assign reload = !cfg_ref_en || tick;
+  assign interval_next = reload ? cfg_trefi : interval_count - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      interval_count <= 16'd0;
+      interval_count[3:0] <= 4'd0;
     end else begin
-      interval_count <= interval_next;
+      interval_count[3:0] <= interval_next[3:0];
+    end
+  end
+
+  // The upper bits change only on a reload or a borrow out of the lower
+  // four, so they run on a gate that is open once in 16 cycles.
+  logic upper_clk;
+
+  mcdp_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(reload || (interval_count[3:0] == 4'd0)),
+    .test_enable(test_mode),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_count[15:4] <= 12'd0;
+    end else begin
+      interval_count[15:4] <= interval_next[15:4];
     end
   end
 

@@ -6,6 +6,7 @@ module mcdp_dfi_return (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [3:0]  cfg_rdlat,
   input  logic        accept,
 
@@ -52,7 +53,7 @@ module mcdp_dfi_return (
     end
   end
 
-  // DFI input register, on the free clock
+  // DFI input registers, the valid on the free clock
   logic        input_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,10 +64,6 @@ module mcdp_dfi_return (
     end
   end
 
-  always_ff @(posedge clk) begin
-    ret_data <= dfi_rddata;
-  end
-
   // destinations of outstanding bursts
   logic       route_merge [DEPTH];
   logic [5:0] route_slot [DEPTH];
@@ -74,6 +71,22 @@ module mcdp_dfi_return (
   logic [2:0] tail;
   logic [3:0] count;
   logic       pop;
+
+  // The data register loads only while a burst is outstanding. A word that
+  // arrives with none outstanding is dropped by ret_valid anyway, and the
+  // last word of a burst is taken before its pop lowers the count.
+  logic data_clk;
+
+  mcdp_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(count != 4'd0),
+    .test_enable(test_mode),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ret_data <= dfi_rddata;
+  end
 
   assign full = (count == 4'(DEPTH));
   assign ret_valid = input_valid && accept && (count != 4'd0);
