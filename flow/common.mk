@@ -65,6 +65,12 @@ HOLD_BUFFER_PERCENT = 30
 # routing: Metal2 and Metal3 kept free for pin access
 LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ROUTE_ITERATIONS = 64
+GRT_ITERATIONS = 50
+
+# An overflow or a router violation stops the flow; a level may let its
+# first pass go on to GDS, so that sign-off counts what is left.
+GRT_ALLOW_CONGESTION = 0
+ROUTE_ALLOW_VIOLATIONS = 0
 
 # antennas and fill; IHP's decap cells break M1.b, so plain fill only
 ANTENNA_CELL = sg13g2_antennanp

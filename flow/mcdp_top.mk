@@ -29,10 +29,18 @@ MAX_DISPLACEMENT = 600 600
 CTS_SCRIPTS = flow/scripts/clock_align.tcl
 
 # routing layers and supply; signals stop at SIGNAL_TOP_LAYER. The
-# corridor's centre needs the horizontal layers: with the partition's
-# adjustments Metal3 and Metal5 overflowed there (23,400 edges), with these
-# 1,600 after a single pass.
-LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
+# corridor is a wiring channel whose horizontal layers run out first: after
+# one pass the partition's adjustments left 23,400 edges over, adjustments
+# of 0.5, 0.2, 0.15 and 0.1 left 4,481 (2,774 on Metal3, 1,408 on Metal5),
+# and these 851.
+LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.05
+
+# The first pass goes on to GDS with whatever overflow and router
+# violations remain. Each overflow round that frees a clock net's
+# non-default rule starts the count again, so the rounds are fewer here.
+GRT_ITERATIONS = 15
+GRT_ALLOW_CONGESTION = 1
+ROUTE_ALLOW_VIOLATIONS = 1
 SIGNAL_TOP_LAYER = TopMetal1
 MAX_ROUTING_LAYER = TopMetal2
 SUPPLY_PIN_LAYER = TopMetal2

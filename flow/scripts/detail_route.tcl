@@ -46,6 +46,6 @@ gui::set_display_controls "Nets/Ground" visible false
 layout_image 5_2_route
 
 save_stage 5_2_route
-if {$markers > 0} {
+if {$markers > 0 && !$::env(ROUTE_ALLOW_VIOLATIONS)} {
   error "$markers routing violations remain, see $reports/route_drc.rpt"
 }

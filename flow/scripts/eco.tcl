@@ -48,7 +48,7 @@ if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_c
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}[expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   puts "ECO: [llength $touched] nets rerouted"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
@@ -75,6 +75,6 @@ stage_summary 5_3_eco "repaired on extracted parasitics (changed nets estimated)
   [list "nets rerouted" $repaired "router violations" $markers "antenna violations" [ant::antenna_violation_count]]
 
 save_stage 5_3_eco
-if {$markers > 0} {
+if {$markers > 0 && !$::env(ROUTE_ALLOW_VIOLATIONS)} {
   error "$markers routing violations remain after the repair, see $reports/eco_drc.rpt"
 }

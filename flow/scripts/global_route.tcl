@@ -65,9 +65,12 @@ proc congestion_image {name} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
 
-# an overflow stops the stage, with the map and the database kept
+# An overflow stops the stage, with the map and the database kept, unless
+# GRT_ALLOW_CONGESTION lets a first pass go on to count what is left.
+set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 pin_access
-if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose} message]} {
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $::env(GRT_ITERATIONS) \
+  -verbose {*}$allow} message]} {
   congestion_image 5_1_grt_failed
   save_stage 5_1_grt_failed
   error $message
@@ -83,7 +86,7 @@ if {[sta::worst_slack_cmd max] < $::env(GRT_SETUP_MARGIN) || [sta::worst_slack_c
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$allow
   estimate_parasitics -global_routing
 }
 
@@ -101,7 +104,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt {*}$allow
 global_connect
 check_placement
 estimate_parasitics -global_routing
