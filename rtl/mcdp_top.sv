@@ -496,9 +496,56 @@ module mcdp_top (
     logic        write_req_take;
     logic        write_req_partial;
     logic [21:0] write_req_burst;
+    logic        write_busy;
+    logic        write_arrive;
+    logic        read_arrive;
+    logic        read_push;
+    logic [6:0]  read_count;
+    logic        settle;
+    logic        port_enable;
+    logic        port_clk;
+
+    // Port clock gate. Every enable term comes from registers in the
+    // corridor or in the port, none from the partition. A write beat can
+    // only arrive while the fold stage leaves towards this channel, which
+    // is a superset of in_valid without the fault logic. Reads are counted
+    // from their push into the order queue to their pop, so the words from
+    // the partition always find the gate open. settle gives the ready
+    // registers their first edge after reset.
+    assign write_arrive = done_valid && (done_channel == 2'(c));
+    assign read_arrive = read_beat_valid && order_ready && (read_beat_channel == 2'(c));
+    assign read_push = read_arrive && read_port_ready[c];
+    assign port_enable = settle || write_arrive || write_busy || req_valid[c] || read_arrive || (read_count != 7'd0);
+
+    mcdp_clock_gate u_gate (
+      .clk(clk),
+      .enable(port_enable),
+      .test_enable(test_mode),
+      .gated_clk(port_clk)
+    );
+
+    // reads in flight, at most the 64 entries of the order queue
+    always_ff @(posedge port_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        settle <= 1'b1;
+        read_count <= 7'd0;
+      end else begin
+        settle <= 1'b0;
+        read_count <= read_count + 7'(read_push) - 7'(read_pop[c]);
+      end
+    end
+
+    // checks
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+      end else begin
+        assert (!rd_valid[c] || (read_count != 7'd0));
+        assert (!write_beat_valid[c] || write_arrive);
+      end
+    end
 
     mcdp_width_wr u_width_wr (
-      .clk(clk),
+      .clk(port_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
       .in_valid(write_beat_valid[c]),
@@ -514,14 +561,15 @@ module mcdp_top (
       .wd_valid(wd_valid[c]),
       .wd_ready(wd_ready[c]),
       .wd_word(wd_word[c]),
-      .wd_strb(wd_strb[c])
+      .wd_strb(wd_strb[c]),
+      .busy(write_busy)
     );
 
     mcdp_top_req u_req (
-      .clk(clk),
+      .clk(port_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
-      .read_valid(read_beat_valid && order_ready && (read_beat_channel == 2'(c))),
+      .read_valid(read_arrive),
       .read_ready(read_port_ready[c]),
       .read_burst(read_beat_burst),
       .write_valid(write_req_valid),
@@ -536,7 +584,7 @@ module mcdp_top (
     );
 
     mcdp_width_rd u_width_rd (
-      .clk(clk),
+      .clk(port_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
       .rd_valid(rd_valid[c]),

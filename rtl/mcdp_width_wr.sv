@@ -25,7 +25,10 @@ module mcdp_width_wr (
   output logic         wd_valid,
   input  logic         wd_ready,
   output logic [38:0]  wd_word,
-  output logic [3:0]   wd_strb
+  output logic [3:0]   wd_strb,
+
+  // a slot or word still held
+  output logic         busy
 );
 
   logic [1:0]   used;
@@ -97,6 +100,9 @@ module mcdp_width_wr (
     wd_word <= words[data_slot][39*lane +: 39];
     wd_strb <= strb[data_slot][4*lane +: 4];
   end
+
+  // Every state change needs a used slot, a held word or a beat taken in.
+  assign busy = (|used) || wd_valid;
 
   // slot state
   logic [1:0]   used_next;
