@@ -54,11 +54,13 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 
 # Repair after the tree: setup at the slow corner, with a margin for what
-# routing takes, and hold at both. The final timing covers every mode.
+# routing takes, and hold at both. The final timing covers every mode. The
+# ECO's margin is as wide, because the nets it reroutes come back slower:
+# with 0.1 ns, run R4 went from +0.059 ns before the ECO to -0.123 after.
 MODES = func mbist shift
 CTS_SETUP_MARGIN = 0.3
 GRT_SETUP_MARGIN = 0.3
-ECO_SETUP_MARGIN = 0.1
+ECO_SETUP_MARGIN = 0.3
 HOLD_MARGIN = 0.05
 HOLD_BUFFER_PERCENT = 30
 
