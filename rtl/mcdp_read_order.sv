@@ -191,10 +191,15 @@ module mcdp_read_order #(
     end
   end
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Checks, from the first reset on. The core reset follows the clock, so
+  // before it the registers hold whatever they powered up with; the flag
+  // has an initial value for simulation and no load in the netlist.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert ((write_pointer == read_pointer) || (head == entries[read_pointer[POINTER_BITS-1:0]]));
     end
   end

@@ -535,10 +535,13 @@ module mcdp_top (
       end
     end
 
-    // checks
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    // checks, from the first core reset on, as in the read ordering
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-      end else begin
+        checking <= 1'b1;
+      end else if (checking) begin
         assert (!rd_valid[c] || (read_count != 7'd0));
         assert (!write_beat_valid[c] || write_arrive);
       end
