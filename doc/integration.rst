@@ -236,11 +236,15 @@ Routing, antennas and fill
 Signals of both levels route on Metal2 to TopMetal1. At the top, TopMetal2
 carries only the supply. In the partition the global router takes away 65%
 of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free
-for pin access. The top's corridor is a wiring channel first: with the same
-figures its centre overflowed on Metal3 and Metal5 (23,400 edges after one
-pass), so the top takes away only 50% of Metal2, 20% of Metal3 and 10 to 15%
-above (1,600 edges after one pass). Global routing stops on an overflow and
-keeps its congestion map.
+for pin access. The top's corridor is a wiring channel first, and its
+horizontal layers run out before anything else. With the partition's figures
+it overflowed by 23,400 edges after one pass, with 50%, 20%, 15% and 10% by
+4,481 (2,774 on Metal3 and 1,408 on Metal5, over most of the corridor's
+length). The top therefore takes away 35% of Metal2, 5% of Metal3, 10% of
+Metal4, nothing of Metal5 and 5% of TopMetal1, which left 851 edges after
+one pass. Global routing of the partition stops on an overflow and keeps its
+congestion map. The top's first pass goes on with whatever overflow and
+router violations remain, so that sign-off can count them.
 
 The partition's abstract has no antenna values, so a wire into one of its
 inputs, or out of one of its outputs to a gate at the top, can break the
@@ -254,9 +258,9 @@ Timing is judged on extracted parasitics as sign-off extracts them: IHP's
 nominal OpenRCX rules, the via resistances of the technology LEF, and
 capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 The estimates before routing use the same via resistances and scaling on the
-platform's wire figures. With the platform's own figures (2 ohm a via, no
-scaling) the partition read -0.03 ns at global route and -0.81 ns once routed
-and extracted; with ours it read -0.47 ns at global route.
+platform's wire figures. Even so, the partition loses about 0.2 to 0.5 ns
+from global route to extraction on its merge paths (run R2: +0.03 to
+-0.48 ns), so every repair after the tree keeps a 0.3 ns setup margin.
 Where the routed database misses setup or hold on those figures, the repair
 runs once more on them, the nets it changed lose their wires, and the router
 routes them again. The fill cells are plain ``sg13g2_fill_*`` cells, since

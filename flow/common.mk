@@ -68,6 +68,7 @@ HOLD_BUFFER_PERCENT = 30
 LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ROUTE_ITERATIONS = 64
 GRT_ITERATIONS = 50
+GRT_CLOCK_NDR = 1
 
 # An overflow or a router violation stops the flow; a level may let its
 # first pass go on to GDS, so that sign-off counts what is left.

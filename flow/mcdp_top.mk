@@ -35,10 +35,16 @@ CTS_SCRIPTS = flow/scripts/clock_align.tcl
 # and these 851.
 LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.05
 
+# At global route the top's misses are clock-gate enables that repair can't
+# reach: setup repair there made no step in 10 minutes on 520 endpoints, so
+# it runs with a margin far below any slack, and hold repair alone acts.
+GRT_SETUP_MARGIN = -10
+
 # The first pass goes on to GDS with whatever overflow and router
 # violations remain. Each overflow round that frees a clock net's
 # non-default rule starts the count again, so the rounds are fewer here.
 GRT_ITERATIONS = 15
+GRT_CLOCK_NDR = 0
 GRT_ALLOW_CONGESTION = 1
 ROUTE_ALLOW_VIOLATIONS = 1
 SIGNAL_TOP_LAYER = TopMetal1

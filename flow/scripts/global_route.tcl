@@ -65,6 +65,17 @@ proc congestion_image {name} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
 
+# Where the level has no room for the tree's wide rules, they go before
+# routing: the top's router freed them net by net, and routed again after
+# each, for over 15 minutes.
+if {!$::env(GRT_CLOCK_NDR)} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # An overflow stops the stage, with the map and the database kept, unless
 # GRT_ALLOW_CONGESTION lets a first pass go on to count what is left.
 set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
