@@ -12,8 +12,46 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold_paths.txt
 stage_summary 5_3_eco_before "routed, extracted, before repair"
 
+# Drivers of pins over their slew limit, each sized up a step. Routed
+# wires can take a net past the limit that repair kept it inside: run R5
+# left two SRAM enable pins at 0.602 ns against 0.595.
+proc upsize_slew_drivers {} {
+  report_check_types -max_slew -violators > $::env(REPORTS)/eco_slew.txt
+  set handle [open $::env(REPORTS)/eco_slew.txt]
+  set lines [split [read $handle] \n]
+  close $handle
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  set sized 0
+  foreach name [lsort -unique $drivers] {
+    set cell [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*)_(\d+)$} $cell -> base drive]} {
+      continue
+    }
+    set bigger {}
+    foreach candidate [get_lib_cells */${base}_*] {
+      if {[regexp "^${base}_(\\d+)\$" [get_name $candidate] -> size] && $size > $drive
+          && [get_name $candidate] ni $::env(DONT_USE_CELLS)} {
+        lappend bigger [list $size [get_name $candidate]]
+      }
+    }
+    if {[llength $bigger]} {
+      replace_cell $name [lindex [lsort -integer -index 0 $bigger] 0 1]
+      incr sized
+    }
+  }
+  puts "slew: $sized drivers sized up"
+}
+
 set repaired 0
-if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0
+    || [sta::max_slew_violation_count] > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -25,6 +63,7 @@ if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_c
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
     -skip_pin_swap -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  upsize_slew_drivers
   detailed_placement
 
   # new, resized and moved cells lose the wires of their nets
