@@ -40,6 +40,11 @@ LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.05
 # it runs with a margin far below any slack, and hold repair alone acts.
 GRT_SETUP_MARGIN = -10
 
+# The ECO after routing repairs hold and slew only, for the same reason,
+# and the router stops after 32 rounds on this first pass.
+ECO_SETUP_MARGIN = -10
+ROUTE_ITERATIONS = 32
+
 # The first pass goes on to GDS with whatever overflow and router
 # violations remain. Each overflow round that frees a clock net's
 # non-default rule starts the count again, so the rounds are fewer here.
