@@ -15,7 +15,13 @@ route $::env(ROUTE_ITERATIONS)
 # Each round of antenna repair reroutes the nets it touched.
 set round 0
 while {[check_antennas] && $round < $::env(ANTENNA_ITERATIONS)} {
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  if {[catch {repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
+    if {!$::env(GRT_ALLOW_CONGESTION)} {
+      error $message
+    }
+    puts "antenna repair stopped: $message"
+    break
+  }
   global_connect
   route $::env(ROUTE_ITERATIONS)
   incr round

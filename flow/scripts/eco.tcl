@@ -95,7 +95,13 @@ if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_c
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set round 0
   while {[check_antennas] && $round < $::env(ANTENNA_ITERATIONS)} {
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    if {[catch {repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
+      if {!$::env(GRT_ALLOW_CONGESTION)} {
+        error $message
+      }
+      puts "antenna repair stopped: $message"
+      break
+    }
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     incr round

@@ -104,7 +104,15 @@ if {[sta::worst_slack_cmd max] < $::env(GRT_SETUP_MARGIN) || [sta::worst_slack_c
 # Antennas as far as global routing shows them. The jumpers and diodes cost
 # some delay, but timing can't be repaired after them in this session: the
 # estimator then stops with EST-0104.
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+# Where congestion is allowed, the repair's own reroute can still stop on
+# it (GRT-0232, at the top): what it leaves goes to the repair after
+# detailed routing.
+if {[catch {repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
+  if {!$::env(GRT_ALLOW_CONGESTION)} {
+    error $message
+  }
+  puts "antenna repair stopped: $message"
+}
 global_connect
 
 # The diodes load the long nets they sit on: slew and capacitance are
