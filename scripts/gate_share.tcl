@@ -38,14 +38,14 @@ set seen [dict create]
 while {[llength $queue]} {
   set queue [lassign $queue pin]
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+  if {$net eq "" || $net eq "NULL" || [dict exists $seen [get_full_name $net]]} {
     continue
   }
   dict set seen [get_full_name $net] 1
   set pins [$net connected_pin_iterator]
   while {[$pins has_next]} {
     set load [$pins next]
-    if {![$load is_leaf] || [get_property $load direction] ne "input"} {
+    if {[$load is_top_level_port] || ![$load is_leaf] || [get_property $load direction] ne "input"} {
       continue
     }
     set cell [get_property [$load instance] ref_name]
