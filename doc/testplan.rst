@@ -348,3 +348,10 @@ leaves changes to them as survivors.
    * - which of a read and a write waiting at one channel goes first, and
        which ready merged write goes first
      - the specification leaves both open, so only the timing changes
+   * - the merge's partial checks of the copy held at all ones
+     - not explained yet, so counted as a weakness of the bench. With an
+       even number of replaced bytes the four partial checks cancel, and why
+       the odd cases, which would mark the word as poisoned, go unseen has
+       not been traced, nor whether the merge's own assertion, which
+       compares the partial checks with the whole check tree, is active in
+       the mutant check's runs.

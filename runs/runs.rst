@@ -77,3 +77,69 @@ made from.
      - 0
      - 520,655
      - R1
+   * - R2
+     - ``mcdp_chan``
+     - ``eeb1e4b`` without the partial checks, flow of ``4c142cf`` in part
+     - GDS, sign-off ``slack`` and ``electrical``
+     - +0.193
+     - 0
+     - +0.047 (fast)
+     - none
+     - 0
+     - 526,443
+     - R2 and R3
+   * - R3
+     - ``mcdp_chan``
+     - ``eeb1e4b``, ``4c142cf``
+     - GDS
+     - +0.406
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0
+     - 550,387
+     - R2 and R3
+   * - R4
+     - ``mcdp_chan``
+     - ``ca47b8e``, ``adb040b``
+     - GDS, whole sign-off run
+     - -0.123
+     - -0.123
+     - +0.048 (fast)
+     - none
+     - 0
+     - 551,336
+     - R4 to R6
+   * - R5
+     - ``mcdp_chan``
+     - ``ca47b8e``, ``bd867a7``
+     - GDS, whole sign-off run
+     - +0.173
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0
+     - 551,367
+     - R4 to R6
+   * - T3
+     - ``mcdp_top`` on R4's and R5's views
+     - ``da308cd``, ``9a43648``
+     - global route; detailed route not finished
+     - -2.300 (global route)
+     - -180.2
+     - -0.118 (slow), -0.091 (fast)
+     - none after global route
+     - not routed
+     - 1,020,371
+     - T3
+   * - R6
+     - ``mcdp_chan``
+     - ``ca47b8e``, ``9a43648``
+     - GDS, whole sign-off run
+     - +0.128
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0
+     - 551,371
+     - R4 to R6

@@ -9,30 +9,34 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top after placement, run T2](runs/images/t2_mcdp_top_place.png)
+![mcdp_chan routed and signed off, run R6](runs/images/r6_mcdp_chan_final.png)
 
-The design is **not signed off**. Both levels are placed with positive setup
-slack at the slow corner, and the partition has been routed to GDS once (run
-R1, on the RTL of `c3bff78`), where the sign-off command passed DRC, LVS,
-routing, antennas, equivalence and crossings and failed setup by 0.81 ns.
-The top is not routed yet, so most targets below are not measured.
+The design is **not signed off** as a whole. The partition `mcdp_chan` is
+routed to GDS on the frozen RTL and its whole sign-off run gives SIGNOFF
+PASS (run R6). The top, with four placed copies of the partition, has been
+taken through its clock trees and global routing without overflow, misses
+setup on clock-gate enable paths, and is not yet detail-routed (run T3).
 `signoff/pending` lists every open item with its figure.
+
+RTL freeze is declared at `da308cd`. From there on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition -0.813 ns routed and extracted (53 endpoints); top +0.084 ns placed with ideal clocks | runs R1 and T2 |
-| hold, slow and fast corners | >= 0 ns | partition -0.084 ns at the fast corner (35 endpoints on SRAM address pins); top not measured | run R1 |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `ee1502a` |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `ee1502a` |
-| idle standard-cell power | <= 15% of full load | not measured | |
-| one channel busy | <= 40% of full load | not measured | |
-| flops behind clock gates | >= 90% | 97.4% of the partition's flops in synthesis. The top's share is not counted yet. | synthesis at `29767fa` |
-| SRAM enabled without an access | never | Each memory enable is the access itself in the RTL wrapper. Not checked on a netlist yet. | |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | not measured | |
-| partition utilization | 52% | 50.6% placed (cells and macros over the core) | run P2 |
-| partition cells | about 16,500 | about 17,000 without buffers at synthesis, with `MERGE_ENTRIES` at 8 | run P2 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.128 ns routed and extracted, every mode; top -2.300 ns at global route (TNS -180.2 ns), not yet routed | runs R6 and T3 |
+| hold, slow and fast corners | >= 0 ns | partition +0.048 ns (fast corner); top -0.118 ns at global route | runs R6 and T3 |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `da308cd` |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `da308cd` |
+| idle standard-cell power | <= 15% of full load | 11.6%, an estimate without parasitics or the top's clock tree | partition of R5 in the top of T3, placed |
+| one channel busy | <= 40% of full load | 37.6%, the same estimate | partition of R5 in the top of T3, placed |
+| flops behind clock gates | >= 90% | 98.9% (partitions 99.2%, top 98.3%) | partition of R5 in the top of T3, placed |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | partition of R5 in the top of T3, placed |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.47% at full load (5.6 mV); top not measured | run R6 |
+| partition utilization | 52% | 57.6% (cells and macros over the core) | run R6 |
+| partition cells | about 16,500 | 17,900 logic cells and 4,352 flops in synthesis, 28,626 placed with scan, tree and repair | run R6 |
 
 ## Tools
 
@@ -46,7 +50,7 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 
 | command | what it does |
 |---|---|
-| `make test` | `signoff run --only lock,design,bench,mutants` on both levels |
+| `make test` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make chan-place`, `make top-place` | the flow of a level through placement, under `build/` |
 | `make chan`, `make top` | the flow of a level to GDS, the top on the partition's views |
 | `make chan-views` | the partition's abstract and its timing view at each corner |
@@ -85,12 +89,13 @@ input from `tests/cases/`.
 ## Status
 
 Done: the specification and its review table, the Murphi models, the RTL of
-both levels, the testbench (all 11 runs pass on both levels), the mutant
-check at both levels (partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of
-20 at `ee1502a`), coverage at both levels, placement of both levels, and one
-routed partition (run R1) with a whole sign-off run.
+both levels (frozen at `da308cd`), the testbench (all 11 runs pass on both
+levels), coverage and mutants at both levels in CI, the partition routed to
+GDS and signed off (run R6), and the project's own scan
+shift, four-state, pin order, gate share, SRAM enable and March C- checks on
+the partition's final netlist inside the top's placed netlist.
 
-Open: the partition's setup, hold and electrical misses of run R1; a routed
-partition on the current RTL; the top's clock trees, routing and GDS; the
-whole sign-off run of the top; the project's own checks on final netlists;
-the power and IR figures; and RTL freeze, which is not declared.
+Open: the top's clock-gate enable and bridge paths, its detailed routing, GDS and
+whole sign-off run (run T3 stopped in detailed routing); flat timing, the
+power ratios with parasitics and the IR sum, which need the top's final
+database. `signoff/pending` gives each with its figure.
