@@ -7,6 +7,8 @@ named in the last column. Timing is at the slow corner (1.08 V, 125 C) with
 clocks are ideal, so hold is shown only as a guide to the repair to come.
 Area is standard-cell area without macros. The commits are those the run was
 made from.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run of each
+level and is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +126,7 @@ made from.
    * - T3
      - ``mcdp_top`` on R4's and R5's views
      - ``da308cd``, ``9a43648``
-     - global route; detailed route not finished
+     - global route; detailed route stopped at 16,695 violations
      - -2.300 (global route)
      - -180.2
      - -0.118 (slow), -0.091 (fast)

@@ -7,8 +7,8 @@ through placement, the clock trees, repair and global routing, on the RTL of
 run R4. Run R5 rewrote them during T3's clock tree stage, so the later
 stages read R5's views, which differ from R4's only by the ECO inside the
 partition. Detailed
-routing started at 17:36 and had not finished when this record was
-written: its first rounds left 73,393, 35,125, then 33,419 violations.
+routing started at 17:36 and was stopped after its fourth round, which left
+16,695 violations (73,393, 35,125 and 33,419 before it).
 Extraction, the ECO, fill, the GDS and the top's sign-off run are not done.
 
 The flow's figures at each stage, slow corner with 5% OCV:
