@@ -67,6 +67,8 @@ HOLD_BUFFER_PERCENT = 30
 # routing: Metal2 and Metal3 kept free for pin access
 LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 ROUTE_ITERATIONS = 64
+ROUTE_ANTENNA_ROUNDS = 5
+ECO_REPAIR = 1
 GRT_ITERATIONS = 50
 GRT_CLOCK_NDR = 1
 

@@ -40,10 +40,17 @@ LAYER_ADJUSTMENTS = Metal2 0.35 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.05
 # it runs with a margin far below any slack, and hold repair alone acts.
 GRT_SETUP_MARGIN = -10
 
-# The ECO after routing repairs hold and slew only, for the same reason,
-# and the router stops after 32 rounds on this first pass.
+# The ECO after routing would repair hold and slew only, for the same reason.
 ECO_SETUP_MARGIN = -10
-ROUTE_ITERATIONS = 32
+
+# The corridor is short of horizontal tracks, and the router's rounds stall
+# there: run T3 went from 63,312 violations to 35,120, 33,419, 16,695 and
+# 13,469 at 8 to 13 minutes a round. The first pass stops after four
+# rounds, skips the antenna rounds and the ECO (each would rerun the router
+# over those violations), and leaves what remains to sign-off.
+ROUTE_ITERATIONS = 4
+ROUTE_ANTENNA_ROUNDS = 0
+ECO_REPAIR = 0
 
 # The first pass goes on to GDS with whatever overflow and router
 # violations remain. Each overflow round that frees a clock net's

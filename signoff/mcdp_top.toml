@@ -1,9 +1,15 @@
 include = "signoff/mcdp_top.limits.toml"
 design = "designs/mcdp_top.json"
 
-# where the flow builds; -D build=FOLDER points a run at another
+# The top holds about 50,000 cells of its own and four partitions, so
+# every tool gets three times its usual time.
+patience = 3
+
+# where the flow builds; -D build=FOLDER points a run at another, and
+# -D chan_signoff=FOLDER at the partition's whole sign-off run
 [vars]
 build = "build"
+chan_signoff = "build/signoff/mcdp_chan"
 
 [files]
 synth = "$build/mcdp_top/1_synth.v"
@@ -36,6 +42,7 @@ name = "mcdp_chan"
 lef = "$build/mcdp_chan/mcdp_chan.lef"
 gds = "$build/mcdp_chan/6_final.gds"
 lib = { slow = "$build/mcdp_chan/mcdp_chan_slow.lib", typical = "$build/mcdp_chan/mcdp_chan_typ.lib", fast = "$build/mcdp_chan/mcdp_chan_fast.lib" }
+report = "$chan_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

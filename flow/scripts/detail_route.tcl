@@ -14,7 +14,7 @@ route $::env(ROUTE_ITERATIONS)
 
 # Each round of antenna repair reroutes the nets it touched.
 set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_ITERATIONS)} {
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   if {[catch {repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
     if {!$::env(GRT_ALLOW_CONGESTION)} {
       error $message

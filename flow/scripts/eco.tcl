@@ -50,8 +50,8 @@ proc upsize_slew_drivers {} {
 }
 
 set repaired 0
-if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0
-    || [sta::max_slew_violation_count] > 0} {
+if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_cmd min] < 0
+    || [sta::max_slew_violation_count] > 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -94,7 +94,7 @@ if {[sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack_c
     -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set round 0
-  while {[check_antennas] && $round < $::env(ANTENNA_ITERATIONS)} {
+  while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
     if {[catch {repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
       if {!$::env(GRT_ALLOW_CONGESTION)} {
         error $message
