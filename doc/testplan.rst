@@ -115,7 +115,8 @@ Runs
    * - ``ordering``
      - directed hazard cases, listed below
      - data of every read, B order, no hang (watchdog), DRAM contents;
-       prints the cycles of each O4 burst
+       prints the cycles of each O4 burst; the error log and counters after
+       the join race
    * - ``core_reset``
      - a 64-cycle and a 3-cycle core reset in mid-traffic; the short one
        takes effect after the read enables of an RD on channel 1 and ends
@@ -269,6 +270,17 @@ The review findings and the cases of the second reading are those of
      - ``ordering``
      - a read issued 0 to 23 cycles after a partial write's B, sweeping the
        cycle in which the merged write leaves
+   * - join race
+     - ``ordering``
+     - P1 strobes lane 1, and P2 joins its entry with the W beat held 0 to
+       23 cycles, once with all-zero data and old words and once with
+       random ones. P2 strobes lane 0 whole and lane 3 without its top
+       byte. At one delay P2's lane 0 enters the merge just before the old
+       word 0, and at another the old word 3 just before P2's lane 3, so
+       the merge takes entry bytes from a word it is writing in that
+       cycle. Every read and the DRAM contents are checked, and the error
+       log and both counters must match the model, because a wrong stored
+       check byte reads back as a corrected error with the right data
    * - AXI4 bursts
      - ``ordering``, ``workload``
      - WRAP4 from the middle of its window, FIXED with two beats, narrow
@@ -316,7 +328,9 @@ one cycle inside a channel are counted without their kind.
 
 Some internal conditions are never reached in functional use, or change
 nothing at the ports, so no run can check them. The sign-off mutant check
-leaves changes to them as survivors.
+leaves changes to them as survivors. Note that it simulates the RTL without
+its assertions, so a mutant is caught only at the ports or in the DRAM
+contents.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +362,3 @@ leaves changes to them as survivors.
    * - which of a read and a write waiting at one channel goes first, and
        which ready merged write goes first
      - the specification leaves both open, so only the timing changes
-   * - the merge's partial checks of the copy held at all ones
-     - not explained yet, so counted as a weakness of the bench. With an
-       even number of replaced bytes the four partial checks cancel, and why
-       the odd cases, which would mark the word as poisoned, go unseen has
-       not been traced, nor whether the merge's own assertion, which
-       compares the partial checks with the whole check tree, is active in
-       the mutant check's runs.

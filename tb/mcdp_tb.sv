@@ -1640,6 +1640,43 @@ module mcdp_tb;
     void'(u_axi.read(4'd8, block_addr(block) + 28'h30, 8'd3, 3'd4, 2'b10));
     void'(u_axi.read(4'd8, block_addr(block + 8), 8'd2, 3'd4, 2'b00));
     wait_quiet(1000);
+
+    // Join racing the old data: P2 joins P1's entry with its W beat held 0
+    // to 23 cycles, so that its lanes meet the old words in both orders.
+    // P2 strobes lane 0 whole and lane 3 without its top byte, which leaves
+    // bytes of the entry word in both lanes. The first pass has all-zero
+    // data, because a check bit stuck at one hides under random data half
+    // the time.
+    reg_poll(REG_STATUS, 32'h0f0, 32'h0f0, 400, "channels idle before the join race");
+    for (int pass = 0; pass < 2; pass++) begin
+      errlog_clear();
+      for (int delay = 0; delay < 24; delay++) begin
+        target = FIRST_BLOCK + 4096 + 128 * pass + 4 * delay + delay % 4;
+        for (int k = 0; k < 4; k++) begin
+          dram_place(block_word(target, k), rs_encode(pass == 0 ? 32'h0 : random32()));
+        end
+        data = (pass == 0) ? '0 : random_beat();
+        started = u_axi.w_beats;
+        void'(write_one(4'd11, block_addr(target), data, 16'h00f0, good_user(block_addr(target), data)));
+        while (u_axi.w_beats == started) begin
+          @(posedge clk);
+        end
+        u_axi.w_hold = 1'b1;
+        data = (pass == 0) ? '0 : random_beat();
+        void'(write_one(4'd12, block_addr(target), data, 16'h700f, good_user(block_addr(target), data)));
+        wait_cycles(delay);
+        u_axi.w_hold = 1'b0;
+        wait_quiet(1000);
+        void'(read_one(4'd13, block_addr(target)));
+      end
+      wait_quiet(1000);
+
+      // a stored check byte in error would only show as a corrected read
+      reg_expect(REG_CORR_COUNT, 32'hffff, 32'(count_kinds(1'b1)), "join race, corrected count");
+      reg_expect(REG_UNCORR_COUNT, 32'hffff, 32'(count_kinds(1'b0)), "join race, uncorrectable count");
+      errlog_check($sformatf("join race, pass %0d", pass));
+    end
+    dram_check(FIRST_BLOCK + 4096, 256);
   endtask
 
   // a read raced by a write returns the whole burst from before or after it
