@@ -94,13 +94,13 @@ $(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/scripts/scan_replace.tcl 
 $(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb $(PIN_TABLE) flow/scripts/pdn.tcl flow/scripts/pin_table.tcl $(LOAD) FORCE
 	$(call stage,pdn,$(OPENROAD_RUN) flow/scripts/pdn.tcl)
 
-$(BUILD)/3_1_global.odb: $(BUILD)/2_3_pdn.odb flow/scripts/global_place.tcl $(LOAD) FORCE
+$(BUILD)/3_1_global.odb: $(BUILD)/2_3_pdn.odb $(SDC_FILES) flow/scripts/global_place.tcl $(LOAD) FORCE
 	$(call stage,global_place,$(OPENROAD_RUN) flow/scripts/global_place.tcl)
 
 $(BUILD)/3_2_stitched.odb: $(BUILD)/3_1_global.odb flow/scripts/scan_stitch.tcl $(LOAD) FORCE
 	$(call stage,scan_stitch,$(OPENROAD_RUN) flow/scripts/scan_stitch.tcl)
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_stitched.odb flow/scripts/place.tcl $(LOAD) FORCE
+$(BUILD)/3_place.odb: $(BUILD)/3_2_stitched.odb $(SDC_FILES) flow/scripts/place.tcl $(LOAD) FORCE
 	$(call stage,place,$(OPENROAD_RUN) flow/scripts/place.tcl)
 
 $(REPORTS)/timing.txt: $(BUILD)/3_place.odb $(SDC_FILES) flow/scripts/report.tcl $(LOAD) FORCE

@@ -9,17 +9,17 @@ close $handle
 
 foreach scene [sta::scenes] {
   set scale [expr {$scene eq "fast" ? 0.88 : 1.12}]
-  set corner [expr {[llength [sta::scenes]] > 1 ? [list -corner $scene] : {}}]
+  set corner_option [expr {[llength [sta::scenes]] > 1 ? [list -corner $scene] : {}}]
   foreach line $lines {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
-      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
     } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
-      set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner
+      set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
     }
   }
   foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0E-2 {*}$corner
+    set_layer_rc -via $via -resistance 2.0E-2 {*}$corner_option
   }
-  set_layer_rc -via TopVia1 -resistance 4.0E-3 {*}$corner
-  set_layer_rc -via TopVia2 -resistance 2.2E-3 {*}$corner
+  set_layer_rc -via TopVia1 -resistance 4.0E-3 {*}$corner_option
+  set_layer_rc -via TopVia2 -resistance 2.2E-3 {*}$corner_option
 }
