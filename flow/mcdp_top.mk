@@ -45,9 +45,10 @@ ECO_SETUP_MARGIN = -10
 
 # The corridor is short of horizontal tracks, and the router's rounds stall
 # there: run T3 went from 63,312 violations to 35,120, 33,419, 16,695 and
-# 13,469 at 8 to 13 minutes a round. The first pass stops after four
-# rounds, skips the antenna rounds and the ECO (each would rerun the router
-# over those violations), and leaves what remains to sign-off.
+# 13,469 at 8 to 13 minutes a round. The first pass ends the router after
+# its round 4 (the fifth), skips the antenna rounds and the ECO (each would
+# rerun the router over those violations), and leaves what remains to
+# sign-off.
 ROUTE_ITERATIONS = 4
 ROUTE_ANTENNA_ROUNDS = 0
 ECO_REPAIR = 0

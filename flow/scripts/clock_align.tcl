@@ -37,7 +37,7 @@ proc pin_arrival {pin} {
 proc insert_buffer_before {block master term name x y} {
   set old [$term getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   if {[catch {$term getInst}]} {
     foreach iterm [$old getITerms] {
