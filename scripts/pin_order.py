@@ -101,7 +101,7 @@ def main():
         return "inside"
 
     # a partition's own pin on the net of a top port, through the buffers
-    # that repair puts on long wires
+    # that repair puts on long wires and the delay cells of hold repair
     def partition_pin(bterm, instance):
         nets = [bterm.getNet()] if bterm.getNet() else []
         for net in nets:
@@ -111,7 +111,7 @@ def main():
                     found, x, y = iterm.getAvgXY()
                     if found:
                         return x / dbu, y / dbu
-                if inst.getMaster().getName().startswith("sg13g2_buf_"):
+                if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     for other in inst.getITerms():
                         if other.getNet() and other.getNet() not in nets and other.getSigType() == "SIGNAL":
                             nets.append(other.getNet())
