@@ -20,7 +20,11 @@ module mcdp_axi_burst #(
   input  logic                  beat_ready,
   output logic [27:0]           beat_addr,
   output logic                  beat_last,
-  output logic [INFO_WIDTH-1:0] beat_info
+  output logic [INFO_WIDTH-1:0] beat_info,
+
+  // the beat of the next cycle
+  output logic                  next_beat_valid,
+  output logic [27:0]           next_beat_addr
 );
 
   localparam logic [1:0] BURST_FIXED = 2'b00;
@@ -65,11 +69,23 @@ module mcdp_axi_burst #(
   assign load_size_mask = (8'd1 << load_size) - 8'd1;
 
   // control
+  assign next_beat_valid = load || (beat_valid && !(advance && beat_last));
+
+  always_comb begin
+    if (load) begin
+      next_beat_addr = load_addr;
+    end else if (advance) begin
+      next_beat_addr = next_addr;
+    end else begin
+      next_beat_addr = beat_addr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= load || (beat_valid && !(advance && beat_last));
+      beat_valid <= next_beat_valid;
     end
   end
 

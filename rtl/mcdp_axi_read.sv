@@ -21,7 +21,8 @@ module mcdp_axi_read (
   output logic [21:0]  beat_burst,
   output logic [3:0]   beat_id,
   output logic         beat_last,
-  output logic [6:0]   beat_term
+  output logic [6:0]   beat_term,
+  output logic [3:0]   beat_ahead
 );
 
   import mcdp_pkg::*;
@@ -30,6 +31,8 @@ module mcdp_axi_read (
   logic        ar_ready;
   logic [44:0] ar_data;
   logic [27:0] beat_addr;
+  logic        next_valid;
+  logic [27:0] next_addr;
 
   mcdp_top_skid #(
     .WIDTH(45)
@@ -63,7 +66,9 @@ module mcdp_axi_read (
     .beat_ready(beat_ready),
     .beat_addr(beat_addr),
     .beat_last(beat_last),
-    .beat_info(beat_id)
+    .beat_info(beat_id),
+    .next_beat_valid(next_valid),
+    .next_beat_addr(next_addr)
   );
 
   assign beat_channel = beat_addr[5:4];
@@ -71,5 +76,12 @@ module mcdp_axi_read (
 
   // address term of lane 0; the others differ from it by constants
   assign beat_term = secded_addr_term({beat_addr[27:4], 2'b00});
+
+  // channel of the next cycle's beat request, one-hot
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      beat_ahead[c] = next_valid && (next_addr[5:4] == 2'(c));
+    end
+  end
 
 endmodule

@@ -26,6 +26,7 @@ module mcdp_axi_write #(
   output logic                axi_wready,
 
   // burst slot in the response table
+  output logic                alloc_waiting,
   output logic                alloc_valid,
   input  logic                alloc_ready,
   output logic [3:0]          alloc_id,
@@ -41,11 +42,12 @@ module mcdp_axi_write #(
 
   // beats to the width converters
   input  logic [3:0]          chan_ready,
-  output logic [3:0]          beat_valid,
+  output logic                beat_send,
   output logic [155:0]        beat_words,
   output logic [15:0]         beat_strb,
   output logic                beat_partial,
   output logic [21:0]         beat_burst,
+  output logic [3:0]          beat_ahead,
 
   // address faults to the error log
   output logic                fold_err_valid,
@@ -83,6 +85,7 @@ module mcdp_axi_write #(
   logic                gen_last;
   logic [TAG_BITS-1:0] gen_tag;
 
+  assign alloc_waiting = aw_valid;
   assign alloc_valid = aw_valid && load_ready;
   assign alloc_id = aw_data[44:41];
   assign aw_ready = alloc_ready && load_ready;
@@ -104,7 +107,9 @@ module mcdp_axi_write #(
     .beat_ready(gen_ready),
     .beat_addr(gen_addr),
     .beat_last(gen_last),
-    .beat_info(gen_tag)
+    .beat_info(gen_tag),
+    .next_beat_valid(),
+    .next_beat_addr()
   );
 
   // write data intake
@@ -231,12 +236,7 @@ module mcdp_axi_write #(
   logic                send;
 
   assign send = fold_leave && !fault && (|strobed);
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      beat_valid[c] = send && (channel == 2'(c));
-    end
-  end
+  assign beat_send = send;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -247,6 +247,15 @@ module mcdp_axi_write #(
   assign beat_strb = fold_strb;
   assign beat_partial = !(&fold_strb);
   assign beat_burst = fold_addr[27:6];
+
+  // Channel of the beat in the fold stage next cycle, one-hot. Each port and
+  // the response unit keep a registered copy beside their gates and take
+  // the beat's channel from it.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      beat_ahead[c] = pair ? (gen_addr[5:4] == 2'(c)) : (fold_valid && !fold_leave && (channel == 2'(c)));
+    end
+  end
 
   assign done_valid = fold_leave;
   assign done_tag = fold_tag;

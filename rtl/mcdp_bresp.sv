@@ -11,7 +11,8 @@ module mcdp_bresp #(
   input  logic                rst_n,
   input  logic                test_mode,
 
-  // new burst
+  // new burst, and a burst waiting in front of the table
+  input  logic                alloc_waiting,
   input  logic                alloc_valid,
   output logic                alloc_ready,
   input  logic [3:0]          alloc_id,
@@ -24,6 +25,7 @@ module mcdp_bresp #(
   input  logic                done_fault,
   input  logic                done_sent,
   input  logic [1:0]          done_channel,
+  input  logic [3:0]          beat_ahead,
   output logic [3:0]          queue_ready,
 
   // write status from the partitions
@@ -41,16 +43,18 @@ module mcdp_bresp #(
   localparam int ENTRIES = 1 << QUEUE_BITS;
 
   // The whole unit runs on a gate that is open while a burst is in the
-  // table, arriving, or waiting for BREADY. A beat, its tag and its write
-  // status all belong to a burst still in the table, because the burst
-  // completes only once every queue has popped its tags.
+  // table, waiting in front of it, or waiting for BREADY. A beat, its tag
+  // and its write status all belong to a burst still in the table, because
+  // the burst completes only once every queue has popped its tags.
+  // alloc_valid waits on the burst generator's ready, which depends on the
+  // channel readies, so the gate opens on alloc_waiting instead.
   logic [TAG_BITS:0]   head;
   logic [TAG_BITS:0]   tail;
   logic                table_clk;
 
   mcdp_clock_gate u_table_gate (
     .clk(clk),
-    .enable(alloc_valid || (head != tail) || axi_bvalid),
+    .enable(alloc_waiting || (head != tail) || axi_bvalid),
     .test_enable(test_mode),
     .gated_clk(table_clk)
   );
@@ -69,7 +73,21 @@ module mcdp_bresp #(
     end
   end
 
-  // tag queue per channel
+  // Channel of the beat in the fold stage, one-hot, registered beside the
+  // tag queues. beat_ahead is set only for a beat of a burst in the table,
+  // so the table clock runs whenever it is set and the copy stays exact.
+  logic [3:0]          push_coming;
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_coming <= 4'b0000;
+    end else begin
+      push_coming <= beat_ahead;
+    end
+  end
+
+  // Tag queue per channel. The entry gates open on push_coming, and the
+  // entry at the write pointer is free while queue_ready is high.
   logic [TAG_BITS-1:0] queue_head [4];
   logic [3:0]          queue_empty;
 
@@ -81,7 +99,7 @@ module mcdp_bresp #(
     logic                push;
     logic                pop;
 
-    assign push = done_valid && done_sent && (done_channel == 2'(c));
+    assign push = done_valid && done_sent && push_coming[c];
     assign pop = status_valid[c];
     assign queue_head[c] = tags[read_pointer[QUEUE_BITS-1:0]];
     assign queue_empty[c] = write_pointer == read_pointer;
@@ -93,7 +111,7 @@ module mcdp_bresp #(
 
       mcdp_clock_gate u_gate (
         .clk(table_clk),
-        .enable(push && (write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(e))),
+        .enable(push_coming[c] && queue_ready[c] && (write_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(e))),
         .test_enable(test_mode),
         .gated_clk(entry_clk)
       );
@@ -132,13 +150,16 @@ module mcdp_bresp #(
   assign alloc_tag = tail[TAG_BITS-1:0];
   assign alloc = alloc_valid && alloc_ready;
 
+  // An ID slot's gate opens on a waiting burst. The slot at the tail is
+  // free while alloc_ready is high, so a load without an allocation is
+  // never read.
   for (genvar b = 0; b < BURSTS; b++) begin : g_burst
     logic       id_clk;
     logic [3:0] id;
 
     mcdp_clock_gate u_gate (
       .clk(table_clk),
-      .enable(alloc && (alloc_tag == TAG_BITS'(b))),
+      .enable(alloc_waiting && alloc_ready && (alloc_tag == TAG_BITS'(b))),
       .test_enable(test_mode),
       .gated_clk(id_clk)
     );
@@ -215,19 +236,32 @@ module mcdp_bresp #(
     end
   end
 
-  // response register
+  // response register, open while a burst is in the table
   logic                response_clk;
 
   mcdp_clock_gate u_response_gate (
     .clk(table_clk),
-    .enable(respond),
+    .enable(head != tail),
     .test_enable(test_mode),
     .gated_clk(response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    axi_bid <= ids[head_tag];
-    axi_bresp <= error[head_tag] ? 2'b10 : 2'b00;
+    if (respond) begin
+      axi_bid <= ids[head_tag];
+      axi_bresp <= error[head_tag] ? 2'b10 : 2'b00;
+    end
+  end
+
+  // checks, from the first reset on, as in the read ordering
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!done_valid || (push_coming == (4'b0001 << done_channel)));
+    end
   end
 
 endmodule

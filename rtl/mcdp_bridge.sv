@@ -9,6 +9,9 @@ module mcdp_bridge (
   input  logic        rst_n,
   input  logic        test_mode,
 
+  // for the checks alone
+  input  logic        cfg_clk,
+
   // core reset warning and configuration reset state
   input  logic        core_warn_n,
   input  logic        cfg_warn_n,
@@ -109,15 +112,21 @@ module mcdp_bridge (
   // phase marker
   // late_half is high in the core cycle that ends on a cfg_clk edge. The
   // compare corrects itself within two cycles of a reset release.
-  logic late_half;
+  // marker_age counts the first three edges after the release. When
+  // cfg_clk rises on the second of them, late_half is wrong in the cycle
+  // that ends on the third.
+  logic       late_half;
+  logic [2:0] marker_age;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_phase <= 1'b0;
       late_half <= 1'b0;
+      marker_age <= 3'b000;
     end else begin
       core_phase <= !core_phase;
       late_half <= core_phase ^ core_phase_seen;
+      marker_age <= {marker_age[1:0], 1'b1};
     end
   end
 
@@ -344,11 +353,13 @@ module mcdp_bridge (
 
   // signals toward the register file
   // They change only at the end of a late half, so each value holds for two
-  // core cycles and the register file samples it once.
+  // core cycles and the register file samples it once. They wait for the
+  // marker after a reset, because their paths to the register file are
+  // timed as two core cycles.
   logic to_cfg_clk;
   logic to_cfg_enable;
 
-  assign to_cfg_enable = late_half | !rst_n;
+  assign to_cfg_enable = (late_half & marker_age[2]) | !rst_n;
 
   mcdp_clock_gate u_to_cfg_gate (
     .clk(clk),
@@ -374,6 +385,35 @@ module mcdp_bridge (
       status_init <= init_complete;
       status_idle <= chan_idle;
       status_dcmd_busy <= dcmd_busy;
+    end
+  end
+
+  // Checks, from the first reset on, as in the read ordering. The registers
+  // above reach the register file on a multicycle path of two core cycles,
+  // so none of them may change on an edge that does not end a late half.
+  // The late half is taken from cfg_clk itself, low in that core cycle, and
+  // not from late_half, which is what the check is about.
+  logic        checking = 1'b0;
+  logic        cfg_low;
+  logic        late_last;
+  logic        reset_last;
+  logic [15:0] to_cfg_now;
+  logic [15:0] to_cfg_last;
+
+  assign to_cfg_now = {access_ack, apply_done, core_events, status_ready, status_init, status_idle, status_dcmd_busy};
+
+  always_ff @(negedge clk) begin
+    cfg_low <= !cfg_clk;
+  end
+
+  always_ff @(posedge clk) begin
+    to_cfg_last <= to_cfg_now;
+    late_last <= cfg_low;
+    reset_last <= !rst_n;
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking && !reset_last) begin
+      assert (late_last || (to_cfg_now == to_cfg_last));
     end
   end
 

@@ -211,6 +211,7 @@ module mcdp_ctrl (
     .clk(clk),
     .rst_n(core_sync_n),
     .test_mode(test_mode),
+    .cfg_clk(cfg_clk),
     .core_warn_n(core_warn_n),
     .cfg_warn_n(cfg_warn_n),
     .cfg_rst_n(cfg_sync_n),

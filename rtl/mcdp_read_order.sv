@@ -11,7 +11,8 @@ module mcdp_read_order #(
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // one entry per read beat request
+  // one entry per read beat request, and a request waiting for its port
+  input  logic         push_waiting,
   input  logic         push_valid,
   output logic         push_ready,
   input  logic [1:0]   push_channel,
@@ -23,6 +24,7 @@ module mcdp_read_order #(
   input  logic [3:0]   beat_valid,
   input  logic [623:0] beat_words,
   input  logic [15:0]  beat_uncorr,
+  input  logic [3:0]   beat_ahead,
   output logic [3:0]   beat_pop,
 
   // AXI4 read data
@@ -44,6 +46,7 @@ module mcdp_read_order #(
   logic [POINTER_BITS:0] write_pointer;
   logic [POINTER_BITS:0] read_pointer;
   logic [POINTER_BITS:0] count_next;
+  logic                  queued;
   logic                  push;
   logic                  pop;
 
@@ -68,10 +71,26 @@ module mcdp_read_order #(
     assign entries[e] = entry;
   end
 
+  // beat_valid of each width converter, registered here from its next
+  // value, so that the pop is formed beside the gates below and crosses the
+  // corridor only once, towards the converters
+  logic [3:0]            beat_held;
+  logic                  skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_held <= 4'b0000;
+    end else begin
+      beat_held <= beat_ahead;
+    end
+  end
+
   // Head entry, held in a register of its own: the 64-way select would
-  // otherwise sit ahead of the pop, whose wires cross the corridor twice.
-  // The register loads the entry behind the head on a pop, or the pushed
-  // entry where that is the one to become the head.
+  // otherwise sit ahead of the pop. The register loads the entry behind the
+  // head on a pop, or the pushed entry where that is the one to become the
+  // head. push_valid waits on the port's ready from across the corridor, so
+  // the gate opens on any pop or waiting request, and the load itself stays
+  // exact.
   logic [13:0]           head;
   logic [1:0]            head_channel;
   logic [3:0]            head_id;
@@ -80,21 +99,27 @@ module mcdp_read_order #(
   logic [POINTER_BITS:0] read_next;
   logic                  head_from_push;
   logic                  head_load;
+  logic                  push_may;
+  logic                  head_enable;
   logic                  head_clk;
 
   assign read_next = read_pointer + 1'b1;
   assign head_from_push = push && (pop ? (write_pointer == read_next) : (write_pointer == read_pointer));
   assign head_load = pop || head_from_push;
+  assign push_may = push_waiting && push_ready;
+  assign head_enable = pop || push_may;
 
   mcdp_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_enable),
     .test_enable(test_mode),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_from_push ? {push_channel, push_id, push_last, push_term} : entries[read_next[POINTER_BITS-1:0]];
+    if (head_load) begin
+      head <= head_from_push ? {push_channel, push_id, push_last, push_term} : entries[read_next[POINTER_BITS-1:0]];
+    end
   end
 
   assign head_channel = head[13:12];
@@ -121,20 +146,16 @@ module mcdp_read_order #(
   end
 
   // pop when the head's beat is complete
-  logic                  skid_valid;
   logic [162:0]          skid;
-
-  // The select comes from registers alone, so each pop is formed beside its
-  // width converter.
   logic [3:0]            beat_select;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      beat_select[c] = (write_pointer != read_pointer) && !skid_valid && (head_channel == 2'(c));
+      beat_select[c] = queued && !skid_valid && (head_channel == 2'(c));
     end
   end
 
-  assign beat_pop = beat_select & beat_valid;
+  assign beat_pop = beat_select & beat_held;
   assign pop = |beat_pop;
 
   // R register and skid register
@@ -176,6 +197,7 @@ module mcdp_read_order #(
       write_pointer <= '0;
       read_pointer <= '0;
       push_ready <= 1'b0;
+      queued <= 1'b0;
       skid_valid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
@@ -186,6 +208,7 @@ module mcdp_read_order #(
         read_pointer <= read_pointer + 1'b1;
       end
       push_ready <= count_next != (POINTER_BITS + 1)'(ENTRIES);
+      queued <= count_next != '0;
       skid_valid <= skid_valid ? !out_free : skid_load;
       axi_rvalid <= out_load || (axi_rvalid && !out_free);
     end
@@ -201,6 +224,9 @@ module mcdp_read_order #(
       checking <= 1'b1;
     end else if (checking) begin
       assert ((write_pointer == read_pointer) || (head == entries[read_pointer[POINTER_BITS-1:0]]));
+      assert (queued == (write_pointer != read_pointer));
+      assert (beat_held == beat_valid);
+      assert (!push || push_may);
     end
   end
 

@@ -322,6 +322,7 @@ module mcdp_top (
   end
 
   // write address and data
+  logic         alloc_waiting;
   logic         alloc_valid;
   logic         alloc_ready;
   logic [3:0]   alloc_id;
@@ -334,11 +335,12 @@ module mcdp_top (
   logic [1:0]   done_channel;
   logic [3:0]   queue_ready;
   logic [3:0]   width_ready;
-  logic [3:0]   write_beat_valid;
+  logic         write_beat_send;
   logic [155:0] write_beat_words;
   logic [15:0]  write_beat_strb;
   logic         write_beat_partial;
   logic [21:0]  write_beat_burst;
+  logic [3:0]   write_beat_ahead;
 
   mcdp_axi_write #(
     .TAG_BITS(5)
@@ -359,6 +361,7 @@ module mcdp_top (
     .axi_wuser(axi_wuser),
     .axi_wvalid(axi_wvalid),
     .axi_wready(axi_wready),
+    .alloc_waiting(alloc_waiting),
     .alloc_valid(alloc_valid),
     .alloc_ready(alloc_ready),
     .alloc_id(alloc_id),
@@ -370,11 +373,12 @@ module mcdp_top (
     .done_sent(done_sent),
     .done_channel(done_channel),
     .chan_ready(width_ready & queue_ready),
-    .beat_valid(write_beat_valid),
+    .beat_send(write_beat_send),
     .beat_words(write_beat_words),
     .beat_strb(write_beat_strb),
     .beat_partial(write_beat_partial),
     .beat_burst(write_beat_burst),
+    .beat_ahead(write_beat_ahead),
     .fold_err_valid(fold_err_valid),
     .fold_err_addr(fold_err_addr),
     .fold_err_syndrome(fold_err_syndrome)
@@ -391,6 +395,7 @@ module mcdp_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .alloc_waiting(alloc_waiting),
     .alloc_valid(alloc_valid),
     .alloc_ready(alloc_ready),
     .alloc_id(alloc_id),
@@ -401,6 +406,7 @@ module mcdp_top (
     .done_fault(done_fault),
     .done_sent(done_sent),
     .done_channel(done_channel),
+    .beat_ahead(write_beat_ahead),
     .queue_ready(queue_ready),
     .wrsp_valid(wrsp_valid),
     .wrsp_uncorr(wrsp_uncorr),
@@ -418,6 +424,7 @@ module mcdp_top (
   logic [3:0]   read_beat_id;
   logic         read_beat_last;
   logic [6:0]   read_beat_term;
+  logic [3:0]   read_beat_ahead;
   logic         order_ready;
   logic [3:0]   read_port_ready;
 
@@ -439,7 +446,8 @@ module mcdp_top (
     .beat_burst(read_beat_burst),
     .beat_id(read_beat_id),
     .beat_last(read_beat_last),
-    .beat_term(read_beat_term)
+    .beat_term(read_beat_term),
+    .beat_ahead(read_beat_ahead)
   );
 
   // read beat to its port and the order queue
@@ -449,6 +457,7 @@ module mcdp_top (
   logic [3:0]   read_valid;
   logic [623:0] read_words;
   logic [15:0]  read_uncorr;
+  logic [3:0]   read_ahead;
   logic [3:0]   read_pop;
 
   mcdp_read_order #(
@@ -457,6 +466,7 @@ module mcdp_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .push_waiting(read_beat_valid),
     .push_valid(read_beat_valid && read_port_ready[read_beat_channel]),
     .push_ready(order_ready),
     .push_channel(read_beat_channel),
@@ -466,6 +476,7 @@ module mcdp_top (
     .beat_valid(read_valid),
     .beat_words(read_words),
     .beat_uncorr(read_uncorr),
+    .beat_ahead(read_ahead),
     .beat_pop(read_pop),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
@@ -497,7 +508,8 @@ module mcdp_top (
     logic        write_req_partial;
     logic [21:0] write_req_burst;
     logic        write_busy;
-    logic        write_arrive;
+    logic        write_coming;
+    logic        read_coming;
     logic        read_arrive;
     logic        read_push;
     logic [6:0]  read_count;
@@ -505,17 +517,27 @@ module mcdp_top (
     logic        port_enable;
     logic        port_clk;
 
-    // Port clock gate. Every enable term comes from registers in the
-    // corridor or in the port, none from the partition. A write beat can
-    // only arrive while the fold stage leaves towards this channel, which
-    // is a superset of in_valid without the fault logic. Reads are counted
-    // from their push into the order queue to their pop, so the words from
-    // the partition always find the gate open. settle gives the ready
-    // registers their first edge after reset.
-    assign write_arrive = done_valid && (done_channel == 2'(c));
-    assign read_arrive = read_beat_valid && order_ready && (read_beat_channel == 2'(c));
+    // Port clock gate, opened by registers of the port alone. write_coming
+    // and read_coming are set while the fold stage or the read burst
+    // generator holds a beat for this port. They are worked out a cycle
+    // ahead, so the corridor wires end at their inputs and not at the gate,
+    // and the port takes its beats through them. Reads are counted from
+    // their push into the order queue to their pop, so the words from the
+    // partition always find the gate open. settle gives the ready registers
+    // their first edge after reset.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        write_coming <= 1'b0;
+        read_coming <= 1'b0;
+      end else begin
+        write_coming <= write_beat_ahead[c];
+        read_coming <= read_beat_ahead[c];
+      end
+    end
+
+    assign read_arrive = read_coming && order_ready;
     assign read_push = read_arrive && read_port_ready[c];
-    assign port_enable = settle || write_arrive || write_busy || req_valid[c] || read_arrive || (read_count != 7'd0);
+    assign port_enable = settle || write_coming || write_busy || req_valid[c] || read_coming || (read_count != 7'd0);
 
     mcdp_clock_gate u_gate (
       .clk(clk),
@@ -543,7 +565,8 @@ module mcdp_top (
         checking <= 1'b1;
       end else if (checking) begin
         assert (!rd_valid[c] || (read_count != 7'd0));
-        assert (!write_beat_valid[c] || write_arrive);
+        assert (!done_valid || (write_coming == (done_channel == 2'(c))));
+        assert (read_coming == (read_beat_valid && (read_beat_channel == 2'(c))));
       end
     end
 
@@ -551,7 +574,8 @@ module mcdp_top (
       .clk(port_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
-      .in_valid(write_beat_valid[c]),
+      .in_coming(write_coming),
+      .in_valid(write_coming && write_beat_send),
       .in_ready(width_ready[c]),
       .in_words(write_beat_words),
       .in_strb(write_beat_strb),
@@ -572,6 +596,7 @@ module mcdp_top (
       .clk(port_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
+      .read_coming(read_coming),
       .read_valid(read_arrive),
       .read_ready(read_port_ready[c]),
       .read_burst(read_beat_burst),
@@ -597,7 +622,8 @@ module mcdp_top (
       .beat_valid(read_valid[c]),
       .beat_pop(read_pop[c]),
       .beat_words(read_words[156*c +: 156]),
-      .beat_uncorr(read_uncorr[4*c +: 4])
+      .beat_uncorr(read_uncorr[4*c +: 4]),
+      .beat_ahead(read_ahead[c])
     );
   end
 

@@ -4,7 +4,8 @@ module mcdp_top_req (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // read beat
+  // read beat, and a read beat waiting for this channel
+  input  logic        read_coming,
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [21:0] read_burst,
@@ -32,9 +33,12 @@ module mcdp_top_req (
   assign read_ready = !hold_valid;
   assign hold_load = read_valid && read_ready;
 
+  // read_valid waits on the order queue's ready from across the corridor,
+  // so the gate opens on read_coming alone. An empty holding register may
+  // load a value that nothing reads.
   mcdp_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_load),
+    .enable(read_coming && read_ready),
     .test_enable(test_mode),
     .gated_clk(hold_clk)
   );

@@ -20,6 +20,7 @@ module mcdp_top_skid #(
   logic             out_free;
   logic             out_load;
   logic             skid_load;
+  logic             skid_enable;
   logic             skid_valid;
   logic             skid_valid_next;
   logic [WIDTH-1:0] skid_data;
@@ -65,9 +66,15 @@ module mcdp_top_skid #(
     out_data <= skid_valid ? skid_data : in_data;
   end
 
+  // out_ready may come from the far end of the corridor, so the skid
+  // register loads on every beat taken behind a full output. The skid is
+  // empty whenever a beat is taken, so a load it did not need overwrites
+  // nothing.
+  assign skid_enable = in_take && out_valid;
+
   mcdp_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(skid_enable),
     .test_enable(test_mode),
     .gated_clk(skid_clk)
   );

@@ -18,7 +18,8 @@ module mcdp_width_rd (
   output logic         beat_valid,
   input  logic         beat_pop,
   output logic [155:0] beat_words,
-  output logic [3:0]   beat_uncorr
+  output logic [3:0]   beat_uncorr,
+  output logic         beat_ahead
 );
 
   logic [1:0]  full;
@@ -69,12 +70,15 @@ module mcdp_width_rd (
   // slot state
   logic [1:0]  full_next;
   logic        write_slot_next;
+  logic        read_slot_next;
 
   always_comb begin
     full_next = full;
     write_slot_next = write_slot;
+    read_slot_next = read_slot;
     if (beat_pop) begin
       full_next[read_slot] = 1'b0;
+      read_slot_next = !read_slot;
     end
     if (take && (lane == 2'd3)) begin
       full_next[write_slot] = 1'b1;
@@ -92,14 +96,15 @@ module mcdp_width_rd (
     end else begin
       full <= full_next;
       write_slot <= write_slot_next;
-      if (beat_pop) begin
-        read_slot <= !read_slot;
-      end
+      read_slot <= read_slot_next;
       if (take) begin
         lane <= lane + 2'd1;
       end
       rd_ready <= !full_next[write_slot_next];
     end
   end
+
+  // the next cycle's beat_valid, registered again at the read ordering
+  assign beat_ahead = full_next[read_slot_next];
 
 endmodule

@@ -7,7 +7,8 @@ module mcdp_width_wr (
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // beat from the fold stage
+  // beat from the fold stage, and a beat waiting there for this channel
+  input  logic         in_coming,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [155:0] in_words,
@@ -44,7 +45,9 @@ module mcdp_width_wr (
   logic         partial [2];
   logic [21:0]  burst [2];
 
-  // slot loads
+  // Slot loads. in_valid comes through the fault check and across the
+  // corridor, so a slot's gate opens on in_coming instead. A free slot's
+  // contents are never read, so a load without a beat is harmless.
   logic         in_take;
   logic [1:0]   slot_clk;
 
@@ -58,7 +61,7 @@ module mcdp_width_wr (
 
     mcdp_clock_gate u_gate (
       .clk(clk),
-      .enable(in_take && (write_slot == 1'(s))),
+      .enable(in_coming && in_ready && (write_slot == 1'(s))),
       .test_enable(test_mode),
       .gated_clk(slot_clk[s])
     );
