@@ -765,10 +765,16 @@ module mcdp_chan #(
     end
   end
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Checks, from the first reset on. The partition's reset is the top's core
+  // reset, which follows the clock, so before its first edge the registers
+  // hold whatever they powered up with. The flag has an initial value for
+  // simulation and no load in the netlist.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!(ret_valid || me_rd_en || wq_rd_en || wq_free_en || me_sent_en) || root_enable);
       assert (!(fmt_cmd_valid && fmt_cmd_ready) || !cmdq_empty);
     end

@@ -130,10 +130,13 @@ module mcdp_chan_decode #(
   assign route_merge = is_partial;
   assign route_slot = is_full ? wq_alloc_slot : {1'b0, (act_join ? join_entry : free_entry)};
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert ((join_hit & (join_hit - 1'b1)) == '0);
     end
   end

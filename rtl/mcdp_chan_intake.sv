@@ -68,10 +68,13 @@ module mcdp_chan_intake #(
 
   assign out_data = slot_data[read_pointer];
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!out_pop || out_valid);
     end
   end

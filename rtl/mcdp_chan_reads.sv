@@ -72,10 +72,13 @@ module mcdp_chan_reads #(
   assign room = count != (POINTER_BITS+1)'(DEPTH);
   assign empty = count == '0;
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!word_done || !empty);
     end
   end

@@ -155,10 +155,13 @@ module mcdp_cmdq #(
   assign take_write = take && (cmd_kind == KIND_WRITE);
   assign resv_take = take && (cmd_kind == KIND_READ);
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!push_en || room);
     end
   end

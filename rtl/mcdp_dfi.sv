@@ -669,8 +669,17 @@ module mcdp_dfi (
     end
   end
 
-  // every load of a gated register finds the gate open
-  a_gate_open: assert property (@(posedge clk) !(take || act_go || commit_go || refresh_go || prea_go || ret_valid) || gate_enable);
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      // every load of a gated register finds the gate open
+      a_gate_open: assert (!(take || act_go || commit_go || refresh_go || prea_go || ret_valid) || gate_enable);
+    end
+  end
 
   // MRS always goes to bank 0 and EMRS to bank 1, so dcmd_bank is left over
   logic unused;

@@ -132,7 +132,16 @@ module mcdp_dfi_return (
 
   assign busy = (count != 4'd0) || (enable_due != '0) || dfi_rddata_en;
 
-  // the PHY returns nothing that was not read
-  a_return_expected: assert property (@(posedge clk) !(input_valid && accept && (count == 4'd0)));
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      // the PHY returns nothing that was not read
+      a_return_expected: assert (!(input_valid && accept && (count == 4'd0)));
+    end
+  end
 
 endmodule

@@ -196,7 +196,16 @@ module mcdp_dfi_wdata (
   assign busy = (count != 3'd0) || (due != '0) || wq_rd_en || me_wait_en || me_rd_en
               || flight_valid[0] || flight_valid[1] || dfi_wrdata_en;
 
-  // each burst's four fetches find it queued
-  a_fetch_queued: assert property (@(posedge clk) !(fetch && (count == 3'd0)));
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      // each burst's four fetches find it queued
+      a_fetch_queued: assert (!(fetch && (count == 3'd0)));
+    end
+  end
 
 endmodule

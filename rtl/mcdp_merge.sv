@@ -493,10 +493,13 @@ module mcdp_merge
 
   assign empty = !(|valid) && !stage_valid && !event_valid;
 
-  // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!alloc_en || !valid[alloc_entry[ENTRY_BITS-1:0]]);
       assert (!stage_valid || (valid[stage_entry[ENTRY_BITS-1:0]] && !sending[stage_entry[ENTRY_BITS-1:0]]));
       assert (!(stage_valid && stage_old) || !copy_loaded);

@@ -181,12 +181,18 @@ module mcdp_rb (
 
   assign bist_rd_data = out_word;
 
-  // checks
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
   // Words must arrive in ring order and only into reserved slots.
   always_ff @(posedge clk) begin
-    assert (!(resv_take && !resv_valid));
-    assert (!(wr_en && {wr_slot, wr_word} != write_position[7:0]));
-    assert (!(wr_en && write_position[8:2] == reserve_position));
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!(resv_take && !resv_valid));
+      assert (!(wr_en && {wr_slot, wr_word} != write_position[7:0]));
+      assert (!(wr_en && write_position[8:2] == reserve_position));
+    end
   end
 
 endmodule

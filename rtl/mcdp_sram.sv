@@ -52,8 +52,13 @@ module mcdp_sram #(
     end
   end
 
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (!(bist_en != bist_en_last && (access || access_last)));
       assert (!(bist_en && (wr_en || rd_en)));
       assert (!(!bist_en && (bist_wr_en || bist_rd_en)));

@@ -158,10 +158,16 @@ module mcdp_wq (
   assign rd_data = output_word;
   assign bist_rd_data = output_word;
 
-  // checks
+  // checks, from the first reset on
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(alloc_take && !alloc_valid));
-    assert (!(free_en && free_slots[free_slot]));
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!(alloc_take && !alloc_valid));
+      assert (!(free_en && free_slots[free_slot]));
+    end
   end
 
 endmodule
