@@ -134,6 +134,28 @@ level and is written by ``signoff run --record``.
      - not routed
      - 1,020,371
      - T3
+   * - T3
+     - ``mcdp_top``, sign-off on R6's views
+     - ``da308cd``, ``a45fa90``
+     - GDS after five router rounds; whole sign-off run (FAIL)
+     - -3.930
+     - -517
+     - -0.539 (slow), -0.199 (fast)
+     - none after global route
+     - 11,543 router, 1,924 deck markers
+     - 1,020,371
+     - T3
+   * - T4
+     - ``mcdp_top`` on R6's views
+     - ``0f62c3c``, ``648baa7``
+     - global route
+     - -0.907 (global route)
+     - -43.3
+     - +0.063 (slow), -0.049 (fast)
+     - none
+     - not routed
+     - 1,017,742
+     - T4
    * - R6
      - ``mcdp_chan``
      - ``ca47b8e``, ``9a43648``

@@ -5,6 +5,10 @@ design = "designs/mcdp_top.json"
 # every tool gets three times its usual time.
 patience = 3
 
+# cfg_clk and clk come from one source, and cfg_clk rises with every other
+# clk edge, so the register bridge's paths are timed as synchronous ones
+related_clocks = [["cfg_clk", "clk"]]
+
 # where the flow builds; -D build=FOLDER points a run at another, and
 # -D chan_signoff=FOLDER at the partition's whole sign-off run
 [vars]
@@ -49,3 +53,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Responses are OKAY or SLVERR only, so their bit 0 is always zero.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axil_bresp[0]", "axil_rresp[0]"]
+reason = "AXI4 and AXI4-Lite responses are OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the last beat of a write burst is counted from AWLEN"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "no register has a writable bit above bit 28"

@@ -12,29 +12,34 @@ partition, `mcdp_chan`, and 16 two-port SRAM macros.
 ![mcdp_chan routed and signed off, run R6](runs/images/r6_mcdp_chan_final.png)
 
 The design is **not signed off** as a whole. The partition `mcdp_chan` is
-routed to GDS on the frozen RTL and its whole sign-off run gives SIGNOFF
-PASS (run R6). The top, with four placed copies of the partition, has been
-taken through its clock trees and global routing without overflow, misses
-setup on clock-gate enable paths, and is not yet detail-routed (run T3).
+routed to GDS and its whole sign-off run gives SIGNOFF PASS (run R6). The
+top, with four placed copies of the partition, has been through GDS and a
+whole sign-off run once (run T3, SIGNOFF FAIL): its corridor is short of
+horizontal tracks, so the router stopped with 11,543 violations, and setup
+misses by 3.93 ns on clock-gate enables. The RTL of run T4 launches those
+enables from local registers and reads -0.907 ns at global route.
 `signoff/pending` lists every open item with its figure.
 
 RTL freeze is declared at `da308cd`. From there on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message.
+message. Since then the top's clock-gate enables and the bridge's first
+update toward the register file after a core reset were changed (`0f62c3c`, from run T3's timing report and
+a new bridge assertion), and the partition's assertions were held off until
+the first reset (`79476c8`, from the top's gate-level simulation).
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.128 ns routed and extracted, every mode; top -2.300 ns at global route (TNS -180.2 ns), not yet routed | runs R6 and T3 |
-| hold, slow and fast corners | >= 0 ns | partition +0.048 ns (fast corner); top -0.118 ns at global route | runs R6 and T3 |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `da308cd` |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `da308cd` |
-| idle standard-cell power | <= 15% of full load | 11.6%, an estimate without parasitics or the top's clock tree | partition of R5 in the top of T3, placed |
-| one channel busy | <= 40% of full load | 37.6%, the same estimate | partition of R5 in the top of T3, placed |
-| flops behind clock gates | >= 90% | 98.9% (partitions 99.2%, top 98.3%) | partition of R5 in the top of T3, placed |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | partition of R5 in the top of T3, placed |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.47% at full load (5.6 mV); top not measured | run R6 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.128 ns routed and extracted, every mode; top -3.930 ns extracted (TNS -517 ns), -3.480 ns in flat timing; top on the RTL of `0f62c3c` -0.907 ns at global route | runs R6, T3 and T4 |
+| hold, slow and fast corners | >= 0 ns | partition +0.048 ns (fast corner); top -0.539 ns slow and -0.199 ns fast, with no ECO after routing | runs R6 and T3 |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `79476c8` |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `79476c8` |
+| idle standard-cell power | <= 15% of full load | 17.8% (21.6 of 121.3 mW, 19.9 mW of it clock) | final netlists of T3 and R6 with parasitics |
+| one channel busy | <= 40% of full load | 44.5% (53.9 mW) | final netlists of T3 and R6 with parasitics |
+| flops behind clock gates | >= 90% | 98.9% (partitions 99.2%, top 98.3%) | final netlists of T3 and R6 |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | final netlists of T3 and R6 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | 1.235% at full load: partition 0.468% (5.6 mV), top 0.766% (9.2 mV) | runs R6 and T3 |
 | partition utilization | 52% | 57.6% (cells and macros over the core) | run R6 |
 | partition cells | about 16,500 | 17,900 logic cells and 4,352 flops in synthesis, 28,626 placed with scan, tree and repair | run R6 |
 
@@ -89,13 +94,13 @@ input from `tests/cases/`.
 ## Status
 
 Done: the specification and its review table, the Murphi models, the RTL of
-both levels (frozen at `da308cd`), the testbench (all 11 runs pass on both
-levels), coverage and mutants at both levels in CI, the partition routed to
-GDS and signed off (run R6), and the project's own scan
-shift, four-state, pin order, gate share, SRAM enable and March C- checks on
-the partition's final netlist inside the top's placed netlist.
+both levels, the testbench (all 11 runs pass on both levels), coverage and
+mutants at both levels in CI, the partition routed to GDS and signed off
+(run R6), the top through GDS and one whole sign-off run (run T3), and the
+project's own checks on the final netlists of T3 and R6: scan shift through
+all 10 chains, four-state reset, gate share, SRAM enables, March C-, pin
+order and the IR sum pass; flat timing and the power ratios fail.
 
-Open: the top's clock-gate enable and bridge paths, its detailed routing, GDS and
-whole sign-off run (run T3 stopped in detailed routing); flat timing, the
-power ratios with parasitics and the IR sum, which need the top's final
-database. `signoff/pending` gives each with its figure.
+Open: the top's routing in its corridor, its timing, clock skew and slew,
+antennas, DRC and LVS, and the idle and one-channel power, which the top's
+clock tree dominates. `signoff/pending` gives each with its figure.
