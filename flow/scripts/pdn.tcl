@@ -201,8 +201,12 @@ if {$::env(PARTITIONS) ne ""} {
   }
 
   # TopVia2 every 4 um where a TopMetal2 shape overlaps a TopMetal1 strap or
-  # pin of its own net
+  # pin of its own net. A strap that starts on a pin overlaps it, and the
+  # two arrays have different phases there: run T3's deck found 60 merged
+  # cuts (TV2.a) and 304 too close (TV2.b) at the north edge. A cut is left
+  # out where one already stands closer than the rule's 1.06 um.
   set vias 0
+  set placed [dict create]
   foreach shape $topmetal2_shapes {
     lassign $shape net_name left bottom right top
     foreach lower [concat $straps $pins] {
@@ -216,6 +220,26 @@ if {$::env(PARTITIONS) ne ""} {
       set y1 [expr {min($top, $lower_top) - 1.0}]
       for {set x [expr {$x0 + 0.95}]} {$x + 0.95 <= $x1 + 1e-6} {set x [expr {$x + 4.0}]} {
         for {set y [expr {$y0 + 0.95}]} {$y + 0.95 <= $y1 + 1e-6} {set y [expr {$y + 4.0}]} {
+          set bucket [list [expr {int(floor($x / 2.0))}] [expr {int(floor($y / 2.0))}]]
+          set crowded 0
+          foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+              set near [list [expr {[lindex $bucket 0] + $dx}] [expr {[lindex $bucket 1] + $dy}]]
+              if {![dict exists $placed $near]} {
+                continue
+              }
+              foreach other [dict get $placed $near] {
+                lassign $other other_x other_y
+                if {abs($other_x - $x) < 1.96 && abs($other_y - $y) < 1.96} {
+                  set crowded 1
+                }
+              }
+            }
+          }
+          if {$crowded} {
+            continue
+          }
+          dict lappend placed $bucket [list $x $y]
           odb::dbSBox_create $wires($net_name) $via [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] STRIPE
           incr vias
         }
