@@ -23,9 +23,10 @@ enables from local registers and reads -0.907 ns at global route.
 RTL freeze is declared at `da308cd`. From there on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message. Since then the top's clock-gate enables and the bridge's first
-update toward the register file after a core reset were changed (`0f62c3c`, from run T3's timing report and
-a new bridge assertion), and the partition's assertions were held off until
-the first reset (`79476c8`, from the top's gate-level simulation).
+update toward the register file after a core reset were changed
+(`0f62c3c`, from run T3's timing report and a new bridge assertion), and
+the partition's assertions were held off until the first reset
+(`79476c8`, from the top's gate-level simulation).
 
 ## Targets
 
