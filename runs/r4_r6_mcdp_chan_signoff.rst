@@ -124,6 +124,7 @@ R6's database was signed off again on the RTL of ``79476c8``, whose
 partition files differ from ``ca47b8e`` only in when their assertions start
 (from the first reset on). The whole run, with ``--record``, passed again
 (``SIGNOFF PASS mcdp_chan: 28 passed``, the record's figures unchanged); the
-equivalence and RTL checks compare R6's netlist with the new RTL. A top on that
-RTL reads this run in its ``levels`` check; run T3's top read the first. The project's own checks have since
-run on R6's final netlist inside run T3's top (see the T3 record).
+equivalence and RTL checks compare R6's netlist with the new RTL. A top on
+that RTL reads this run in its ``levels`` check, and run T3's top read the
+first. The project's own checks have since run on R6's final netlist inside
+run T3's top (see the T3 record).
