@@ -156,6 +156,17 @@ level and is written by ``signoff run --record``.
      - not routed
      - 1,017,742
      - T4
+   * - T4
+     - ``mcdp_top`` on R6's views
+     - ``0f62c3c``, ``648baa7``
+     - GDS after five router rounds; sign-off run of some checks
+     - -2.054
+     - -382
+     - -0.477 (slow), -0.095 (fast)
+     - none after global route
+     - 11,246 router; deck not run
+     - 1,017,742
+     - T4
    * - R6
      - ``mcdp_chan``
      - ``ca47b8e``, ``9a43648``

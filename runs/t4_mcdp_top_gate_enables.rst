@@ -45,6 +45,95 @@ the two, which placement can close by keeping the register beside the gate.
 The error log counters and ``read_count`` are logic depth across the
 corridor.
 
-Detailed routing of T4 was started from this global route; the corridor's
-congestion is the same as in T3, so the router is expected to stall in the
-same way. Its outcome is in the run table.
+Detailed routing
+----------------
+
+With the same first-pass settings as T3 (five router rounds, no antenna
+rounds, no ECO) the router did better but still stalled in the corridor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - T3 violations
+     - 63,312
+     - 35,120
+     - 33,419
+     - 16,695
+     - 13,469
+   * - T4 violations
+     - 53,173
+     - 28,888
+     - 27,702
+     - 13,592
+     - 11,246
+
+Routing took 76 minutes at 12 threads, beside a sign-off run. After fill
+and extraction the flow reads, in ``func``:
+
+::
+
+    setup WNS slow                   -2.054 ns
+    setup TNS slow                 -392.146 ns
+    hold WNS slow                    -0.477 ns
+    hold WNS fast                    -0.095 ns
+
+Setup lost 1.15 ns between global route and extraction, on paths of the
+register file and bridge at the corridor's centre, where the wires detour
+round the congestion:
+
+::
+
+    -2.054  u_ctrl.u_bridge.access_rdata[26]/D <- u_ctrl.u_regs.access_addr[4]
+    -1.715  u_ctrl.u_regs.axil_rdata[10]/D     <- u_ctrl.u_regs.op_busy
+    -1.665  u_ctrl.u_errlog.count[4]/D         <- u_ctrl.u_bridge.late_half
+
+A sign-off run on T4 with some checks only (slack, clocks, electrical,
+routing, antenna, structure, crossings, equiv, gatesim, lvs) passed
+structure, crossings, equiv and electrical, and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T3 (whole run)
+     - T4 (some checks)
+   * - setup, slow
+     - -3.930 ns, 741 endpoints
+     - -2.054 ns, 800 endpoints
+   * - hold, slow and fast
+     - -0.539 and -0.199 ns
+     - -0.477 and -0.095 ns
+   * - router violations, LVS shorts
+     - 11,543 and 251
+     - 10,660 and 234
+   * - antenna nets
+     - 48
+     - 43
+   * - port register skew, clock slew at typical
+     - 1.03 ns, 1,244 ps
+     - 0.53 ns, 429 ps
+   * - slew pins over the limit
+     - 6
+     - 0
+
+The gate-level runs on T4's synthesized netlist all pass. On its final
+netlist every run from seed ``seed2`` stops at 161 ns on the SRAM wrapper's
+check that no BIST read or write comes without BIST enable (``u_u_chan1``'s
+RB32); this is not traced yet. DRC, the power figures and flat timing were
+not run on T4.
+
+.. image:: images/t4_mcdp_top_route.png
+
+The picture shows the same wedge of wire toward the centre as T3's. The
+corridor, not the logic, now limits the top: 315 um of it holds the top's
+1,017,742 um2 of cells and every word interface toward the centre. The next
+pass needs a taller corridor (partitions that are wider and lower at the
+same 52%, since the die stays three times as wide as tall) or the top's
+logic spread along it, and then the router's full rounds, the antenna
+rounds and the ECO.
