@@ -17,7 +17,8 @@ top, with four placed copies of the partition, has been through GDS and a
 whole sign-off run once (run T3, SIGNOFF FAIL): its corridor is short of
 horizontal tracks, so the router stopped with 11,543 violations, and setup
 misses by 3.93 ns on clock-gate enables. The RTL of run T4 launches those
-enables from local registers and reads -0.907 ns at global route.
+enables from local registers and reads -0.907 ns at global route and
+-2.054 ns extracted, now on paths that detour round the full corridor.
 `signoff/pending` lists every open item with its figure.
 
 RTL freeze is declared at `da308cd`. From there on, an RTL change needs a
@@ -32,7 +33,7 @@ the partition's assertions were held off until the first reset
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.128 ns routed and extracted, every mode; top -3.930 ns extracted (TNS -517 ns), -3.480 ns in flat timing; top on the RTL of `0f62c3c` -0.907 ns at global route | runs R6, T3 and T4 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.128 ns routed and extracted, every mode; top -3.930 ns extracted (TNS -517 ns), -3.480 ns in flat timing; top on the RTL of `0f62c3c` -0.907 ns at global route, -2.054 ns extracted | runs R6, T3 and T4 |
 | hold, slow and fast corners | >= 0 ns | partition +0.048 ns (fast corner); top -0.539 ns slow and -0.199 ns fast, with no ECO after routing | runs R6 and T3 |
 | sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream` at `79476c8` |
 | uncontended read latency | <= 12 cycles | 11 | bench run `workload` at `79476c8` |
