@@ -8,6 +8,7 @@ if {[info exists ::env(MODE)]} {
 }
 set here [file dirname [file normalize [info script]]]
 source /opt/signoff/sdc.tcl
+source $here/port_reference.sdc
 
 source $here/mcdp_chan/clocks.sdc
 source $here/mcdp_chan/$mode.sdc

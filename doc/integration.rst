@@ -424,7 +424,14 @@ too, where ``test_mode`` and ``scan_en`` are held at 0.
 
 Every budget counts from the mean arrival of its clock at the top's own
 registers, not from the clock pin. The SDC takes as its reference the
-register closest to that mean at every corner. The SoC must therefore time
+register closest to that mean at every corner. Sign-off reads one corner a
+session, so each corner has its own reference register. The flow's sessions
+hold the slow and the fast corner together, and there the flow takes the
+register nearest the slow corner's mean (``constraints/port_reference.sdc``):
+on run T13 the flow then read sign-off's setup slack at the slow corner on
+every port path, and its hold slack at the fast corner within 0.01 ns, where
+the register nearest both means had read the path from ``axi_rready``
+0.129 ns better than sign-off. The SoC must therefore time
 its side of each port from an edge that coincides with that mean arrival,
 which means that its tree reaches the die's ``clk`` pin earlier than its own
 flops by the block's mean insertion, and the same for ``cfg_clk``. An AXI4

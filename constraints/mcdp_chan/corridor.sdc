@@ -10,7 +10,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 $inputs
 set_load 0.02 $outputs
 
 # register and wire on the top's side are absolute, so shift keeps the same figures
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 set_input_delay {*}$core -max 2.55 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max 2.3 $outputs

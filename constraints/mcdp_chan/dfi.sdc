@@ -13,7 +13,7 @@ if {$mode eq "shift"} {
 } else {
   set outside 3.2
 }
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 set_input_delay {*}$core -max $outside $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max $outside $outputs

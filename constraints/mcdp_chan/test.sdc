@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
   set data_outside 2.55
   set control_outside 4.25
 }
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 set_input_delay {*}$core -max $data_outside $data_inputs
 set_input_delay {*}$core -min 0.0 $data_inputs
 set_output_delay {*}$core -max $data_outside $data_outputs

@@ -13,7 +13,7 @@ if {$mode eq "shift"} {
 } else {
   set outside 8.2
 }
-set config [at_mean_arrival cfg_clk]
+set config [port_reference cfg_clk]
 set_input_delay {*}$config -max $outside $inputs
 set_input_delay {*}$config -min 0.0 $inputs
 set_output_delay {*}$config -max $outside $outputs

@@ -12,7 +12,7 @@ if {$mode eq "shift"} {
 } else {
   set outside 2.6
 }
-set core [at_mean_arrival clk]
+set core [port_reference clk]
 set_input_delay {*}$core -max $outside $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max $outside $outputs

@@ -17,8 +17,8 @@ if {$mode eq "shift"} {
   set core_outside 2.25
   set config_outside 4.5
 }
-set core [at_mean_arrival clk]
-set config [at_mean_arrival cfg_clk]
+set core [port_reference clk]
+set config [port_reference cfg_clk]
 set_input_delay {*}$core -max $core_outside [concat $core_inputs $both]
 set_input_delay {*}$core -min 0.0 [concat $core_inputs $both]
 set_output_delay {*}$core -max $core_outside $core_outputs
