@@ -64,6 +64,15 @@ CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
 CLOCK_SPINE_STEP =
 CTS_EXTRA_ARGS =
+# The tree builder makes its balancing delays of its root buffer (buf_16),
+# and those above the clock gates switch every cycle: at idle in run T13,
+# 476 of them (216 at the top, 65 in each partition) took 11.4 mW of the
+# 21.9 mW. cts.tcl rebuilds each chain of them of this cell, with the
+# nearest delay at the slow corner. Per stage on T13's chains at the slow
+# corner: buf_16 0.103 ns and 18.2 uW, buf_2 0.114 ns and 3.0 uW; the delay
+# cells cost less a nanosecond but drove the chains' loads at up to 0.144 ns
+# of slew.
+DELAY_CHAIN_CELL = sg13g2_buf_2
 
 # Repair after the tree: setup at the slow corner, with a margin for what
 # routing takes, and hold at both. The final timing covers every mode. The

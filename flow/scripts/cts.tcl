@@ -64,6 +64,126 @@ if {$::env(CLOCK_SPINE_STEP) ne ""} {
   }
 }
 
+# Balancing delays rebuilt of DELAY_CHAIN_CELL (see common.mk). A chain is a
+# run of delaybuf_* cells, each driving only the next; its tail drives the
+# branch. Head and tail stay, so that the chain's driver and its branch see
+# the loads and the slew that the tree builder balanced; the cells between
+# take the new cell, and some of them are taken out, spread over the chain,
+# until its delay at the slow corner is the nearest to what it was. Rebuilt
+# whole, with buf_2 at both ends, the partition's registers spread over
+# 2.28 to 3.00 ns at the slow corner in place of 2.44 to 2.91 ns.
+proc rebuild_delay_chains {cell} {
+  set block [ord::get_db_block]
+  set delays [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      dict set delays [$inst getName] $inst
+    }
+  }
+  # the delaybuf_ that a cell's output drives alone, or none
+  proc next_delay {inst delays} {
+    set net [[$inst getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set load [[lindex $loads 0] getInst]
+    return [expr {[dict exists $delays [$load getName]] ? $load : ""}]
+  }
+  set inner [dict create]
+  dict for {name inst} $delays {
+    set next [next_delay $inst $delays]
+    if {$next ne ""} {
+      dict set inner [$next getName] 1
+    }
+  }
+  set before 0.0
+  set after 0.0
+  set cells_before 0
+  set cells_after 0
+  set chains 0
+  dict for {name inst} $delays {
+    if {[dict exists $inner $name]} {
+      continue
+    }
+    set chain [list $inst]
+    while {[set next [next_delay [lindex $chain end] $delays]] ne ""} {
+      lappend chain $next
+    }
+    set head [get_pins [[lindex $chain 0] getName]/A]
+    set tail [get_pins [[lindex $chain end] getName]/X]
+    set delay [expr {[get_property $tail arrival_max_rise] - [get_property $head arrival_max_rise]}]
+    # head and tail keep the tree's buffer, so that the driver and the branch
+    # see what the tree builder balanced; the cells between take the new one
+    set n [llength $chain]
+    if {$n < 3} {
+      continue
+    }
+    set middle [lrange $chain 1 end-1]
+    foreach inst $middle {
+      replace_cell [get_cells [$inst getName]] $cell
+    }
+    set m [llength $middle]
+    estimate_parasitics -placement
+    set stage [expr {([get_property $tail arrival_max_rise] - [get_property $head arrival_max_rise] - $delay) / $m}]
+    # each new cell adds stage to what it replaced; drop as many as bring the
+    # chain nearest its old delay, spread evenly over the middle
+    set old_stage [expr {$delay / $n}]
+    set drop [expr {max(0, min($m - 1, round(($m * $stage) / ($old_stage + $stage))))}]
+    set dropped {}
+    for {set k 0} {$k < $drop} {incr k} {
+      lappend dropped [expr {1 + int(($k + 0.5) * $m / double($drop))}]
+    }
+    proc drop_delay {inst} {
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst getFirstOutput] getNet]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach iterm $loads {
+        $iterm connect $in
+      }
+      odb::dbNet_destroy $out
+    }
+    set kept {}
+    for {set i 1} {$i < $n - 1} {incr i} {
+      if {$i in $dropped} {
+        drop_delay [lindex $chain $i]
+      } else {
+        lappend kept [lindex $chain $i]
+      }
+    }
+    estimate_parasitics -placement
+    set new [expr {[get_property $tail arrival_max_rise] - [get_property $head arrival_max_rise]}]
+    # still over by more than half a stage: one more out, from the middle
+    while {$new - $delay > ($old_stage + $stage) / 2 && [llength $kept] > 1} {
+      set index [expr {[llength $kept] / 2}]
+      drop_delay [lindex $kept $index]
+      set kept [lreplace $kept $index $index]
+      incr drop
+      estimate_parasitics -placement
+      set new [expr {[get_property $tail arrival_max_rise] - [get_property $head arrival_max_rise]}]
+    }
+    set keep [expr {$n - $drop}]
+    set before [expr {$before + $delay}]
+    set after [expr {$after + $new}]
+    incr cells_before $n
+    incr cells_after $keep
+    incr chains
+  }
+  puts [format "delay chains: %d of 3 cells or more, %d cells of %.3f ns in all rebuilt as %d, of which %d %s, %.3f ns at the slow corner" \
+    $chains $cells_before $before $cells_after [expr {$cells_after - 2 * $chains}] $cell $after]
+}
+
 # Liberty's fanout limit of 8 holds on clock nets too, so leaves take at
 # most 8 sinks and the root's long wires get buffers of their own.
 repair_clock_inverters
@@ -113,6 +233,9 @@ foreach {iterm net} $spine_pins {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$::env(DELAY_CHAIN_CELL) ne ""} {
+  rebuild_delay_chains $::env(DELAY_CHAIN_CELL)
+}
 
 # a second clock's tree delayed to the first's latency at the given registers
 if {$::env(CLOCK_ALIGN) ne ""} {
