@@ -85,10 +85,14 @@ TRUNK_WIDTH = 10
 # scan: the top's own flops, one chain a clock
 SCAN_CHAINS = clk:scan_in[0]:scan_out[0] cfg_clk:scan_in[1]:scan_out[1]
 
-# The ECO on the routed top: clock sinks over 0.18 ns at the slow corner
-# (150 ps at typical on run T12's tree) get their leaf nets split every 250
-# um, and a gate over 0.8 ns of output slew on a path within 0.15 ns of the
-# limit gets a buffer beside it. Sign-off read axi_rready to the read
-# ordering's output gate 0.127 ns worse than the flow's ECO did.
-ECO_CLOCK_SLEW = 0.18 250
+# The ECO on the routed top: clock sinks over 0.16 ns at the slow corner
+# get their leaf nets split every 250 um, before the repair and again after
+# it, and a gate over 0.8 ns of output slew on a path within 0.15 ns of the
+# limit gets a buffer beside it. With 0.18 ns, run T13's sign-off read three
+# sinks at 0.208 ns slow and 0.169 ns typical (limit 150 ps at typical): a
+# ratio of 1.23, so that the limit is about 0.184 ns at the slow corner, and
+# the ECO's rerouting took those sinks past it. Sign-off read axi_rready to
+# the read ordering's output gate 0.127 ns worse than the flow's ECO did
+# (the port reference, constraints/port_reference.sdc).
+ECO_CLOCK_SLEW = 0.16 250
 ECO_DRIVER_SLEW = 0.15 0.8

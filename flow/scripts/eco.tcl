@@ -53,6 +53,7 @@ proc upsize_slew_drivers {} {
 # file, command and width-converter registers after the corridor pull-back,
 # up to 1.1 mm). Each such net's loads are split by x into groups no wider
 # than span, each behind a copy of the net's driver at the group's middle.
+set ::eco_clock_buffers 0
 proc split_slow_clock_nets {limit span} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -102,7 +103,8 @@ proc split_slow_clock_nets {limit span} {
       set n [llength $group]
       insert_buffer -buffer_cell $driver -load_pins $pins \
         -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
-        -buffer_name clkbuf_eco_$count -net_name clknet_eco_$count
+        -buffer_name clkbuf_eco_$::eco_clock_buffers -net_name clknet_eco_$::eco_clock_buffers
+      incr ::eco_clock_buffers
       incr count
     }
   }
@@ -163,6 +165,10 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
     -skip_pin_swap -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   upsize_slew_drivers
+  # the repair's resized and new cells may lengthen a leaf net again
+  if {$::env(ECO_CLOCK_SLEW) ne ""} {
+    split_slow_clock_nets {*}$::env(ECO_CLOCK_SLEW)
+  }
   detailed_placement
 
   # new, resized and moved cells lose the wires of their nets
