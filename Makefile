@@ -32,20 +32,38 @@ top: chan-views
 # Sign-off from a clean checkout: both levels to GDS (the ECO rounds are
 # stages of the flow), the signoff command on each level with --record, and
 # the project's own checks with their bad cases. Every step runs, and the
-# target fails at the end if any step failed.
+# target fails at the end if any step failed. Steps that need nothing of
+# each other run side by side: the partition's sign-off beside the top's
+# flow, and the checks beside the top's sign-off (the IR sum, which reads
+# both sign-off reports, after it). SIGNOFF_FLAGS=--release applies the
+# release bars.
 # BUILD_ROOT must lie inside the checkout (build/ may link elsewhere): a
 # partition run on a folder outside it records no GDS among its inputs, and
 # the top's levels and lvs then find no run that judged the partition's GDS.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
+SIGNOFF_FLAGS ?=
+CHAN_JOBS ?= 5
+TOP_JOBS ?= 8
+CHECK_JOBS ?= 3
 
 signoff:
+	@mkdir -p $(SIGNOFF_ROOT)
 	@status=0; \
+	$(MAKE) --no-print-directory chan-views THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) || status=1; \
+	{ $(SIGNOFF) run signoff/mcdp_chan.toml -j $(CHAN_JOBS) -D build=$(BUILD_ROOT) \
+		--out $(SIGNOFF_ROOT)/mcdp_chan --record $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_chan.log 2>&1; \
+		echo $$? > $(SIGNOFF_ROOT)/mcdp_chan.rc; } & \
 	$(MAKE) --no-print-directory top THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) || status=1; \
-	$(SIGNOFF) run signoff/mcdp_chan.toml -j $(JOBS) -D build=$(BUILD_ROOT) \
-		--out $(SIGNOFF_ROOT)/mcdp_chan --record || status=1; \
-	$(SIGNOFF) run signoff/mcdp_top.toml -j $(JOBS) -D build=$(BUILD_ROOT) -D chan_signoff=$(SIGNOFF_ROOT)/mcdp_chan \
-		--out $(SIGNOFF_ROOT)/mcdp_top --record || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-cases BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
+	wait; cat $(SIGNOFF_ROOT)/mcdp_chan.log; \
+	[ "$$(cat $(SIGNOFF_ROOT)/mcdp_chan.rc)" = 0 ] || status=1; \
+	{ $(SIGNOFF) run signoff/mcdp_top.toml -j $(TOP_JOBS) -D build=$(BUILD_ROOT) -D chan_signoff=$(SIGNOFF_ROOT)/mcdp_chan \
+		--out $(SIGNOFF_ROOT)/mcdp_top --record $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_top.log 2>&1; \
+		echo $$? > $(SIGNOFF_ROOT)/mcdp_top.rc; } & \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(filter-out check-ir-sum,$(CHECKS_TARGETS)) checks-cases \
+		BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
+	wait; cat $(SIGNOFF_ROOT)/mcdp_top.log; \
+	[ "$$(cat $(SIGNOFF_ROOT)/mcdp_top.rc)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory check-ir-sum BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
 	exit $$status
 
 # CI: the partition through placement, failing on an unmatched constraint,

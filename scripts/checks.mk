@@ -52,9 +52,10 @@ SIM_TIMEOUT ?= 1800
 	check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
 	check-floorplan-final check-floorplan-final-case check-floorplan-top check-floorplan-top-case
 
-checks: check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
+CHECKS_TARGETS = check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist check-floorplan-final \
 	check-floorplan-top
+checks: $(CHECKS_TARGETS)
 
 # every bad input of tests/cases must fail its check
 checks-cases: check-flat-timing-case check-scan-shift-case check-xcheck-case check-power-case \
