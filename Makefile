@@ -36,7 +36,8 @@ top: chan-views
 # each other run side by side: the partition's sign-off beside the top's
 # flow, and the checks beside the top's sign-off (the IR sum, which reads
 # both sign-off reports, after it). SIGNOFF_FLAGS=--release applies the
-# release bars.
+# release bars. The recipe holds $(MAKE), so 'make -n signoff' runs it,
+# sign-off commands included.
 # BUILD_ROOT must lie inside the checkout (build/ may link elsewhere): a
 # partition run on a folder outside it records no GDS among its inputs, and
 # the top's levels and lvs then find no run that judged the partition's GDS.
