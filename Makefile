@@ -36,13 +36,15 @@ top: chan-views
 # each other run side by side: the partition's sign-off beside the top's
 # flow, and the checks beside the top's sign-off (the IR sum, which reads
 # both sign-off reports, after it). SIGNOFF_FLAGS=--release applies the
-# release bars. The recipe holds $(MAKE), so 'make -n signoff' runs it,
-# sign-off commands included.
+# release bars and records nothing, since a release run compares its figures
+# with runs/signoff.csv as committed. The recipe holds $(MAKE), so
+# 'make -n signoff' runs it, sign-off commands included.
 # BUILD_ROOT must lie inside the checkout (build/ may link elsewhere): a
 # partition run on a folder outside it records no GDS among its inputs, and
 # the top's levels and lvs then find no run that judged the partition's GDS.
 SIGNOFF_ROOT = $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 CHAN_JOBS ?= 5
 TOP_JOBS ?= 8
 CHECK_JOBS ?= 3
@@ -52,13 +54,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory chan-views THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) || status=1; \
 	{ $(SIGNOFF) run signoff/mcdp_chan.toml -j $(CHAN_JOBS) -D build=$(BUILD_ROOT) \
-		--out $(SIGNOFF_ROOT)/mcdp_chan --record $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_chan.log 2>&1; \
+		--out $(SIGNOFF_ROOT)/mcdp_chan $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_chan.log 2>&1; \
 		echo $$? > $(SIGNOFF_ROOT)/mcdp_chan.rc; } & \
 	$(MAKE) --no-print-directory top THREADS=$(THREADS) BUILD_ROOT=$(BUILD_ROOT) || status=1; \
 	wait; cat $(SIGNOFF_ROOT)/mcdp_chan.log; \
 	[ "$$(cat $(SIGNOFF_ROOT)/mcdp_chan.rc)" = 0 ] || status=1; \
 	{ $(SIGNOFF) run signoff/mcdp_top.toml -j $(TOP_JOBS) -D build=$(BUILD_ROOT) -D chan_signoff=$(SIGNOFF_ROOT)/mcdp_chan \
-		--out $(SIGNOFF_ROOT)/mcdp_top --record $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_top.log 2>&1; \
+		--out $(SIGNOFF_ROOT)/mcdp_top $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_top.log 2>&1; \
 		echo $$? > $(SIGNOFF_ROOT)/mcdp_top.rc; } & \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(filter-out check-ir-sum,$(CHECKS_TARGETS)) checks-cases \
 		BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
