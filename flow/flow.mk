@@ -14,6 +14,7 @@ include flow/common.mk
 include flow/$(DESIGN).mk
 
 BUILD = $(BUILD_ROOT)/$(DESIGN)
+ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),5_4_eco,5_3_eco)
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -35,7 +36,7 @@ export PLACE_GROUPS PLACE_ROUTABILITY REGION_DENSITY REGION_SEED SCAN_CHAINS PLA
 export CLOCK_SPINE_STEP DELAY_CHAIN_CELL CTS_EXTRA_ARGS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE MAX_DISPLACEMENT
 export CTS_SETUP_MARGIN GRT_SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_ALIGN CLOCK_ALIGN_CELL
 export LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS
-export ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_REPAIR ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS
+export ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_LAST ECO_REPAIR ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS
 
 # the partition's views, for the top
 VIEW_FILES = $(foreach view,$(MACRO_VIEWS),$(view).lef $(view)_slow.lib $(view)_typ.lib $(view)_fast.lib)
@@ -49,7 +50,7 @@ global: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_place.odb $(REPORTS)/timing.txt
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
-route: $(BUILD)/5_3_eco.odb
+route: $(BUILD)/$(ECO_LAST).odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(REPORTS)/final.txt
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typ.lib $(BUILD)/$(DESIGN)_fast.lib
@@ -143,8 +144,15 @@ $(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb flow/scripts/extract.tcl $(
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(SDC_FILES) flow/scripts/eco.tcl $(LOAD) FORCE
 	$(call stage,eco,$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
+# a second round on the first round's extraction, where the level asks for it
+$(BUILD)/5_3_eco_slow.spef: $(BUILD)/5_3_eco.odb flow/scripts/extract.tcl $(LOAD) FORCE
+	$(call stage,extract_eco,EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/scripts/extract.tcl)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl $(LOAD) FORCE
+	$(call stage,eco_2,ECO_ROUND=2 $(OPENROAD_RUN) flow/scripts/eco.tcl)
+
 # fill, the final database and its DEF, then the GDS
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(SDC_FILES) flow/scripts/final.tcl $(LOAD) FORCE
+$(BUILD)/6_final.odb: $(BUILD)/$(ECO_LAST).odb $(SDC_FILES) flow/scripts/final.tcl $(LOAD) FORCE
 	$(call stage,final,$(OPENROAD_GUI) flow/scripts/final.tcl)
 
 $(BUILD)/6_final.spef $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.odb

@@ -96,3 +96,7 @@ SCAN_CHAINS = clk:scan_in[0]:scan_out[0] cfg_clk:scan_in[1]:scan_out[1]
 # (the port reference, constraints/port_reference.sdc).
 ECO_CLOCK_SLEW = 0.16 250
 ECO_DRIVER_SLEW = 0.15 0.8
+# A second round repairs on the first round's extraction. Run T16's ECO read
+# its worst path (the register file's read data, 14.8 ns of cfg_clk's 15 ns
+# along the corridor) at +0.138 ns, and the final extraction at -0.379 ns.
+ECO_ROUNDS = 2

@@ -1,23 +1,32 @@
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route {slow fast}
+
+# Round 2 repairs round 1's result on its own extraction. The placement
+# estimates that stand in for the nets that round 1 changed ran 1.55 ns
+# short of the extraction on run T16's worst path, whose long wires the
+# router had taken round the corridor's congestion.
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
+set target [expr {$round == 1 ? "5_3_eco" : "5_4_eco"}]
+set ::eco_suffix [expr {$round == 1 ? "" : "_$round"}]
+load_stage $source {slow fast}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Placement estimates for the nets that repair makes or changes, the
 # extracted parasitics for every other one.
 estimate_parasitics -placement
-read_corner_spefs $build/5_2_route
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold_paths.txt
-stage_summary 5_3_eco_before "routed, extracted, before repair"
+read_corner_spefs $build/$source
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup_paths$::eco_suffix.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold_paths$::eco_suffix.txt
+stage_summary ${target}_before "routed, extracted, before repair"
 
 # Drivers of pins over their slew limit, each sized up a step. Routed
 # wires can take a net past the limit that repair kept it inside: run R5
 # left two SRAM enable pins at 0.602 ns against 0.595.
 proc upsize_slew_drivers {} {
-  report_check_types -max_slew -violators > $::env(REPORTS)/eco_slew.txt
-  set handle [open $::env(REPORTS)/eco_slew.txt]
+  report_check_types -max_slew -violators > $::env(REPORTS)/eco_slew$::eco_suffix.txt
+  set handle [open $::env(REPORTS)/eco_slew$::eco_suffix.txt]
   set lines [split [read $handle] \n]
   close $handle
   set drivers {}
@@ -103,7 +112,7 @@ proc split_slow_clock_nets {limit span} {
       set n [llength $group]
       insert_buffer -buffer_cell $driver -load_pins $pins \
         -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
-        -buffer_name clkbuf_eco_$::eco_clock_buffers -net_name clknet_eco_$::eco_clock_buffers
+        -buffer_name clkbuf_eco${::eco_suffix}_$::eco_clock_buffers -net_name clknet_eco${::eco_suffix}_$::eco_clock_buffers
       incr ::eco_clock_buffers
       incr count
     }
@@ -120,8 +129,8 @@ proc split_slow_clock_nets {limit span} {
 # buffer beside it: the ECO sizes only, and the kit has no stronger a22oi.
 proc buffer_slow_drivers {slack limit} {
   report_checks -path_delay max -slack_max $slack -group_path_count 20 -endpoint_path_count 1 \
-    -fields {cap slew} -digits 3 > $::env(REPORTS)/eco_slow_drivers.txt
-  set handle [open $::env(REPORTS)/eco_slow_drivers.txt]
+    -fields {cap slew} -digits 3 > $::env(REPORTS)/eco_slow_drivers$::eco_suffix.txt
+  set handle [open $::env(REPORTS)/eco_slow_drivers$::eco_suffix.txt]
   set lines [split [read $handle] \n]
   close $handle
   set nets [dict create]
@@ -138,7 +147,7 @@ proc buffer_slow_drivers {slack limit} {
   dict for {name output} $nets {
     lassign [[[sta::sta_to_db_pin $output] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive_$count
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_drive${::eco_suffix}_$count
     incr count
   }
   puts "slow drivers: $count buffered"
@@ -192,12 +201,12 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt {*}[expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco$::eco_suffix.rpt {*}[expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
   puts "ECO: [llength $touched] nets rerouted"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $reports/eco_drc$::eco_suffix.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set round 0
   while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
     if {[catch {repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)} message]} {
@@ -208,7 +217,7 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
       break
     }
     global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $reports/eco_drc$::eco_suffix.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     incr round
   }
   global_connect
@@ -216,15 +225,15 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
 }
 
 set markers 0
-if {$repaired && [file exists $reports/eco_drc.rpt]} {
-  set handle [open $reports/eco_drc.rpt]
+if {$repaired && [file exists $reports/eco_drc$::eco_suffix.rpt]} {
+  set handle [open $reports/eco_drc$::eco_suffix.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-stage_summary 5_3_eco "repaired on extracted parasitics (changed nets estimated)" \
+stage_summary $target "repaired on extracted parasitics (changed nets estimated)" \
   [list "nets rerouted" $repaired "router violations" $markers "antenna violations" [ant::antenna_violation_count]]
 
-save_stage 5_3_eco
+save_stage $target
 if {$markers > 0 && !$::env(ROUTE_ALLOW_VIOLATIONS)} {
-  error "$markers routing violations remain after the repair, see $reports/eco_drc.rpt"
+  error "$markers routing violations remain after the repair, see $reports/eco_drc$::eco_suffix.rpt"
 }

@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco {slow fast}
+load_stage $::env(ECO_LAST) {slow fast}
 set block [ord::get_db_block]
 
 # plain fill: IHP's decap cells break M1.b
