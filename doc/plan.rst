@@ -343,10 +343,32 @@ therefore keeps the balancing. Run T12 was routed with this tree: 298
 delay buffers, registers at 3.76 to 4.77 ns after routing, and the 721 port
 registers within 0.27 ns of one another after the tree.
 
-The partition's insertion (2.41 to 2.55 ns) could come down with the same
-rules in its own tree, whose free branch above the root gate holds about 64
-balancing buffers, but only with a new partition run. Until then the top
-takes the signed-off view as it is.
+The balancing delays are chains of the tree's root buffer,
+``sg13g2_buf_16``, which the tree builder uses for every delay it inserts.
+That buffer gives about 0.10 ns a stage at the slow corner and, on run T13's
+idle power by instance, takes about 24 uW a stage at idle, most of it
+internal. A ``sg13g2_buf_2`` gives 0.11 ns for about 4 uW. After the tree
+is built and timed, the flow therefore rebuilds every chain of three or more
+delay buffers: the first and last keep ``sg13g2_buf_16``, so that the
+chain's driver and its branch see what the builder balanced, the cells
+between become ``sg13g2_buf_2``, and cells are dropped from the middle until
+the chain's delay at the slow corner is within half a stage of its old
+value. A chain made wholly of ``sg13g2_buf_2`` was tried too, and it spread
+the partition's registers over 2.28 to 3.00 ns, so the strong ends stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - chains of three or more, slow corner
+     - partition (run R11)
+     - top (run T16)
+   * - before
+     - 11 chains, 106 ``sg13g2_buf_16``, 10.961 ns
+     - 26 chains, 273 ``sg13g2_buf_16``, 28.886 ns
+   * - after
+     - 95 cells, 73 of them ``sg13g2_buf_2``, 11.017 ns
+     - 243 cells, 191 of them ``sg13g2_buf_2``, 29.598 ns
 
 Every clock gate of both levels, root or leaf, is an instance of
 ``mcdp_clock_gate``, which wraps the latch clock gate ``sg13g2_slgcp_1``.
