@@ -971,6 +971,13 @@ cycles 400 to 4,000 of the load, which is not exactly the power window.
 Figures
 ~~~~~~~
 
+With the balancing chains rebuilt (Distribution, above), the check passed
+both ratios in the release run (top T19 on partition R12, commit
+``f2d5c12``). The standard cells took 109.650 mW at full load, 14.498 mW at
+idle (13.2%, 12.592 mW of the block's idle power in the clock group) and
+43.140 mW with one channel busy (39.3%). The one-channel ratio is 0.7 points
+inside its limit. The table below is from before the rebuild.
+
 The figures below come from the power check run again on the inputs of
 T12's check run, with the groups by level added. The top's netlist and
 parasitics are those of run T12 and the partition's those of run R10, with

@@ -365,3 +365,80 @@ level and is written by ``signoff run --record``.
      - 0 router
      - not read
      - T13 to T15
+   * - R11
+     - ``mcdp_chan``, delay chains of buf_2, clean build
+     - ``f6f3492``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.050 (fast)
+     - none
+     - 0 router
+     - 528,281
+     - R11 to T19
+   * - T16
+     - ``mcdp_top`` on R11, clean build
+     - ``f6f3492``
+     - GDS, own checks
+     - -0.379 (flow)
+     - -0.450
+     - +0.049 (slow), +0.039 (fast)
+     - none
+     - 0 router
+     - 954,741
+     - R11 to T19
+   * - T17
+     - ``mcdp_top``, T16 with a second ECO round
+     - ``231522d``
+     - GDS, sign-off with ``--only``
+     - +0.200 (flow), +0.272 (sign-off)
+     - 0
+     - +0.074 (slow), +0.050 (fast)
+     - none
+     - 0 router
+     - 955,113
+     - R11 to T19
+   * - T18
+     - ``mcdp_top``, clock split with parallel copies
+     - ``231522d`` with the split changed
+     - ECO stopped (EST-0104)
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - not read
+     - R11 to T19
+   * - R12
+     - ``mcdp_chan``, release run, clean build
+     - ``f2d5c12``
+     - GDS, whole sign-off run with ``--release``
+     - -0.242 (sign-off)
+     - -1.352 (flow)
+     - +0.042 (fast)
+     - none
+     - 0 router
+     - 528,470
+     - R11 to T19
+   * - T19
+     - ``mcdp_top`` on R12, release run
+     - ``f2d5c12``
+     - GDS, whole sign-off run with ``--release``
+     - +0.062 (sign-off)
+     - 0
+     - -0.054 (sign-off, fast)
+     - none
+     - 0 router
+     - 984,200
+     - R11 to T19
+   * - R13
+     - ``mcdp_chan``, R12 with a second ECO round
+     - ``f2d5c12`` with ``ECO_ROUNDS = 2``
+     - GDS
+     - -0.246 (flow)
+     - -1.381
+     - +0.050 (fast)
+     - none
+     - 0 router
+     - not read
+     - R11 to T19

@@ -9,50 +9,51 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T13: four partitions in a row and the top's logic in the corridor below them](runs/images/t13_mcdp_top_final.png)
+![mcdp_top routed, run T17: four partitions in a row and the top's logic in the corridor below them](runs/images/t17_mcdp_top_final.png)
 
-The partition `mcdp_chan` is signed off: its whole sign-off run gives
-SIGNOFF PASS (run R10, and again with the current bench). The top
-`mcdp_top` is **not signed off**. It is routed to GDS with no router or
-antenna violation (run T13), and its whole sign-off run fails two checks:
-slack, by 0.029 ns on one of 16,545 endpoints, and clock slew, 169 ps on
-three of 7,721 clock pins against 150 ps. The project's own power check
-fails too (idle 18.2% and one channel busy 42.6% of full load, against 15%
-and 40%), and so does flat timing across the hierarchy (-0.176 ns at the
-slow corner). `signoff/pending` lists every open item with its figure, and
-the Status section below says what is closed.
+Release 1.0 is commit `f2d5c12`, and the design is **not signed off**. One
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
+gave SIGNOFF FAIL at both levels:
 
-RTL freeze is declared at `da308cd`. From there on, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit
-message. Since then the top's clock-gate enables and the bridge's first
-update toward the register file after a core reset were changed
-(`0f62c3c`, from run T3's timing report and a new bridge assertion),
-the partition's assertions were held off until the first reset
-(`79476c8`, from the top's gate-level simulation), and each region of the
-core leaves reset from its own copy of the bridge's release register
-(`860ca64`, from the recovery misses of runs T4 and T5).
+- `mcdp_chan` (run R12): slack, setup -0.242 ns on 8 of 9,154 endpoints
+  (`u_dfi.u_return.head` to `u_merge.copy_checks`), and the record, whose
+  setup figure came from run R11 (+0.390 ns, SIGNOFF PASS, commit
+  `f6f3492`). The partition's flow did not change between the two commits,
+  so the flow does not repeat a build exactly.
+- `mcdp_top` (run T19): slack, hold -0.054 ns at the fast corner on the wire
+  from `rst_n` to its synchronizer; clocks, port skew 0.512 ns against 0.5
+  ns on one of 716 port registers; levels, since the partition failed; and
+  the record (cell area, wire length, setup and power against run T17).
+  DRC, LVS, gate-level simulation, mutants, electrical, IR drop and the
+  goals passed.
+
+Of the project's own checks on the release run, flat timing fails at
+-0.242 ns (the partition's path), and every other one passed, the power
+ratios among them (idle 13.2%, one channel busy 39.3% of full load). `signoff/pending` lists
+every open item with its figure, and the Status section below says what is
+closed. The release run did not get to `make handoff`.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.374 ns; top -0.029 ns (one endpoint, `axi_rready` to a read-ordering clock gate) | sign-off runs of R10 and T13 |
-| hold, slow and fast corners | >= 0 ns | partition +0.036 ns (fast); top +0.050 ns (fast) | sign-off runs of R10 and T13 |
-| flat timing across the hierarchy | >= 0 ns | top -0.176 ns setup slow (TNS -0.884 ns), hold +0.097 ns slow and +0.044 ns fast | `make checks` on T13 |
-| clock skew at port registers | <= 0.5 ns | partition 0.338 ns (slow); top 0.451 ns on `clk` and 0.289 ns on `cfg_clk` (slow) | sign-off runs of R10 and T13 |
-| clock slew at typical | <= 150 ps | partition 99 ps; top 169 ps on 3 of 7,721 pins | sign-off runs of R10 and T13 |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off run of R10 |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off run of R10 |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off run of R10 |
-| idle standard-cell power | <= 15% of full load | 18.2% (21.9 of 120.7 mW, 20.0 mW of it clock) | `make checks` on T13 and R10 |
-| one channel busy | <= 40% of full load | 42.6% (51.4 mW) | `make checks` on T13 and R10 |
-| flops behind clock gates | >= 90% | 98.8% (partitions 99.2%, top 98.0%) | `make checks` on T13 |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T13 |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.099% (1.19 mV), top 0.774% (9.3 mV), 0.873% together | sign-off runs of R10 and T13 |
-| partition utilization | 52% | 52.2% (cells and macros over the core, routed) | run R10, `check-floorplan-final` |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off run of R10 |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | T13 |
-| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis, 25,443 placed with scan, tree and repair | run R10 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition -0.242 ns (R12, 8 endpoints; R11 +0.390 ns); top +0.062 ns (T19) | release sign-off runs of R12 and T19 (`f2d5c12`), R11 (`f6f3492`) |
+| hold, slow and fast corners | >= 0 ns | partition +0.042 ns (fast); top -0.054 ns (fast, `rst_n` to its synchronizer) | release sign-off runs of R12 and T19 (`f2d5c12`) |
+| flat timing across the hierarchy | >= 0 ns | -0.242 ns setup slow (the partition's path), hold +0.054 ns slow and +0.023 ns fast | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
+| clock skew at port registers | <= 0.5 ns | partition 0.352 ns (slow); top 0.512 ns on `clk` (1 of 716 registers) and 0.366 ns on `cfg_clk` | release sign-off runs of R12 and T19 (`f2d5c12`) |
+| clock slew at typical | <= 150 ps | partition 96 ps; top 124 ps | release sign-off runs of R12 and T19 (`f2d5c12`) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release sign-off run of R12 (`f2d5c12`) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release sign-off run of R12 (`f2d5c12`) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release sign-off run of R12 (`f2d5c12`) |
+| idle standard-cell power | <= 15% of full load | 13.2% (14.5 of 109.7 mW, 12.6 mW of it clock) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
+| one channel busy | <= 40% of full load | 39.3% (43.1 mW) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
+| flops behind clock gates | >= 90% | 98.8% (partitions 99.2%, top 98.0%) | `make checks` on T16 (`f6f3492`) |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T16 (`f6f3492`) |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.683% (8.2 mV), on VDD | release sign-off runs of R12 and T19 (`f2d5c12`) |
+| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in the release run, R12 (`f2d5c12`) |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release sign-off run of R12 (`f2d5c12`) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release sign-off run of T19 (`f2d5c12`) |
+| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis (run R10), 25,423 placed with scan, tree and repair | runs R11 and R12 |
 
 ## Tools
 
@@ -113,31 +114,38 @@ Done:
   C20 from a reading of the revised clock, reset and power sections), the
   Murphi models, the RTL of both levels and the testbench (12 runs, passing
   on both levels), coverage and mutants at both levels in CI;
-- the partition routed at 52% and signed off (run R10, SIGNOFF PASS);
+- the partition routed at 52% and signed off on a clean build (run R11,
+  SIGNOFF PASS, commit `f6f3492`), and earlier on one `build/` (run R10);
 - the top's outline (5,244.96 x 1,748.32 um, corridor 435.64 um), its clock
   spine and root delay, the per-region core reset release, routability-driven
   placement with the corridor pull-back, and the top routed without a router
-  or antenna violation (run T13);
-- the top's whole sign-off run on T13: 28 checks pass, DRC, LVS, antennas,
-  routing, the grid and IR drop, electrical, gate-level simulation, mutants,
-  levels and the goals among them;
-- the project's own checks on the final databases of T13 and R10 (see the
-  targets above), and `make handoff` on both, with every view read back (the
+  or antenna violation (runs T13 to T19);
+- the clock trees' balancing chains rebuilt of `sg13g2_buf_2` between
+  `sg13g2_buf_16` ends, which brought idle power from 18.2% to 13.6% of full
+  load and one channel busy from 42.6% to 39.7% (T16 on R11);
+- the ECO's second round on its own extraction for the top (T17: from
+  -0.379 ns to +0.200 ns in the flow, +0.272 ns in sign-off);
+- the top's clock slew, 124 ps at typical in the release run (T13 read
+  169 ps);
+- `make signoff` from a clean clone with `--release` (release 1.0, above),
+  and `make handoff` on runs T13 and R10 with every view read back (the
   top's slack from its netlist, SPEF and SDC equals sign-off's, -0.029 ns).
-
-Both levels were taken to GDS and signed off stage by stage on one `build/`
-(runs R10 and T12 to T13); one `make signoff` from a clean checkout has not
-been run on the current commit.
 
 Open, each in `signoff/pending` with its figure or below with its reason:
 
-- the top's setup on one port path and clock slew on three pins (run T13,
-  `signoff/pending`), and flat timing across the hierarchy;
-- idle and one-channel power. The clock trees' balancing delays run every
-  cycle above the root gates (298 delay buffers at the top in T12, 145 in
-  each partition, all `sg13g2_buf_16`), which the gates can't stop. Moving
-  that delay into low-power delay cells, or gating the top's shared branch
-  at the root, are the next steps.
+- the flow does not repeat a level exactly at a fixed thread count: R11 and
+  R12 came from the same partition flow and differ from detailed routing on
+  (setup +0.390 ns against -0.242 ns), so the committed record cannot stand
+  for a rebuild until the cause is found;
+- the partition's setup in R12 (`u_dfi.u_return.head` to
+  `u_merge.copy_checks`), which a second ECO round did not move (R13);
+- the top's hold on `rst_n` to its synchronizer, which the flow's
+  constraints leave to sign-off with a false path, and its port skew at one
+  register (0.512 ns, T19). T17 also showed a tree root buffer of a cloned
+  clock gate driving 32 loads against Liberty's 8, and a port register
+  behind an ECO clock-split copy in series; a split with parallel copies
+  stopped the ECO (T18) and was not kept;
+- flat timing across the hierarchy, at the partition's own path;
 - C6 of the design review: every clock gate's test enable is `test_mode`,
   which stays high in scan capture, so no scan pattern can see a fault in a
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
@@ -145,5 +153,6 @@ Open, each in `signoff/pending` with its figure or below with its reason:
 - A `CTRL` write with `APPLY` on the exact `cfg_clk` edge where a pending
   apply loads is lost (interface specification, Where requests meet). Until
   the register file is changed, software waits for `CTRL[1]` to read 0.
-- Release 1.0 is not named: it needs one `make signoff` from a clean
-  checkout that passes at both levels.
+- `make handoff` on the release run's databases.
+
+Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`.
