@@ -151,6 +151,19 @@ both levels) stayed at -0.246 ns: the second round rerouted 10 nets and
 found nothing to size on that path, so the setting stays at one round for
 the partition.
 
+Every other own check of the release run passed: power (idle 13.2%, one
+channel 39.3%), gate share (98.8%), SRAM enables, March C- on the netlist,
+scan shift, the four-state reset, pin order, both floorplan checks (the
+partition at 52.0%) and the IR sum (0.746% against 1.6%), and every bad case
+of tests/cases failed its check. ``make handoff`` then wrote the 26 views of
+both levels with their manifest and read each back; the slacks from the
+views agree with sign-off's within 0.02 ns in every mode and corner::
+
+    worst slow: setup -0.242 ns (func), hold 0.145 ns (func)
+    PASS handoff mcdp_chan
+    worst slow: setup 0.062 ns (func), hold -0.018 ns (func)
+    PASS handoff mcdp_top
+
 .. figure:: images/t17_mcdp_top_final.png
 
    Run T17, routed and filled: the four partitions in a row, the top's logic
@@ -170,5 +183,4 @@ What the next runs need, from these:
 
 Not run or not read here: DRC, LVS, gate-level simulation and mutants on
 T16 and T17, the typical corner's clock slew on T17 outside sign-off, the
-cause of the run-to-run difference in the partition, and ``make handoff`` on
-the release run's databases, which was not run to its end.
+cause of the run-to-run difference in the partition.

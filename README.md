@@ -31,7 +31,9 @@ Of the project's own checks on the release run, flat timing fails at
 -0.242 ns (the partition's path), and every other one passed, the power
 ratios among them (idle 13.2%, one channel busy 39.3% of full load). `signoff/pending` lists
 every open item with its figure, and the Status section below says what is
-closed. The release run did not get to `make handoff`.
+closed. The release run's `make handoff` built the 26 views of both levels
+and read each back, with every slack from the views within 0.02 ns of
+sign-off's (the top's setup +0.062 ns, hold -0.057 ns against -0.054 ns).
 
 ## Targets
 
@@ -127,9 +129,8 @@ Done:
   -0.379 ns to +0.200 ns in the flow, +0.272 ns in sign-off);
 - the top's clock slew, 124 ps at typical in the release run (T13 read
   169 ps);
-- `make signoff` from a clean clone with `--release` (release 1.0, above),
-  and `make handoff` on runs T13 and R10 with every view read back (the
-  top's slack from its netlist, SPEF and SDC equals sign-off's, -0.029 ns).
+- `make signoff` and `make handoff` from a clean clone with `--release`
+  (release 1.0, above), with every view of both levels read back.
 
 Open, each in `signoff/pending` with its figure or below with its reason:
 
@@ -153,6 +154,5 @@ Open, each in `signoff/pending` with its figure or below with its reason:
 - A `CTRL` write with `APPLY` on the exact `cfg_clk` edge where a pending
   apply loads is lost (interface specification, Where requests meet). Until
   the register file is changed, software waits for `CTRL[1]` to read 0.
-- `make handoff` on the release run's databases.
 
 Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`.
