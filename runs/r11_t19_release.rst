@@ -101,8 +101,11 @@ The release run (R12, T19)
 --------------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``f2d5c12``
-started at 13:27 and rebuilt the partition differently from R11, although
-the partition's flow did not change between the two commits: detailed
+started at 13:27 and rebuilt the partition differently from R11. Between
+the two commits the partition's ECO and final stages were rewritten for the
+top's second round, and rerun on R11's routed database they gave R11's
+netlist and views again, byte for byte. The difference comes from the
+stages before them: detailed
 routing took 784 s against 1,260 s, the cell area is 528,470 um2 against
 528,281 um2, and the ECO read +0.074 ns on its estimates and -0.242 ns after
 the final extraction. So the flow does not repeat exactly at eight threads,

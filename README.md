@@ -18,8 +18,11 @@ gave SIGNOFF FAIL at both levels:
 - `mcdp_chan` (run R12): slack, setup -0.242 ns on 8 of 9,154 endpoints
   (`u_dfi.u_return.head` to `u_merge.copy_checks`), and the record, whose
   setup figure came from run R11 (+0.390 ns, SIGNOFF PASS, commit
-  `f6f3492`). The partition's flow did not change between the two commits,
-  so the flow does not repeat a build exactly.
+  `f6f3492`). Between the two commits the partition's ECO and final stages
+  were rewritten for the top's second round, and rerun on R11's routed
+  database they gave R11's netlist and views again, so the difference
+  comes from the stages before them: the flow does not repeat a build
+  exactly.
 - `mcdp_top` (run T19): slack, hold -0.054 ns at the fast corner on the wire
   from `rst_n` to its synchronizer; clocks, port skew 0.512 ns against 0.5
   ns on one of 716 port registers; levels, since the partition failed; and
@@ -29,8 +32,8 @@ gave SIGNOFF FAIL at both levels:
 
 Of the project's own checks on the release run, flat timing fails at
 -0.242 ns (the partition's path), and every other one passed, the power
-ratios among them (idle 13.2%, one channel busy 39.3% of full load). `signoff/pending` lists
-every open item with its figure, and the Status section below says what is
+ratios among them (idle 13.2%, one channel busy 39.3% of full load).
+`signoff/pending` lists every open item with its figure, and the Status section below says what is
 closed. The release run's `make handoff` built the 26 views of both levels
 and read each back, with every slack from the views within 0.02 ns of
 sign-off's (the top's setup +0.062 ns, hold -0.057 ns against -0.054 ns).
