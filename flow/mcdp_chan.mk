@@ -41,3 +41,11 @@ MACRO_STRAP_WIDTH = 2.0
 
 # scan: two chains on clk, through the ports declared in the RTL
 SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
+
+# The ECO repairs setup by sizing alone, and a gate without a larger size
+# keeps its long wire: in run R12, sg13g2_nand3_1 _17901_ drove 150 um to
+# its one load at 1.17 ns of slew (0.96 ns of delay) on the worst path,
+# u_dfi.u_return.head[0] to u_merge.copy_checks[60] at -0.242 ns. A gate
+# over 0.8 ns of output slew on a path within the ECO's margin gets a
+# buffer beside it, as at the top.
+ECO_DRIVER_SLEW = 0.3 0.8
