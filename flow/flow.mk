@@ -38,7 +38,7 @@ FLOW_EXPORTS = DESIGN BUILD REPORTS THREADS PLATFORM_DIR SRAM_DIR \
   CLOCK_SPINE_STEP DELAY_CHAIN_CELL CTS_EXTRA_ARGS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE MAX_DISPLACEMENT \
   CTS_SETUP_MARGIN GRT_SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_ALIGN CLOCK_ALIGN_CELL \
   LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS \
-  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_LAST ECO_REPAIR ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS \
+  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_LAST ECO_REPAIR ECO_PORT_SKEW ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS \
   PIN_TABLE
 export $(FLOW_EXPORTS) FLOW_EXPORTS
 
@@ -146,14 +146,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(LOA
 $(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb flow/scripts/extract.tcl $(LOAD) FORCE
 	$(call stage,extract,$(OPENROAD_RUN) flow/scripts/extract.tcl)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(SDC_FILES) flow/scripts/eco.tcl $(LOAD) FORCE
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
 	$(call stage,eco,$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # a second round on the first round's extraction, where the level asks for it
 $(BUILD)/5_3_eco_slow.spef: $(BUILD)/5_3_eco.odb flow/scripts/extract.tcl $(LOAD) FORCE
 	$(call stage,extract_eco,EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/scripts/extract.tcl)
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl $(LOAD) FORCE
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
 	$(call stage,eco_2,ECO_ROUND=2 $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # fill, the final database and its DEF, then the GDS
@@ -166,7 +166,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(MACRO_GDS) flow/scripts/gds.py FORC
 	$(call stage,gds,$(TOOL_ENV) $(KLAYOUT) -b -zz -r flow/scripts/gds.py -rd design=$(DESIGN) -rd build=$(BUILD))
 
 # sign-off's modes and corners on the final database, one session each
-$(REPORTS)/final.txt: $(BUILD)/6_final.odb $(SDC_FILES) flow/scripts/final_timing.tcl $(LOAD) FORCE
+$(REPORTS)/final.txt: $(BUILD)/6_final.odb $(SDC_FILES) flow/scripts/final_timing.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
 	$(call stage,final_timing,for mode in $(MODES); do MODE=$$mode $(OPENROAD_RUN) flow/scripts/final_timing.tcl || exit 1; done)
 	@cat $(foreach mode,$(MODES),$(REPORTS)/final_$(mode).txt) > $@
 

@@ -96,6 +96,13 @@ SCAN_CHAINS = clk:scan_in[0]:scan_out[0] cfg_clk:scan_in[1]:scan_out[1]
 # (the port reference, constraints/port_reference.sdc).
 ECO_CLOCK_SLEW = 0.16 250
 ECO_DRIVER_SLEW = 0.15 0.8
+# Port registers that the clock reaches more than 0.40 ns before its mean
+# (flow/scripts/port_skew.tcl; sign-off's limit is 0.5 ns) get a delay
+# cell in front of the clock pin for each 0.10 ns beyond 0.25 ns. In run
+# T19 the head of scan chain 0, g_port[0].u_req.req_addr[21], sat 0.512 ns
+# before the mean at the slow corner, among the early width-converter
+# registers of g_port[0].
+ECO_PORT_SKEW = 0.40 0.25 0.10
 # A second round repairs on the first round's extraction. Run T16's ECO read
 # its worst path (the register file's read data, 14.8 ns of cfg_clk's 15 ns
 # along the corridor) at +0.138 ns, and the final extraction at -0.379 ns.

@@ -12,6 +12,7 @@ set ::eco_suffix [expr {$round == 1 ? "" : "_$round"}]
 load_stage $source {slow fast}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/scripts/port_skew.tcl
 
 # Placement estimates for the nets that repair makes or changes, the
 # extracted parasitics for every other one.
@@ -166,6 +167,9 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
   global_route -start_incremental
   if {$::env(ECO_CLOCK_SLEW) ne ""} {
     split_slow_clock_nets {*}$::env(ECO_CLOCK_SLEW)
+  }
+  if {$::env(ECO_PORT_SKEW) ne ""} {
+    delay_early_port_registers {*}$::env(ECO_PORT_SKEW) $::env(DELAY_CHAIN_CELL) slow
   }
   if {$::env(ECO_DRIVER_SLEW) ne ""} {
     buffer_slow_drivers {*}$::env(ECO_DRIVER_SLEW)
