@@ -57,7 +57,7 @@ CLOCK_SPINE_STEP = 250
 CLOCK_ALIGN = cfg_clk clk u_ctrl.u_bridge.*
 CLOCK_ALIGN_CELL = sg13g2_buf_8
 MAX_DISPLACEMENT = 600 600
-CTS_SCRIPTS = flow/scripts/clock_align.tcl
+CTS_SCRIPTS = flow/scripts/clock_align.tcl flow/scripts/port_skew.tcl
 
 # Routing: the partition's layer adjustments (common.mk) stand here too.
 # With Metal3 held back by 0.05 and Metal5 by nothing, runs T3 and T4
@@ -103,6 +103,16 @@ ECO_DRIVER_SLEW = 0.15 0.8
 # before the mean at the slow corner, among the early width-converter
 # registers of g_port[0].
 ECO_PORT_SKEW = 0.40 0.25 0.10
+# After the tree, port registers more than 0.30 ns from the mean (placement
+# estimates) are brought back: a late one loses the tree builder's
+# balancing delays ahead of it, as long as no port register behind them
+# falls below -0.30 ns and no partition is behind them; an early one gets
+# delay cells to -0.15 ns. Run T20's routed database before this had 253
+# port registers 0.60 to 0.78 ns late (u_axi_read.u_ar_skid behind two
+# balancing delays ahead of its output gate, and u_read_order's AXI R
+# registers); on its tree, five delays taken out brought them from
+# +0.543 ns to +0.259 ns.
+CTS_PORT_SKEW = 0.30 0.15 0.10
 # A second round repairs on the first round's extraction. Run T16's ECO read
 # its worst path (the register file's read data, 14.8 ns of cfg_clk's 15 ns
 # along the corridor) at +0.138 ns, and the final extraction at -0.379 ns.

@@ -207,3 +207,20 @@ puts [join $lines \n]
 set handle [open $reports/clock_align.txt w]
 puts $handle [join $lines \n]
 close $handle
+
+# Port registers held near the clock's mean (CTS_PORT_SKEW: limit, target,
+# step in ns): late ones lose the tree builder's balancing delays ahead of
+# them, early ones get delay cells at their clock pin. The ECO repairs the
+# early ones again on extracted parasitics.
+if {[info exists ::env(CTS_PORT_SKEW)] && $::env(CTS_PORT_SKEW) ne ""} {
+  source flow/scripts/port_skew.tcl
+  lassign $::env(CTS_PORT_SKEW) limit target step
+  set ::eco_suffix _cts
+  foreach clock {clk cfg_clk} {
+    if {[llength [get_clocks -quiet $clock]] > 0} {
+      trim_late_port_delays $clock $limit -$limit slow
+    }
+  }
+  delay_early_port_registers $limit $target $step $::env(DELAY_CHAIN_CELL) slow
+  estimate_parasitics -placement
+}

@@ -52,6 +52,10 @@ proc skew_port_registers {clock} {
 # the named corner
 proc port_offsets {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
+  # with one corner loaded, the timer calls it default
+  if {![dict exists $means $corner] && [dict size $means] == 1} {
+    set corner [lindex [dict keys $means] 0]
+  }
   if {![dict exists $means $corner]} {
     error "port skew: no arrival of $clock at corner $corner"
   }
@@ -109,4 +113,150 @@ proc delay_early_port_registers {limit target step cell corner} {
   puts $handle [join $lines \n]
   close $handle
   puts "port skew: $::eco_skew_buffers delay cells"
+}
+
+# the net on a cell's output pin (a clock gate's GCLK too), or NULL
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The register clock pins (and any other clock sinks) that a clock cell
+# drives, through buffers, inverters and clock gates, as {pin-name ...};
+# other is set to 1 in the caller when a sink is no register's clock pin.
+proc clock_sinks_of {inst other_var} {
+  upvar $other_var other
+  set sinks {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master]} {
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+          set next [output_net $load]
+          if {$next ne "NULL"} {
+            lappend nets $next
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$load getName]/CLK"
+      } else {
+        set other 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder's balancing delays (delaybuf_*) ahead of a clock pin,
+# nearest the pin first
+proc delays_ahead_of {pin} {
+  set found {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match delaybuf_* [$driver getName]]} {
+      lappend found $driver
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+# Port registers that the clock reaches more than limit ns after the mean
+# lose balancing delays ahead of them, one at a time, latest register
+# first: the delay nearest the register whose removal leaves every port
+# register behind it no earlier than floor ns, and that feeds no partition
+# or macro. Placement estimates; the ECO repairs early ones on extraction.
+proc trim_late_port_delays {clock limit floor corner {rounds 20}} {
+  set block [ord::get_db_block]
+  set lines {}
+  set removed 0
+  set stuck [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set offsets [dict create]
+    foreach item [port_offsets $clock $corner] {
+      dict set offsets [get_full_name [lindex $item 0]] [lindex $item 1]
+    }
+    set late {}
+    dict for {name offset} $offsets {
+      if {$offset > $limit && ![dict exists $stuck $name]} {
+        lappend late [list $name $offset]
+      }
+    }
+    if {[llength $late] == 0} {
+      break
+    }
+    lassign [lindex [lsort -real -decreasing -index 1 $late] 0] name offset
+    set chosen ""
+    foreach delay [delays_ahead_of [sta::find_pin $name]] {
+      set step [expr {[get_property [sta::find_pin [$delay getName]/X] arrival_max_rise] - [get_property [sta::find_pin [$delay getName]/A] arrival_max_rise]}]
+      set other 0
+      set earliest 1e9
+      foreach sink [clock_sinks_of $delay other] {
+        if {[dict exists $offsets $sink]} {
+          set earliest [expr {min($earliest, [dict get $offsets $sink])}]
+        }
+      }
+      if {!$other && $earliest - $step >= $floor} {
+        set chosen $delay
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      dict set stuck $name 1
+      lappend lines [format "%s late %+.3f ns %s: no balancing delay to take out" $clock $offset $name]
+      continue
+    }
+    lappend lines [format "%s late %+.3f ns %s: %s (%s, %.3f ns) taken out" $clock $offset $name \
+      [$chosen getName] [[$chosen getMaster] getName] $step]
+    set in [[$chosen findITerm A] getNet]
+    set out [output_net $chosen]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $in
+      }
+    }
+    odb::dbInst_destroy $chosen
+    odb::dbNet_destroy $out
+    incr removed
+    estimate_parasitics -placement
+  }
+  set offsets [lsort -real -index 1 [port_offsets $clock $corner]]
+  lappend lines [format "%s: %d balancing delays taken out; port registers now %+.3f to %+.3f ns from the mean at %s" \
+    $clock $removed [lindex $offsets 0 1] [lindex $offsets end 1] $corner]
+  set handle [open $::env(REPORTS)/cts_port_skew_$clock.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [lindex $lines end]
 }
