@@ -169,6 +169,12 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
     split_slow_clock_nets {*}$::env(ECO_CLOCK_SLEW)
   }
   if {$::env(ECO_PORT_SKEW) ne ""} {
+    set limit [lindex $::env(ECO_PORT_SKEW) 0]
+    foreach clock {clk cfg_clk} {
+      if {[llength [get_clocks -quiet $clock]] > 0} {
+        trim_late_port_delays $clock $limit -$limit slow
+      }
+    }
     delay_early_port_registers {*}$::env(ECO_PORT_SKEW) $::env(DELAY_CHAIN_CELL) slow
   }
   if {$::env(ECO_DRIVER_SLEW) ne ""} {
@@ -198,7 +204,7 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
       }
     }
   }
-  set touched [lsort -unique $touched]
+  set touched [lsort -unique [concat $touched $::port_skew_nets]]
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

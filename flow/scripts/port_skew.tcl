@@ -76,6 +76,7 @@ proc port_offsets {clock corner} {
 # lies beyond target. Late ones are reported: a delay can't make them
 # earlier.
 set ::eco_skew_buffers 0
+set ::port_skew_nets {}
 proc delay_early_port_registers {limit target step cell corner} {
   set block [ord::get_db_block]
   set lines {}
@@ -196,7 +197,8 @@ proc delays_ahead_of {pin} {
 # lose balancing delays ahead of them, one at a time, latest register
 # first: the delay nearest the register whose removal leaves every port
 # register behind it no earlier than floor ns, and that feeds no partition
-# or macro. Placement estimates; the ECO repairs early ones on extraction.
+# or macro. After the tree on placement estimates, and again in the ECO on
+# extracted parasitics.
 proc trim_late_port_delays {clock limit floor corner {rounds 20}} {
   set block [ord::get_db_block]
   set lines {}
@@ -249,13 +251,16 @@ proc trim_late_port_delays {clock limit floor corner {rounds 20}} {
     }
     odb::dbInst_destroy $chosen
     odb::dbNet_destroy $out
+    # on a routed database the ECO reroutes the net that took the loads
+    lappend ::port_skew_nets $in
     incr removed
     estimate_parasitics -placement
   }
   set offsets [lsort -real -index 1 [port_offsets $clock $corner]]
   lappend lines [format "%s: %d balancing delays taken out; port registers now %+.3f to %+.3f ns from the mean at %s" \
     $clock $removed [lindex $offsets 0 1] [lindex $offsets end 1] $corner]
-  set handle [open $::env(REPORTS)/cts_port_skew_$clock.txt w]
+  set stage [expr {$::eco_suffix eq "_cts" ? "cts" : "eco$::eco_suffix"}]
+  set handle [open $::env(REPORTS)/${stage}_port_trim_$clock.txt w]
   puts $handle [join $lines \n]
   close $handle
   puts [lindex $lines end]
