@@ -218,7 +218,7 @@ if {[info exists ::env(CTS_PORT_SKEW)] && $::env(CTS_PORT_SKEW) ne ""} {
   set ::eco_suffix _cts
   foreach clock {clk cfg_clk} {
     if {[llength [get_clocks -quiet $clock]] > 0} {
-      trim_late_port_delays $clock $limit -$limit slow
+      trim_late_port_delays $clock $limit -$limit slow 1
     }
   }
   delay_early_port_registers $limit $target $step $::env(DELAY_CHAIN_CELL) slow

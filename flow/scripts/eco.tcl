@@ -172,7 +172,7 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
     set limit [lindex $::env(ECO_PORT_SKEW) 0]
     foreach clock {clk cfg_clk} {
       if {[llength [get_clocks -quiet $clock]] > 0} {
-        trim_late_port_delays $clock $limit -$limit slow
+        trim_late_port_delays $clock $limit -$limit slow 0
       }
     }
     delay_early_port_registers {*}$::env(ECO_PORT_SKEW) $::env(DELAY_CHAIN_CELL) slow

@@ -197,9 +197,10 @@ proc delays_ahead_of {pin} {
 # lose balancing delays ahead of them, one at a time, latest register
 # first: the delay nearest the register whose removal leaves every port
 # register behind it no earlier than floor ns, and that feeds no partition
-# or macro. After the tree on placement estimates, and again in the ECO on
-# extracted parasitics.
-proc trim_late_port_delays {clock limit floor corner {rounds 20}} {
+# or macro. After the tree on placement estimates (estimate 1), and again
+# in the ECO on extracted parasitics (estimate 0: the net that takes the
+# loads keeps its extracted parasitics until it is rerouted).
+proc trim_late_port_delays {clock limit floor corner estimate {rounds 20}} {
   set block [ord::get_db_block]
   set lines {}
   set removed 0
@@ -254,7 +255,12 @@ proc trim_late_port_delays {clock limit floor corner {rounds 20}} {
     # on a routed database the ECO reroutes the net that took the loads
     lappend ::port_skew_nets $in
     incr removed
-    estimate_parasitics -placement
+    # After the tree every net has placement estimates. In the ECO the
+    # extracted parasitics stand: estimating again would drop them for
+    # every net, and the repair would then work on estimates alone.
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
   set offsets [lsort -real -index 1 [port_offsets $clock $corner]]
   lappend lines [format "%s: %d balancing delays taken out; port registers now %+.3f to %+.3f ns from the mean at %s" \
