@@ -96,6 +96,9 @@ SCAN_CHAINS = clk:scan_in[0]:scan_out[0] cfg_clk:scan_in[1]:scan_out[1]
 # (the port reference, constraints/port_reference.sdc).
 ECO_CLOCK_SLEW = 0.16 250
 ECO_DRIVER_SLEW = 0.15 0.8
+# Liberty's fanout limit of 8 holds on clock nets; the ECO splits any clock
+# net over it (flow/scripts/eco.tcl, split_clock_fanout_eco).
+ECO_CLOCK_FANOUT = 8
 # Port registers that the clock reaches more than 0.40 ns before its mean
 # (flow/scripts/port_skew.tcl; sign-off's limit is 0.5 ns) get a delay
 # cell in front of the clock pin for each 0.10 ns beyond 0.25 ns. In run

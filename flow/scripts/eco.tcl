@@ -126,6 +126,63 @@ proc split_slow_clock_nets {limit span} {
   puts "clock slew: [dict size $nets] nets split behind $count buffers"
 }
 
+# Clock nets over Liberty's fanout limit, which binds clock nets too: the
+# tree builder's root buffers of cloned clock gates drove 32 loads in runs
+# T17 and T21 (clkbuf_0_clonenet_1_g_port[2].u_width_wr.*), where the tree
+# stage's split found none of their pins by name. Each such net's loads are
+# split by x into groups within the limit, each behind a copy of the
+# driving buffer at the group's middle.
+proc split_clock_fanout_eco {limit} {
+  set block [ord::get_db_block]
+  set nets 0
+  set count 0
+  foreach net [get_nets *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[get_property $pin direction] eq "output"} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $pin]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    if {![string match sg13g2_buf_* $driver]} {
+      puts "clock fanout: [get_full_name $net] has [llength $loads] loads behind $driver, no buffer to copy"
+      continue
+    }
+    incr nets
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lassign $load x y pin
+        lappend pins $pin
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $pins]
+      insert_buffer -buffer_cell $driver -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+        -buffer_name clkbuf_fanout${::eco_suffix}_$count -net_name clknet_fanout${::eco_suffix}_$count
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  puts "clock fanout: $nets nets over $limit loads split behind $count buffers"
+}
+
 # A weak gate driving a long wire on a path near the setup limit gets a
 # buffer beside it: the ECO sizes only, and the kit has no stronger a22oi.
 proc buffer_slow_drivers {slack limit} {
@@ -165,6 +222,9 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
   # Setup is repaired by sizing alone: rebuffering here needs global routes
   # for every net and stops with RSZ-0074 on a routed database.
   global_route -start_incremental
+  if {$::env(ECO_CLOCK_FANOUT) ne ""} {
+    split_clock_fanout_eco $::env(ECO_CLOCK_FANOUT)
+  }
   if {$::env(ECO_CLOCK_SLEW) ne ""} {
     split_slow_clock_nets {*}$::env(ECO_CLOCK_SLEW)
   }
