@@ -19,17 +19,17 @@ mcdp_top,bench_read_latency_cycles,11
 mcdp_top,bench_read_stream_beats_per_kcycle,984
 mcdp_top,bench_stream_beats_per_kcycle,979
 mcdp_top,bench_workload_beats_per_kcycle,508
-mcdp_top,cell_area_um2,955113
+mcdp_top,cell_area_um2,964869
 mcdp_top,core_area_um2,9.00588e+06
 mcdp_top,die_area_um2,9.16987e+06
 mcdp_top,die_aspect,3
 mcdp_top,excepted_endpoints,200
 mcdp_top,exceptions,8
-mcdp_top,hold_slack_ns,0.050178
+mcdp_top,hold_slack_ns,0.049826
 mcdp_top,multicycles,3
 mcdp_top,period_ns,7.5
-mcdp_top,power_mw,29.2134
-mcdp_top,setup_slack_ns,0.271884
+mcdp_top,power_mw,100.279
+mcdp_top,setup_slack_ns,0.225381
 mcdp_top,synth_cells,24350
 mcdp_top,timed_endpoints,53274
-mcdp_top,wire_length_um,4.61751e+06
+mcdp_top,wire_length_um,4.65788e+06
