@@ -442,3 +442,47 @@ level and is written by ``signoff run --record``.
      - 0 router
      - not read
      - R11 to T19
+   * - R14
+     - ``mcdp_chan``, flow in its own environment, slow drivers buffered in the ECO
+     - ``d988b59``, ECO and later stages ``45313b5``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.372 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router
+     - 528,179
+     - R14 and T20
+   * - T20
+     - ``mcdp_top`` on R14, ``rst_n`` timed in the flow, early port registers delayed in the ECO
+     - ``d988b59``, ECO and later stages ``45313b5``
+     - GDS, flow only
+     - -0.054 (flow)
+     - -0.054
+     - +0.050 (fast)
+     - none
+     - 0 router
+     - 963,951
+     - R14 and T20
+   * - T21
+     - ``mcdp_top`` on R14, port registers held near the mean at the tree and in the ECO
+     - ``19f150b`` (placement from ``d988b59``)
+     - GDS, whole sign-off run with ``--record``: FAIL on fanout at two clock buffers
+     - +0.225 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - none
+     - 0 router, DRC clean
+     - 964,870
+     - R14 and T20
+   * - T22
+     - ``mcdp_top``, T21 with clock nets over 8 loads split in the ECO
+     - ``0ceb712`` (T21's routed database)
+     - GDS
+     - +0.219 (flow)
+     - 0
+     - +0.046 (flow, fast)
+     - none
+     - 0 router
+     - 965,439
+     - R14 and T20

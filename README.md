@@ -11,54 +11,60 @@ partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
 ![mcdp_top routed, run T17: four partitions in a row and the top's logic in the corridor below them](runs/images/t17_mcdp_top_final.png)
 
-Release 1.0 is commit `f2d5c12`, and the design is **not signed off**. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
-gave SIGNOFF FAIL at both levels:
+Release 1.0 is commit `f2d5c12`, and it is **not signed off**: its clean
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF FAIL at both levels
+(runs R12 and T19, `runs/r11_t19_release.rst`). Since then:
 
-- `mcdp_chan` (run R12): slack, setup -0.242 ns on 8 of 9,154 endpoints
-  (`u_dfi.u_return.head` to `u_merge.copy_checks`), and the record, whose
-  setup figure came from run R11 (+0.390 ns, SIGNOFF PASS, commit
-  `f6f3492`). Between the two commits the partition's ECO and final stages
-  were rewritten for the top's second round, and rerun on R11's routed
-  database they gave R11's netlist and views again, so the difference
-  comes from the stages before them: the flow does not repeat a build
-  exactly.
-- `mcdp_top` (run T19): slack, hold -0.054 ns at the fast corner on the wire
-  from `rst_n` to its synchronizer; clocks, port skew 0.512 ns against 0.5
-  ns on one of 716 port registers; levels, since the partition failed; and
-  the record (cell area, wire length, setup and power against run T17).
-  DRC, LVS, gate-level simulation, mutants, electrical, IR drop and the
-  goals passed.
-
-Of the project's own checks on the release run, flat timing fails at
--0.242 ns (the partition's path), and every other one passed, the power
-ratios among them (idle 13.2%, one channel busy 39.3% of full load).
-`signoff/pending` lists every open item with its figure, and the Status section below says what is
-closed. The release run's `make handoff` built the 26 views of both levels
-and read each back, with every slack from the views within 0.02 ns of
-sign-off's (the top's setup +0.062 ns, hold -0.057 ns against -0.054 ns).
+- The flow repeats a build exactly. R11 and R12, two builds of one
+  partition flow, differed from the detailed placer's mirroring on, because
+  OpenROAD's results follow the size of its environment. Every tool now
+  runs in the flow's own environment (`flow/scripts/tool_env.sh`), and two
+  builds of the partition from clones at different paths gave the same
+  netlist, routed database and timing views (`runs/r14_t20_repeatable.rst`).
+- `mcdp_chan` (run R14, commit `d988b59`, ECO and later stages `45313b5`):
+  **SIGNOFF PASS** in a whole sign-off run with `--record`, setup +0.372 ns,
+  hold +0.050 ns, 17.794 mW.
+- `mcdp_top`: the flow now times `rst_n` and `cfg_rst_n` to their
+  synchronizers' first stage, and holds the port registers near the clock's
+  mean after the tree and in the ECO. Run T21 (commit `19f150b`) closed at
+  +0.225 ns setup and +0.050 ns hold in the flow; its sign-off passed slack
+  and port skew and failed electrical on two clock buffers over the fanout
+  limit. The ECO now splits clock nets over the limit; on T22 (T21's
+  routed database with that ECO, commit `0ceb712`) the flow reads +0.219 ns
+  setup and +0.046 ns hold, and its sign-off passed 25 checks, slack
+  (+0.219 ns, +0.046 ns), clocks (port skew 0.374 ns), electrical, gatesim
+  and mutants among them. It was started before the partition's report of
+  the same build existed, so DRC, LVS, power, IR and levels stopped with an
+  error (no `report.json` of the partition). A run of its own of LVS, power,
+  IR and levels on T22 then passed all four; DRC has not been run on T22
+  (T21's passed). No single run has judged T22 whole, so the top is **not
+  signed off**.
+- These runs were built stage by stage on one build folder each and signed
+  off with `signoff run` on each level and `make checks`; there has been no
+  clean `make signoff` and no release run since release 1.0.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition -0.242 ns (R12, 8 endpoints; R11 +0.390 ns); top +0.062 ns (T19) | release sign-off runs of R12 and T19 (`f2d5c12`), R11 (`f6f3492`) |
-| hold, slow and fast corners | >= 0 ns | partition +0.042 ns (fast); top -0.054 ns (fast, `rst_n` to its synchronizer) | release sign-off runs of R12 and T19 (`f2d5c12`) |
-| flat timing across the hierarchy | >= 0 ns | -0.242 ns setup slow (the partition's path), hold +0.054 ns slow and +0.023 ns fast | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
-| clock skew at port registers | <= 0.5 ns | partition 0.352 ns (slow); top 0.512 ns on `clk` (1 of 716 registers) and 0.366 ns on `cfg_clk` | release sign-off runs of R12 and T19 (`f2d5c12`) |
-| clock slew at typical | <= 150 ps | partition 96 ps; top 124 ps | release sign-off runs of R12 and T19 (`f2d5c12`) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release sign-off run of R12 (`f2d5c12`) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release sign-off run of R12 (`f2d5c12`) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release sign-off run of R12 (`f2d5c12`) |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.372 ns (R14); top +0.225 ns (T21) | whole sign-off runs of R14 (`45313b5`) and T21 (`19f150b`) |
+| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.050 ns | whole sign-off runs of R14 and T21 |
+| flat timing across the hierarchy | >= 0 ns | setup +0.026 ns slow (`u_ctrl.u_bridge.cfg_rdlat[2]` into `u_chan3`), hold +0.040 ns fast | `make checks` on T21 with R14 (`19f150b`) |
+| clock skew at port registers | <= 0.5 ns | partition 0.355 ns (slow); top 0.377 ns on `clk` and 0.297 ns on `cfg_clk` | whole sign-off runs of R14 and T21 |
+| clock slew at typical | <= 150 ps | partition 95 ps; top 126 ps | whole sign-off runs of R14 and T21 |
+| clock and signal fanout | <= 8 (Liberty) | partition clean; top: two clock buffers of cloned gates at 32 in T21, split in the ECO since T22 | whole sign-off runs of R14 and T21 |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off run of R14 |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off run of R14 |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off run of R14 |
 | idle standard-cell power | <= 15% of full load | 13.2% (14.5 of 109.7 mW, 12.6 mW of it clock) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
 | one channel busy | <= 40% of full load | 39.3% (43.1 mW) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
 | flops behind clock gates | >= 90% | 98.8% (partitions 99.2%, top 98.0%) | `make checks` on T16 (`f6f3492`) |
 | SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T16 (`f6f3492`) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.683% (8.2 mV), on VDD | release sign-off runs of R12 and T19 (`f2d5c12`) |
-| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in the release run, R12 (`f2d5c12`) |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release sign-off run of R12 (`f2d5c12`) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release sign-off run of T19 (`f2d5c12`) |
-| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis (run R10), 25,423 placed with scan, tree and repair | runs R11 and R12 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.684% (8.2 mV), on VDD | whole sign-off runs of R14 and T21 |
+| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` on R14 |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off run of R14 |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off run of T21 |
+| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis (run R10), 25,419 placed with scan, tree and repair | run R14 |
 
 ## Tools
 
@@ -133,23 +139,29 @@ Done:
 - the top's clock slew, 124 ps at typical in the release run (T13 read
   169 ps);
 - `make signoff` and `make handoff` from a clean clone with `--release`
-  (release 1.0, above), with every view of both levels read back.
+  (release 1.0, above), with every view of both levels read back;
+- a flow that repeats a build exactly from any checkout and shell (tools
+  in the flow's own environment, R14);
+- the partition's setup on `u_dfi.u_return.head` to `u_merge.copy_checks`
+  (a buffer beside each slow driver in the ECO) and its sign-off, SIGNOFF
+  PASS with `--record` (R14);
+- the top's reset wire timed and repaired in the flow, and its port
+  registers held near the clock's mean (T21: -0.377 to +0.316 ns at the slow
+  corner in the flow);
 
 Open, each in `signoff/pending` with its figure or below with its reason:
 
-- the flow does not repeat a level exactly at a fixed thread count: R11 and
-  R12 came from the same partition flow and differ from detailed routing on
-  (setup +0.390 ns against -0.242 ns), so the committed record cannot stand
-  for a rebuild until the cause is found;
-- the partition's setup in R12 (`u_dfi.u_return.head` to
-  `u_merge.copy_checks`), which a second ECO round did not move (R13);
-- the top's hold on `rst_n` to its synchronizer, which the flow's
-  constraints leave to sign-off with a false path, and its port skew at one
-  register (0.512 ns, T19). T17 also showed a tree root buffer of a cloned
-  clock gate driving 32 loads against Liberty's 8, and a port register
-  behind an ECO clock-split copy in series; a split with parallel copies
-  stopped the ECO (T18) and was not kept;
-- flat timing across the hierarchy, at the partition's own path;
+- flat timing across the hierarchy on T22: -0.023 ns from the top's
+  `u_ctrl.u_bridge.cfg_ref_en` into `u_chan3`'s `u_dfi.gate_enable`, where
+  each level meets its own constraints (T21 passed at +0.026 ns);
+- the tree stage's `split_clock_fanout` finds load pins by name and misses
+  names with escaped brackets; the ECO's split stands in for it at the top;
+- the ECO repairs setup by sizing, with placement estimates for the nets it
+  changes: the register file's read path runs along the corridor and reads
+  up to 1.5 ns worse once extracted (T16, and T21's first ECO), so the top
+  takes two ECO rounds;
+- a clean `make signoff` of the current commit, a new record of the top
+  from it, and a release run;
 - C6 of the design review: every clock gate's test enable is `test_mode`,
   which stays high in scan capture, so no scan pattern can see a fault in a
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
@@ -158,4 +170,5 @@ Open, each in `signoff/pending` with its figure or below with its reason:
   apply loads is lost (interface specification, Where requests meet). Until
   the register file is changed, software waits for `CTRL[1]` to read 0.
 
-Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`.
+Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`,
+and the runs since then are in `runs/r14_t20_repeatable.rst`.
