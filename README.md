@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T17: four partitions in a row and the top's logic in the corridor below them](runs/images/t17_mcdp_top_final.png)
+![mcdp_top routed, run T21: four partitions in a row and the top's logic in the corridor below them](runs/images/t21_mcdp_top_final.png)
 
 Release 1.0 is commit `f2d5c12`, and it is **not signed off**: its clean
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF FAIL at both levels
@@ -49,18 +49,18 @@ Release 1.0 is commit `f2d5c12`, and it is **not signed off**: its clean
 |---|---|---|---|
 | setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.372 ns (R14); top +0.225 ns (T21) | whole sign-off runs of R14 (`45313b5`) and T21 (`19f150b`) |
 | hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.050 ns | whole sign-off runs of R14 and T21 |
-| flat timing across the hierarchy | >= 0 ns | setup +0.026 ns slow (`u_ctrl.u_bridge.cfg_rdlat[2]` into `u_chan3`), hold +0.040 ns fast | `make checks` on T21 with R14 (`19f150b`) |
+| flat timing across the hierarchy | >= 0 ns | T22: setup -0.023 ns slow (`u_ctrl.u_bridge.cfg_ref_en` into `u_chan3`), hold +0.059 ns slow; T21: +0.026 ns, hold +0.040 ns fast | `make checks` on T22 (`0ceb712`) and T21 (`19f150b`), each with R14 |
 | clock skew at port registers | <= 0.5 ns | partition 0.355 ns (slow); top 0.377 ns on `clk` and 0.297 ns on `cfg_clk` | whole sign-off runs of R14 and T21 |
 | clock slew at typical | <= 150 ps | partition 95 ps; top 126 ps | whole sign-off runs of R14 and T21 |
 | clock and signal fanout | <= 8 (Liberty) | partition clean; top: two clock buffers of cloned gates at 32 in T21, split in the ECO since T22 | whole sign-off runs of R14 and T21 |
 | sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off run of R14 |
 | sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off run of R14 |
 | uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off run of R14 |
-| idle standard-cell power | <= 15% of full load | 13.2% (14.5 of 109.7 mW, 12.6 mW of it clock) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
-| one channel busy | <= 40% of full load | 39.3% (43.1 mW) | `make checks` in the release run, T19 on R12 (`f2d5c12`) |
-| flops behind clock gates | >= 90% | 98.8% (partitions 99.2%, top 98.0%) | `make checks` on T16 (`f6f3492`) |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T16 (`f6f3492`) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.684% (8.2 mV), on VDD | whole sign-off runs of R14 and T21 |
+| idle standard-cell power | <= 15% of full load | 13.2% (14.498 of 109.650 mW) | `make checks` on T22 with R14 (`0ceb712`) |
+| one channel busy | <= 40% of full load | 39.4% (43.240 mW) | `make checks` on T22 with R14 (`0ceb712`) |
+| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` on T22 with R14 (`0ceb712`) |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T22 with R14 (`0ceb712`) |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.685% (8.2 mV), on VDD | sign-off runs of R14 and T22 (`--only`) |
 | partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` on R14 |
 | partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off run of R14 |
 | top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off run of T21 |
