@@ -573,6 +573,24 @@ the slow, typical and fast corners, the netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode (``func``, ``mbist``,
 ``shift``) and a manifest of them all.
 
+The partition's Liberty views carry the SDC's on-chip variation derates
+(0.95 early, 1.05 late) in their setup, hold, recovery and removal arcs.
+OpenSTA's ``write_timing_model`` leaves the derates out of every arc. A
+tool that reads the view derates its delay arcs (clock to output) as it
+derates any cell, but takes its setup and hold arcs as checks and leaves
+them as written, although each stands for a path inside the partition less
+the clock's insertion there. The top therefore read its paths into the
+partitions about 5% of that path and insertion short, which flat timing
+showed on run T22 (see Flat timing). The flow measures, at each corner and
+for each input and data edge, what the derates take from the worst setup
+and hold slack of the paths from that input, with the input timed from the
+clock's ideal edge, and adds it to the view's arcs (flow/scripts/
+view_derate.tcl; the offsets are in ``reports/abstract_CORNER_derate.txt``).
+On a two-flop test the folded view gave the derated slack of the same
+netlist read flat to within 1 ps of what the view without derates gave
+against it without derates. A tool that derates check arcs itself would
+count the derate twice.
+
 Flat timing
 -----------
 

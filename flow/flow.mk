@@ -172,13 +172,13 @@ $(REPORTS)/final.txt: $(BUILD)/6_final.odb $(SDC_FILES) flow/scripts/final_timin
 
 # The views come from the routed database, one corner a session, or the
 # fast view gets the slow clock-to-output.
-$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib &: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(SDC_FILES) flow/scripts/abstract.tcl $(LOAD) FORCE
+$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib &: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
 	$(call stage,abstract_slow,CORNER=slow $(OPENROAD_RUN) flow/scripts/abstract.tcl)
 
-$(BUILD)/$(DESIGN)_typ.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILES) flow/scripts/abstract.tcl $(LOAD) FORCE
+$(BUILD)/$(DESIGN)_typ.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
 	$(call stage,abstract_typ,CORNER=typ $(OPENROAD_RUN) flow/scripts/abstract.tcl)
 
-$(BUILD)/$(DESIGN)_fast.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_fast.spef $(SDC_FILES) flow/scripts/abstract.tcl $(LOAD) FORCE
+$(BUILD)/$(DESIGN)_fast.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_fast.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
 	$(call stage,abstract_fast,CORNER=fast $(OPENROAD_RUN) flow/scripts/abstract.tcl)
 
 # held in CI: unmatched constraints, unconstrained endpoints, macros, supply

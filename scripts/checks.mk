@@ -46,7 +46,7 @@ VERILATOR_CHECK = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-sty
 	-DFUNCTIONAL --timescale 1ns/1ps
 SIM_TIMEOUT ?= 1800
 
-.PHONY: checks checks-cases check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
+.PHONY: checks checks-cases check-view-derate check-view-derate-case check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist \
 	check-flat-timing-case check-scan-shift-case check-xcheck-case check-power-case check-gate-share-case \
 	check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
@@ -79,6 +79,19 @@ $(CHECKS)/cells.v: scripts/scan_shift_cells.v
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECK_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@.liberty"
 	cat $@.liberty $< > $@
+
+# 0. the partition's views carry the derates, on a block of tests/cases; it
+# needs no build, and CI runs it
+VIEW_DERATE_LIB = $(CHECK_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+check-view-derate:
+	python3 scripts/view_derate_check.py $(VIEW_DERATE_LIB) $(CHECKS)/view_derate
+
+check-view-derate-case:
+	@mkdir -p $(CHECKS)/cases
+	@if python3 scripts/view_derate_check.py $(VIEW_DERATE_LIB) $(CHECKS)/cases/view_derate --no-fold \
+		> $(CHECKS)/cases/view_derate.txt 2>&1; then cat $(CHECKS)/cases/view_derate.txt; exit 1; fi
+	@grep -q '^FAIL view_derate: setup' $(CHECKS)/cases/view_derate.txt || { cat $(CHECKS)/cases/view_derate.txt; exit 1; }
+	@echo "a view without the derates failed the view derate check, as it must"
 
 # 1. flat timing, one corner and one mode a session
 FLAT_RUNS = $(foreach corner,slow fast,$(foreach mode,func mbist shift,$(mode)_$(corner)))

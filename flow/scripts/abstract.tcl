@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/view_derate.tcl
 
 # One corner in this session: with several loaded, every view gets the slow
 # corner's clock-to-output.
@@ -20,6 +21,18 @@ read_corner_spefs $build/6_final $corner
 # the top's own tree gives the source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+
+# the SDC's derates, which write_timing_model leaves out, folded into the
+# setup and hold arcs (see view_derate.tcl)
+if {[llength [all_clocks]] != 1} {
+  error "abstract: [llength [all_clocks]] clocks, the derate offsets are measured against one"
+}
+set offsets [view_derate::derate_offsets [get_full_name [all_clocks]]]
+set lines [view_derate::fold_view_derates $build/${design}_$corner.lib $offsets]
+set handle [open $reports/abstract_${corner}_derate.txt w]
+puts $handle "# $corner view: offsets in ns added to the setup, hold, recovery and removal arcs"
+puts $handle [join $lines \n]
+close $handle
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

@@ -1,0 +1,151 @@
+# The on-chip variation derates of the SDC, folded into a timing view's
+# setup and hold arcs.
+#
+# write_timing_model leaves set_timing_derate out of every arc. The top then
+# derates the view's delay arcs (clock to output) as it derates any cell, but
+# not its setup and hold arcs, since it takes them as checks. Each of those
+# arcs stands for a path inside the block from the input to a register, less
+# the clock's insertion to that register, so the top read both without the
+# derate: 5% of their sum, up to 0.24 ns at the slow corner, which flat
+# timing across the partition's edge showed (run T22, the path from the top's
+# cfg_ref_en register to u_dfi.gate_enable in u_chan3).
+#
+# derate_offsets measures, for each input and each data edge, how much the
+# derates take from the worst setup and hold slack of paths from that input
+# (inputs timed from the clock's ideal edge, so that the offset is the
+# block's own), and fold_view_derates adds those offsets to the view's arcs.
+
+namespace eval view_derate {}
+
+# offset in ns of one input, data edge and check, or "" where no path is timed
+proc view_derate::worst_slack {port edge delay} {
+  set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
+    -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e10} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# a dict of port name -> {setup_rise setup_fall hold_rise hold_fall} offsets;
+# the derates are unset at the end, so call it after write_timing_model
+proc view_derate::derate_offsets {clock} {
+  set sources {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    lappend sources [get_full_name $source]
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $sources} {
+      lappend ports $port
+    }
+  }
+  set_input_delay 0.0 -clock [get_clocks $clock] $ports
+
+  set measured {}
+  foreach pass {derated nominal} {
+    if {$pass eq "nominal"} {
+      unset_timing_derate
+    }
+    foreach port $ports {
+      set name [get_full_name $port]
+      set row {}
+      foreach delay {max min} {
+        foreach edge {rise fall} {
+          lappend row [worst_slack $port $edge $delay]
+        }
+      }
+      dict set measured $pass $name $row
+    }
+  }
+
+  set offsets {}
+  dict for {name derated} [dict get $measured derated] {
+    set nominal [dict get $measured nominal $name]
+    set row {}
+    foreach a $derated b $nominal {
+      if {$a eq "" || $b eq ""} {
+        lappend row ""
+      } else {
+        lappend row [expr {$b - $a}]
+      }
+    }
+    dict set offsets $name $row
+  }
+  return $offsets
+}
+
+# Rewrites the view in place: each value of a setup or hold arc's (or a
+# recovery or removal arc's, as setup and hold)
+# rise_constraint (fall_constraint) gets the offset of its pin's rising
+# (falling) data. An arc of a pin without a measured offset is an error.
+# Returns the report's lines.
+proc view_derate::fold_view_derates {lib offsets} {
+  set handle [open $lib]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set out {}
+  set report {}
+  set pin ""
+  set type ""
+  set table ""
+  set changed 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+?)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint)\s*\(} $line -> kind]} {
+      set table $kind
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line]} {
+      set table ""
+    }
+    if {$table ne "" && [regexp {^(setup|hold|recovery|removal)_} $type -> check] && [regexp {values\s*\(} $line]} {
+      set check [string map {recovery setup removal hold} $check]
+      if {![dict exists $offsets $pin]} {
+        error "view_derate: pin $pin has a $type arc but no measured offset"
+      }
+      lassign [dict get $offsets $pin] setup_rise setup_fall hold_rise hold_fall
+      set offset [set ${check}_[expr {$table eq "rise_constraint" ? "rise" : "fall"}]]
+      if {$offset eq ""} {
+        error "view_derate: pin $pin has a $type $table but no timed path for it"
+      }
+      set new ""
+      set rest $line
+      while {[regexp -indices {[-+]?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?} $rest span]} {
+        lassign $span from to
+        append new [string range $rest 0 [expr {$from - 1}]]
+        append new [format "%.5f" [expr {[string range $rest $from $to] + $offset}]]
+        set rest [string range $rest [expr {$to + 1}] end]
+      }
+      append new $rest
+      set line $new
+      incr changed
+      lappend report [format "%-24s %-14s %-15s %+.4f" $pin $type $table $offset]
+      if {![regexp {\)\s*;} $line]} {
+        error "view_derate: a table of pin $pin runs over several lines"
+      }
+    }
+    lappend out $line
+  }
+  if {$changed == 0} {
+    error "view_derate: $lib has no setup or hold arc"
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  return $report
+}
