@@ -20,7 +20,7 @@ if {$::env(STEP) eq "view"} {
   set_timing_derate -late 1.05
   write_timing_model -library_name view_derate_block -cell_name view_derate_block $::env(OUT)
   if {$::env(FOLD)} {
-    view_derate::fold_view_derates $::env(OUT) [view_derate::derate_offsets clk]
+    view_derate::fold_view_derates $::env(OUT) [view_derate::derate_offsets]
   }
 } else {
   if {[info exists ::env(VIEW)]} {

@@ -24,10 +24,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/${d
 
 # the SDC's derates, which write_timing_model leaves out, folded into the
 # setup and hold arcs (see view_derate.tcl)
-if {[llength [all_clocks]] != 1} {
-  error "abstract: [llength [all_clocks]] clocks, the derate offsets are measured against one"
-}
-set offsets [view_derate::derate_offsets [get_full_name [all_clocks]]]
+set offsets [view_derate::derate_offsets]
 set lines [view_derate::fold_view_derates $build/${design}_$corner.lib $offsets]
 set handle [open $reports/abstract_${corner}_derate.txt w]
 puts $handle "# $corner view: offsets in ns added to the setup, hold, recovery and removal arcs"

@@ -10,16 +10,18 @@
 # timing across the partition's edge showed (run T22, the path from the top's
 # cfg_ref_en register to u_dfi.gate_enable in u_chan3).
 #
-# derate_offsets measures, for each input and each data edge, how much the
+# derate_offsets measures, for each input, clock and data edge, how much the
 # derates take from the worst setup and hold slack of paths from that input
-# (inputs timed from the clock's ideal edge, so that the offset is the
-# block's own), and fold_view_derates adds those offsets to the view's arcs.
+# to that clock's registers (inputs timed from the clock's ideal edge, so
+# that the offset is the block's own), and fold_view_derates adds those
+# offsets to the view's arcs.
 
 namespace eval view_derate {}
 
-# offset in ns of one input, data edge and check, or "" where no path is timed
-proc view_derate::worst_slack {port edge delay} {
-  set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
+# worst slack in ns of paths from one input, data edge and check to the
+# registers of one clock, or "" where no path is timed
+proc view_derate::worst_slack {port edge delay clock} {
+  set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
     -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
   foreach end $ends {
@@ -34,12 +36,20 @@ proc view_derate::worst_slack {port edge delay} {
   return $worst
 }
 
-# a dict of port name -> {setup_rise setup_fall hold_rise hold_fall} offsets;
-# the derates are unset at the end, so call it after write_timing_model
-proc view_derate::derate_offsets {clock} {
+# A dict of {input clock_port} -> {setup_rise setup_fall hold_rise hold_fall}
+# offsets, each input timed from each clock's ideal edge in turn and to that
+# clock's registers. The input delays are replaced and the derates unset, so
+# call it after write_timing_model.
+proc view_derate::derate_offsets {} {
+  set clocks {}
   set sources {}
-  foreach source [get_property [get_clocks $clock] sources] {
-    lappend sources [get_full_name $source]
+  foreach clock [all_clocks] {
+    set ports {}
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+    lappend clocks $clock $ports
+    lappend sources {*}$ports
   }
   set ports {}
   foreach port [all_inputs] {
@@ -47,28 +57,31 @@ proc view_derate::derate_offsets {clock} {
       lappend ports $port
     }
   }
-  set_input_delay 0.0 -clock [get_clocks $clock] $ports
 
   set measured {}
   foreach pass {derated nominal} {
     if {$pass eq "nominal"} {
       unset_timing_derate
     }
-    foreach port $ports {
-      set name [get_full_name $port]
-      set row {}
-      foreach delay {max min} {
-        foreach edge {rise fall} {
-          lappend row [worst_slack $port $edge $delay]
+    foreach {clock clock_ports} $clocks {
+      set_input_delay 0.0 -clock $clock $ports
+      foreach port $ports {
+        set row {}
+        foreach delay {max min} {
+          foreach edge {rise fall} {
+            lappend row [worst_slack $port $edge $delay $clock]
+          }
+        }
+        foreach clock_port $clock_ports {
+          dict set measured $pass [list [get_full_name $port] $clock_port] $row
         }
       }
-      dict set measured $pass $name $row
     }
   }
 
   set offsets {}
-  dict for {name derated} [dict get $measured derated] {
-    set nominal [dict get $measured nominal $name]
+  dict for {key derated} [dict get $measured derated] {
+    set nominal [dict get $measured nominal $key]
     set row {}
     foreach a $derated b $nominal {
       if {$a eq "" || $b eq ""} {
@@ -77,7 +90,7 @@ proc view_derate::derate_offsets {clock} {
         lappend row [expr {$b - $a}]
       }
     }
-    dict set offsets $name $row
+    dict set offsets $key $row
   }
   return $offsets
 }
@@ -102,11 +115,15 @@ proc view_derate::fold_view_derates {lib offsets} {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
       set pin $name
       set type ""
+      set related ""
       set table ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+      set related $name
     } elseif {[regexp {^\s*timing_type\s*:\s*(\S+?)\s*;} $line -> kind]} {
       set type $kind
     } elseif {[regexp {^\s*timing\s*\(} $line]} {
       set type ""
+      set related ""
       set table ""
     } elseif {[regexp {^\s*(rise_constraint|fall_constraint)\s*\(} $line -> kind]} {
       set table $kind
@@ -115,13 +132,13 @@ proc view_derate::fold_view_derates {lib offsets} {
     }
     if {$table ne "" && [regexp {^(setup|hold|recovery|removal)_} $type -> check] && [regexp {values\s*\(} $line]} {
       set check [string map {recovery setup removal hold} $check]
-      if {![dict exists $offsets $pin]} {
-        error "view_derate: pin $pin has a $type arc but no measured offset"
+      if {![dict exists $offsets [list $pin $related]]} {
+        error "view_derate: pin $pin has a $type arc to $related but no measured offset"
       }
-      lassign [dict get $offsets $pin] setup_rise setup_fall hold_rise hold_fall
+      lassign [dict get $offsets [list $pin $related]] setup_rise setup_fall hold_rise hold_fall
       set offset [set ${check}_[expr {$table eq "rise_constraint" ? "rise" : "fall"}]]
       if {$offset eq ""} {
-        error "view_derate: pin $pin has a $type $table but no timed path for it"
+        error "view_derate: pin $pin has a $type $table to $related but no timed path for it"
       }
       set new ""
       set rest $line
@@ -134,7 +151,7 @@ proc view_derate::fold_view_derates {lib offsets} {
       append new $rest
       set line $new
       incr changed
-      lappend report [format "%-24s %-14s %-15s %+.4f" $pin $type $table $offset]
+      lappend report [format "%-24s %-8s %-14s %-15s %+.4f" $pin $related $type $table $offset]
       if {![regexp {\)\s*;} $line]} {
         error "view_derate: a table of pin $pin runs over several lines"
       }
