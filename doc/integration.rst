@@ -230,8 +230,10 @@ waveform 0 to 7.5 ns), so the SoC must deliver them in phase at the pins.
 Any skew that the SoC adds between the two pins comes straight off the
 paths between the clocks, a late ``cfg_clk`` off their hold slack and an
 early one off their setup slack. The allowed skew is the smaller of the two
-slacks at the top's timing sign-off, which no top has reached yet, so no
-bound can be given. The register bridge finds for itself which ``clk`` edge
+slacks on paths between the clocks at the top's timing sign-off. Run T24
+signed off with +0.307 ns setup and +0.048 ns hold over all paths, which
+bounds it from below; the slacks of the paths between the clocks alone have
+not been reported, so no larger bound is given. The register bridge finds for itself which ``clk`` edge
 is also a ``cfg_clk`` edge, so either parity of ``cfg_clk`` against the
 release of the core reset works (run ``registers``, case B4). In scan shift both pins
 take 40 ns. The SDC drives both clock pins with an ``sg13g2_buf_8``.
@@ -619,12 +621,18 @@ corner reads that corner's scaled extraction (``6_final_slow.spef`` and
 ``6_final_fast.spef`` of both levels), as the flow's own timing and the
 views do.
 
+On run T22 flat timing failed by 0.023 ns at the slow corner
+(``u_ctrl.u_bridge.cfg_ref_en`` into ``u_chan3``'s ``u_dfi.gate_enable``)
+while the top's timing on the views read +0.219 ns: the views lacked the
+derates (see Views). With the derates folded in, run T24 read +0.282 ns
+setup and +0.048 ns hold flat, against +0.259 ns and +0.048 ns in the top's
+flow on the views.
+
 Open items
 ----------
 
-The partition has no open item: its whole sign-off run (R10) passed. These
-items of the top are open, with the figures of run T13, the routed top on
-the current outline (signoff/pending holds the same rows).
+Each level's figures are in the README's targets table with their runs.
+These items are open:
 
 .. list-table::
    :header-rows: 1
@@ -632,22 +640,31 @@ the current outline (signoff/pending holds the same rows).
 
    * - item
      - figures
-   * - setup
-     - -0.029 ns on one of 16,545 endpoints, ``axi_rready`` to
-       ``u_read_order.u_skid_gate``, through the hold delay cell on the
-       shared input. The flow reads +0.100 ns, and the 0.129 ns between the
-       two has not been traced.
-   * - clock slew
-     - 169.4 ps at the typical corner on three of 7,721 pins (limit 150
-       ps), ``g_port[0].u_width_rd`` registers 0.8 mm from their leaf driver.
-   * - flat timing
-     - -0.176 ns at the slow corner in ``func`` and ``mbist``, from
-       ``u_ctrl.u_dcmd.dcmd_req[3]`` into ``u_chan3``'s address gate, a path
-       that the partition's view times only to its pin. Hold passes.
-   * - power ratio
-     - Run T12 with the partition of R10: idle 18.0% of full load (limit
-       15%), one channel 42.5% (limit 40%). The plan's Power section gives
-       the figures by group and level.
+   * - views' check arcs
+     - The setup and hold arcs that ``write_timing_model`` writes are
+       scalars, taken at the ideal input slew of the view's session, so a
+       top that drives a partition's input with a slow edge reads those
+       arcs short by what that edge adds to the first cells inside. On the
+       view derate check's two-register block the view read setup 0.02 ns
+       better and hold 0.015 ns worse than the same block flat. Flat timing
+       times the real slew.
+   * - clock fanout at the tree
+     - The tree stage's split of clock nets over Liberty's fanout limit
+       finds load pins by name and misses names with escaped brackets. The
+       top's ECO splits them instead (``ECO_CLOCK_FANOUT``).
+   * - ECO estimates
+     - The ECO repairs setup by sizing, with placement estimates for the
+       nets it changes. The register file's read path runs along the
+       corridor and reads up to 1.5 ns worse once extracted, so the top
+       takes two ECO rounds.
+   * - scan test enable
+     - Every clock gate's test enable is ``test_mode``, which stays high in
+       scan capture, so no scan pattern can see a fault in a gate's enable
+       logic (design review, C6).
+   * - ``CTRL`` with ``APPLY``
+     - A ``CTRL`` write with ``APPLY`` on the exact ``cfg_clk`` edge where a
+       pending apply loads is lost (interface specification, Where requests
+       meet). Software waits for ``CTRL[1]`` to read 0.
 
 Rebuilding
 ----------

@@ -486,3 +486,36 @@ level and is written by ``signoff run --record``.
      - 0 router
      - 965,439
      - R14 and T20
+   * - R15
+     - ``mcdp_chan`` of a clean ``make signoff``, views with the SDC's derates in their check arcs
+     - ``7156478``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 528,281
+     - R15 and T24
+   * - T23
+     - ``mcdp_top`` on R15's views at ``THREADS=7``, ahead of T24
+     - ``7156478``
+     - GDS, sign-off run without DRC, LVS, power, IR, levels and the bench
+     - +0.307 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 router
+     - 967,785
+     - R15 and T24
+   * - T24
+     - ``mcdp_top`` of a clean ``make signoff``, on R15's views
+     - ``7156478``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF PASS; every own check passed
+     - +0.307 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 967,785
+     - R15 and T24

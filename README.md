@@ -9,62 +9,57 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T21: four partitions in a row and the top's logic in the corridor below them](runs/images/t21_mcdp_top_final.png)
+![mcdp_top routed, run T24: four partitions in a row and the top's logic in the corridor below them](runs/images/t24_mcdp_top_final.png)
+
+One `make signoff` from a clean clone of commit `7156478`, into an empty
+build folder, gave **SIGNOFF PASS at both levels**, and every one of the
+project's own checks passed and rejected its bad case: runs R15
+(`mcdp_chan`) and T24 (`mcdp_top`), recorded with `--record`
+(`runs/r15_t24_clean_signoff.rst`). Both levels are signed off at that
+commit.
 
 Release 1.0 is commit `f2d5c12`, and it is **not signed off**: its clean
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF FAIL at both levels
-(runs R12 and T19, `runs/r11_t19_release.rst`). Since then:
+(runs R12 and T19, `runs/r11_t19_release.rst`). No release run has been
+made since, so there is no signed-off release yet. Since release 1.0:
 
-- The flow repeats a build exactly. R11 and R12, two builds of one
-  partition flow, differed from the detailed placer's mirroring on, because
-  OpenROAD's results follow the size of its environment. Every tool now
-  runs in the flow's own environment (`flow/scripts/tool_env.sh`), and two
-  builds of the partition from clones at different paths gave the same
-  netlist, routed database and timing views (`runs/r14_t20_repeatable.rst`).
-- `mcdp_chan` (run R14, commit `d988b59`, ECO and later stages `45313b5`):
-  **SIGNOFF PASS** in a whole sign-off run with `--record`, setup +0.372 ns,
-  hold +0.050 ns, 17.794 mW.
-- `mcdp_top`: the flow now times `rst_n` and `cfg_rst_n` to their
-  synchronizers' first stage, and holds the port registers near the clock's
-  mean after the tree and in the ECO. Run T21 (commit `19f150b`) closed at
-  +0.225 ns setup and +0.050 ns hold in the flow; its sign-off passed slack
-  and port skew and failed electrical on two clock buffers over the fanout
-  limit. The ECO now splits clock nets over the limit; on T22 (T21's
-  routed database with that ECO, commit `0ceb712`) the flow reads +0.219 ns
-  setup and +0.046 ns hold, and its sign-off passed 25 checks, slack
-  (+0.219 ns, +0.046 ns), clocks (port skew 0.374 ns), electrical, gatesim
-  and mutants among them. It was started before the partition's report of
-  the same build existed, so DRC, LVS, power, IR and levels stopped with an
-  error (no `report.json` of the partition). A run of its own of LVS, power,
-  IR and levels on T22 then passed all four; DRC has not been run on T22
-  (T21's passed). No single run has judged T22 whole, so the top is **not
-  signed off**.
-- These runs were built stage by stage on one build folder each and signed
-  off with `signoff run` on each level and `make checks`; there has been no
-  clean `make signoff` and no release run since release 1.0.
+- The flow repeats a build exactly: every tool runs in the flow's own
+  environment (`flow/scripts/tool_env.sh`,
+  `runs/r14_t20_repeatable.rst`). T23 and T24, the same top built at 7 and
+  at 8 threads, gave the same netlist and timing.
+- The partition's timing views carry the SDC's on-chip variation derates in
+  their setup and hold arcs, which OpenSTA's `write_timing_model` leaves
+  out. Without them the top read its paths into the partitions about 5% of
+  their inner path short, and run T22 failed flat timing by 0.023 ns
+  where the top's own timing read +0.219 ns. T24 reads +0.282 ns flat.
+- The top's reset wire is timed and repaired in the flow, its port
+  registers are held near the clock's mean after the tree and in the ECO,
+  and the ECO splits clock nets over Liberty's fanout limit.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.372 ns (R14); top +0.225 ns (T21) | whole sign-off runs of R14 (`45313b5`) and T21 (`19f150b`) |
-| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.050 ns | whole sign-off runs of R14 and T21 |
-| flat timing across the hierarchy | >= 0 ns | T22: setup -0.023 ns slow (`u_ctrl.u_bridge.cfg_ref_en` into `u_chan3`), hold +0.059 ns slow; T21: +0.026 ns, hold +0.040 ns fast | `make checks` on T22 (`0ceb712`) and T21 (`19f150b`), each with R14 |
-| clock skew at port registers | <= 0.5 ns | partition 0.355 ns (slow); top 0.377 ns on `clk` and 0.297 ns on `cfg_clk` | whole sign-off runs of R14 and T21 |
-| clock slew at typical | <= 150 ps | partition 95 ps; top 126 ps | whole sign-off runs of R14 and T21 |
-| clock and signal fanout | <= 8 (Liberty) | partition clean; top: two clock buffers of cloned gates at 32 in T21, split in the ECO since T22 | whole sign-off runs of R14 and T21 |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off run of R14 |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off run of R14 |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off run of R14 |
-| idle standard-cell power | <= 15% of full load | 13.2% (14.498 of 109.650 mW) | `make checks` on T22 with R14 (`0ceb712`) |
-| one channel busy | <= 40% of full load | 39.4% (43.240 mW) | `make checks` on T22 with R14 (`0ceb712`) |
-| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` on T22 with R14 (`0ceb712`) |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on T22 with R14 (`0ceb712`) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.76 mV), top 0.685% (8.2 mV), on VDD | sign-off runs of R14 and T22 (`--only`) |
-| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` on R14 |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off run of R14 |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off run of T21 |
-| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis (run R10), 25,419 placed with scan, tree and repair | run R14 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.390 ns; top +0.307 ns | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.048 ns (fast) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.282 ns (slow), hold +0.048 ns (fast), in `func`, `mbist` and `shift` | `make checks` in that `make signoff` (T24 with R15) |
+| clock skew at port registers | <= 0.5 ns | partition 0.358 ns (slow); top 0.345 ns on `clk` and 0.295 ns on `cfg_clk` (slow) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| clock slew at typical | <= 150 ps | partition 106.5 ps; top 108.8 ps | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| idle standard-cell power | <= 15% of full load | 13.4% (14.798 of 110.650 mW) | `make checks` in that `make signoff` (T24 with R15) |
+| one channel busy | <= 40% of full load | 39.5% (43.740 mW) | `make checks` in that `make signoff` (T24 with R15) |
+| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` in that `make signoff` (T24 with R15) |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in that `make signoff` (T24 with R15) |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.079% (0.95 mV), top 0.706% (8.48 mV), on VDD; sum 0.786% | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels (top DRC 3,748 s) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in that `make signoff` |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis, 25,423 placed with scan, tree and repair | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| sign-off power (signoff's workload) | none | partition 17.818 mW, top 100.86 mW | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
 
 ## Tools
 
@@ -85,13 +80,14 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make ci-place` | the partition through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
 | `make signoff` | both levels to GDS from an empty `build/`, the ECO included, `signoff run --record` on each level, then `make checks checks-cases`; every step runs and the target fails at the end if one failed |
+| `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
 | `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode, a manifest), each read back, from the databases that `make signoff` built |
 | `make model` | the Murphi models of the channel, outside CI |
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
 
 CI (`.ci/run`) checks that the generated files match their generators, runs
-`make test`, takes the partition through placement, synthesizes the top, runs
+`make test` and the view derate check with its bad case, takes the partition through placement, synthesizes the top, runs
 `signoff run --early` on both levels and finishes with `make
 check-floorplan`. The partition's timing views come from its routed database,
 which CI does not build, so the top's early check in CI cannot trace paths
@@ -148,20 +144,26 @@ Done:
 - the top's reset wire timed and repaired in the flow, and its port
   registers held near the clock's mean (T21: -0.377 to +0.316 ns at the slow
   corner in the flow);
+- the partition's views with the SDC's derates in their check arcs, and
+  flat timing across the hierarchy passing on them (T24: +0.282 ns);
+- one clean `make signoff` of commit `7156478` with SIGNOFF PASS at both
+  levels and every own check passing (R15, T24, with `--record`);
 
-Open, each in `signoff/pending` with its figure or below with its reason:
+Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 
-- flat timing across the hierarchy on T22: -0.023 ns from the top's
-  `u_ctrl.u_bridge.cfg_ref_en` into `u_chan3`'s `u_dfi.gate_enable`, where
-  each level meets its own constraints (T21 passed at +0.026 ns);
+- a release run: `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+  from a clean checkout into an empty build folder, which has not been made
+  since release 1.0;
+- the views' setup and hold arcs are scalars, taken at the ideal input slew
+  of the view's session, so the top reads paths into a partition short by
+  what a slow input edge adds inside (0.02 ns on the view derate check's
+  block); flat timing times the real slew;
 - the tree stage's `split_clock_fanout` finds load pins by name and misses
   names with escaped brackets; the ECO's split stands in for it at the top;
 - the ECO repairs setup by sizing, with placement estimates for the nets it
   changes: the register file's read path runs along the corridor and reads
   up to 1.5 ns worse once extracted (T16, and T21's first ECO), so the top
-  takes two ECO rounds;
-- a clean `make signoff` of the current commit, a new record of the top
-  from it, and a release run;
+  takes two ECO rounds (T24: -0.708 ns before them, +0.259 ns after);
 - C6 of the design review: every clock gate's test enable is `test_mode`,
   which stays high in scan capture, so no scan pattern can see a fault in a
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
@@ -171,4 +173,5 @@ Open, each in `signoff/pending` with its figure or below with its reason:
   the register file is changed, software waits for `CTRL[1]` to read 0.
 
 Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`,
-and the runs since then are in `runs/r14_t20_repeatable.rst`.
+and the runs since then are in `runs/r14_t20_repeatable.rst` and
+`runs/r15_t24_clean_signoff.rst`.
