@@ -6,7 +6,10 @@ the derates and without. The gap between view and flat (the view's setup arc
 is a scalar taken at an ideal input slew) must be the same both ways, within
 TOLERANCE: a view whose arcs lack the derates opens it by 5% of the block's
 path and clock insertion. --no-fold writes the view as write_timing_model
-leaves it, which must fail.
+leaves it, which must fail. A second view is written with the block's input
+delay counted from the clock pin of a register on a second clock, as the
+top's budgets count from a register of their clock: the check then times
+paths to clk with that delay kept and takes out what the derates do to it.
 
 usage: view_derate_check.py LIBERTY OUTDIR [--no-fold]
 """
@@ -54,19 +57,24 @@ def main():
     plain = os.path.join(out, "plain.lib")
     run(dict(base, STEP="view", OUT=view, FOLD="1" if fold else "0"), os.path.join(out, "view.log"))
     run(dict(base, STEP="view", OUT=plain, FOLD="0"), os.path.join(out, "plain.log"))
+    referenced = os.path.join(out, "referenced.lib")
+    run(dict(base, STEP="view", OUT=referenced, FOLD="1" if fold else "0", REFERENCE="1"),
+        os.path.join(out, "referenced.log"))
     timed = {}
-    for name, env in (("view", {"VIEW": view}), ("plain", {"VIEW": plain}), ("flat", {})):
+    for name, env in (("view", {"VIEW": view}), ("referenced", {"VIEW": referenced}),
+                      ("plain", {"VIEW": plain}), ("flat", {})):
         log = os.path.join(out, f"time_{name}.log")
         timed[name] = slacks(run(dict(base, STEP="time", **env), log), log)
     failed = False
-    for delay, check in (("max", "setup"), ("min", "hold")):
-        derated = timed["view"][("derated", delay)] - timed["flat"][("derated", delay)]
-        nominal = timed["plain"][("nominal", delay)] - timed["flat"][("nominal", delay)]
-        print(f"FIGURE view_derate_{check}_gap_ns derated {derated:+.4f} nominal {nominal:+.4f}")
-        if abs(derated - nominal) > TOLERANCE:
-            print(f"FAIL view_derate: {check}: view against flat {derated:+.4f} ns with the derates, "
-                  f"{nominal:+.4f} ns without")
-            failed = True
+    for view_name, label in (("view", ""), ("referenced", "input delay from a register: ")):
+        for delay, check in (("max", "setup"), ("min", "hold")):
+            derated = timed[view_name][("derated", delay)] - timed["flat"][("derated", delay)]
+            nominal = timed["plain"][("nominal", delay)] - timed["flat"][("nominal", delay)]
+            print(f"FIGURE view_derate_{view_name}_{check}_gap_ns derated {derated:+.4f} nominal {nominal:+.4f}")
+            if abs(derated - nominal) > TOLERANCE:
+                print(f"FAIL view_derate: {check}: {label}view against flat {derated:+.4f} ns with the "
+                      f"derates, {nominal:+.4f} ns without")
+                failed = True
     if failed:
         sys.exit(1)
     print("PASS view_derate: the view's setup and hold arcs carry the derates")

@@ -18,9 +18,11 @@
 
 namespace eval view_derate {}
 
-# worst slack in ns of paths from one input, data edge and check to the
-# registers of one clock, or "" where no path is timed
-proc view_derate::worst_slack {port edge delay clock} {
+# {slack start} in ns of the worst path from one input, data edge and check
+# to the registers of one clock, start being the data's arrival at the input
+# (its input delay and the clock arrival that delay counts from), or "" where
+# no path is timed
+proc view_derate::worst_path {port edge delay clock} {
   set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
     -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set worst ""
@@ -29,16 +31,20 @@ proc view_derate::worst_slack {port edge delay clock} {
     if {![string is double -strict $slack] || abs($slack) > 1e10} {
       continue
     }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set start [get_property [lindex [get_property $end points] 0] arrival]
+      set worst [list $slack $start]
     }
   }
   return $worst
 }
 
 # A dict of {input clock_port} -> {setup_rise setup_fall hold_rise hold_fall}
-# offsets, each input timed from each clock's ideal edge in turn and to that
-# clock's registers. The input delays are replaced and the derates unset, so
+# offsets, each input timed to each clock's registers in turn. An input is
+# timed from that clock's ideal edge where its input delay can be replaced;
+# one whose delay counts from a reference pin keeps it (OpenSTA can't replace
+# that), and what the derates do to its start, the reference pin's clock
+# arrival, is taken out of the offset. The derates are unset at the end, so
 # call it after write_timing_model.
 proc view_derate::derate_offsets {} {
   set clocks {}
@@ -64,12 +70,14 @@ proc view_derate::derate_offsets {} {
       unset_timing_derate
     }
     foreach {clock clock_ports} $clocks {
-      set_input_delay 0.0 -clock $clock $ports
+      foreach port $ports {
+        catch {set_input_delay 0.0 -clock $clock $port}
+      }
       foreach port $ports {
         set row {}
         foreach delay {max min} {
           foreach edge {rise fall} {
-            lappend row [worst_slack $port $edge $delay $clock]
+            lappend row [worst_path $port $edge $delay $clock]
           }
         }
         foreach clock_port $clock_ports {
@@ -79,15 +87,24 @@ proc view_derate::derate_offsets {} {
     }
   }
 
+  # setup: the derated slack's loss, less what the start lost to the
+  # derates; hold: the same with the start's change the other way round
   set offsets {}
   dict for {key derated} [dict get $measured derated] {
     set nominal [dict get $measured nominal $key]
     set row {}
-    foreach a $derated b $nominal {
+    foreach a $derated b $nominal check {setup setup hold hold} {
       if {$a eq "" || $b eq ""} {
         lappend row ""
+        continue
+      }
+      lassign $a slack_derated start_derated
+      lassign $b slack_nominal start_nominal
+      set start [expr {$start_derated - $start_nominal}]
+      if {$check eq "setup"} {
+        lappend row [expr {$slack_nominal - $slack_derated - $start}]
       } else {
-        lappend row [expr {$b - $a}]
+        lappend row [expr {$slack_nominal - $slack_derated + $start}]
       }
     }
     dict set offsets $key $row
