@@ -588,6 +588,9 @@ for each input and data edge, what the derates take from the worst setup
 and hold slack of the paths from that input, with the input timed from the
 clock's ideal edge, and adds it to the view's arcs (flow/scripts/
 view_derate.tcl; the offsets are in ``reports/abstract_CORNER_derate.txt``).
+An input whose budget counts from a register of another clock keeps that
+budget, since OpenSTA can't replace it, and what the derates do to the
+register's clock arrival is taken out of its offset.
 On a two-flop test the folded view gave the derated slack of the same
 netlist read flat to within 1 ps of what the view without derates gave
 against it without derates. A tool that derates check arcs itself would
@@ -648,6 +651,13 @@ These items are open:
        view derate check's two-register block the view read setup 0.02 ns
        better and hold 0.015 ns worse than the same block flat. Flat timing
        times the real slew.
+   * - handoff SDC
+     - ``make handoff`` writes one SDC a mode, each port budget counted
+       from the register nearest the mean clock arrival of all three
+       corners; sign-off takes the register nearest each corner's mean. On
+       run T24 the handoff's timing read up to 0.030 ns better than
+       sign-off at typical (tolerance 0.02 ns), on the port path from
+       ``axi_wdata[116]``.
    * - clock fanout at the tree
      - The tree stage's split of clock nets over Liberty's fanout limit
        finds load pins by name and misses names with escaped brackets. The

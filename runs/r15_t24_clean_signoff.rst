@@ -182,6 +182,58 @@ flow about 65, the top's sign-off run 62, as long as its DRC; the
 partition's sign-off run and the checks ran beside the top's flow and
 sign-off).
 
+Release bars on the same build
+------------------------------
+
+``signoff run --release`` on each level of the same build folder, with
+``runs/signoff.csv`` as recorded above (each run with its own ``--out``;
+this is not a release run, which starts from an empty build folder)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mcdp_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 857 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mcdp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The views for integration
+-------------------------
+
+``make handoff`` on this build then stopped at the top's own views: the
+view stage, run on the top, replaced the input delay of each input to time
+it from the clock's ideal edge, and the SDC helpers refuse to replace a
+delay that counts from a register of the other clock (``axil_araddr[0]``,
+on ``cfg_clk``)::
+
+    Error: abstract.tcl, 27 axil_araddr[0] already has an input delay with a reference pin, which OpenSTA can't replace or unset
+
+Commit ``7ddc1ac`` keeps such a delay and takes what the derates do to the
+input's start (the reference register's clock arrival) out of the offset.
+The view derate check's block got a second clock for it: with the delay of
+its input counted from the second clock's register, the check passes with
+the correction and fails without it (setup gap -0.0549 ns derated against
++0.0205 ns nominal). The partition's three views from ``7ddc1ac`` are byte
+for byte those of R15, so R15 and T24 stand at that commit.
+
+``make handoff`` from ``7ddc1ac`` on the same build then wrote every view
+of both levels and read each back: ``PASS handoff mcdp_chan``, and for the
+top the abstract, GDS, Liberty at three corners, both netlists and the
+SPEF of every corner passed, but ``FAIL handoff mcdp_top`` on 4 of its 18
+timing comparisons, where the handoff's SDC times a port path up to
+0.030 ns better than sign-off (tolerance 0.02 ns)::
+
+    FAIL timing func_typ: setup 1.847 ns, sign-off 1.817 ns (setup_slack_func_typ_1p20V_25C_ns), +0.030 ns against 0.02 ns allowed
+    FAIL timing mbist_typ: setup 1.847 ns, sign-off 1.817 ns (setup_slack_mbist_typ_1p20V_25C_ns), +0.030 ns against 0.02 ns allowed
+    FAIL timing shift_slow: setup 20.071 ns, sign-off 20.043 ns (setup_slack_shift_slow_1p08V_125C_ns), +0.028 ns against 0.02 ns allowed
+    FAIL timing shift_typ: setup 23.137 ns, sign-off 23.107 ns (setup_slack_shift_typ_1p20V_25C_ns), +0.030 ns against 0.02 ns allowed
+
+The worst path at typical is ``axi_wdata[116]`` into
+``u_axi_write.u_w_skid.out_data[116]``, a port budget. The handoff writes
+one SDC a mode, with each budget's reference register chosen nearest the
+mean clock arrival at all three corners at once, where sign-off chooses
+the register nearest each corner's own mean; the two registers' arrivals
+differ at typical. This is open (README, Status); the bad cases of the
+handoff failed as they must.
+
 .. image:: images/t24_mcdp_top_final.png
 
 .. image:: images/r15_mcdp_chan_final.png

@@ -102,11 +102,11 @@ define abstract
 		> $(READBACK)/abstract_$(1).log 2>&1 || { tail -20 $(READBACK)/abstract_$(1).log; exit 1; }
 endef
 
-$(LEF) $(OUT)/$(LEVEL)_slow.lib &: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/load.tcl
+$(LEF) $(OUT)/$(LEVEL)_slow.lib &: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl flow/scripts/load.tcl
 	$(call abstract,slow)
 	cp $(STAGE)/$(LEVEL).lef $(STAGE)/$(LEVEL)_slow.lib $(OUT)/
 
-$(OUT)/$(LEVEL)_%.lib: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/load.tcl
+$(OUT)/$(LEVEL)_%.lib: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl flow/scripts/load.tcl
 	$(call abstract,$*)
 	cp $(STAGE)/$(LEVEL)_$*.lib $@
 endif

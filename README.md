@@ -154,6 +154,12 @@ Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 - a release run: `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
   from a clean checkout into an empty build folder, which has not been made
   since release 1.0;
+- `make handoff` on T24 (`7ddc1ac`) wrote and read back every view of both
+  levels, but the top's timing readback missed its 0.02 ns tolerance on 4
+  of 18 mode and corner runs (up to +0.030 ns at typical on the port path
+  from `axi_wdata[116]`): the handoff's one SDC a mode takes each port
+  budget's reference register nearest the mean of all three corners, where
+  sign-off takes it at each corner (`runs/r15_t24_clean_signoff.rst`);
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
   of the view's session, so the top reads paths into a partition short by
   what a slow input edge adds inside (0.02 ns on the view derate check's
