@@ -573,7 +573,7 @@ The SoC takes its views from ``make handoff``, which collects each level
 under ``build/handoff/<level>/``: the GDS, the LEF abstract, Liberty views at
 the slow, typical and fast corners, the netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode (``func``, ``mbist``,
-``shift``) and a manifest of them all.
+``shift``) at each corner and a manifest of them all.
 
 The partition's Liberty views carry the SDC's on-chip variation derates
 (0.95 early, 1.05 late) in their setup, hold, recovery and removal arcs.
@@ -651,13 +651,6 @@ These items are open:
        view derate check's two-register block the view read setup 0.02 ns
        better and hold 0.015 ns worse than the same block flat. Flat timing
        times the real slew.
-   * - handoff SDC
-     - ``make handoff`` writes one SDC a mode, each port budget counted
-       from the register nearest the mean clock arrival of all three
-       corners; sign-off takes the register nearest each corner's mean. On
-       run T24 the handoff's timing read up to 0.030 ns better than
-       sign-off at typical (tolerance 0.02 ns), on the port path from
-       ``axi_wdata[116]``.
    * - clock fanout at the tree
      - The tree stage's split of clock nets over Liberty's fanout limit
        finds load pins by name and misses names with escaped brackets. The
@@ -731,7 +724,7 @@ final database or view is missing.
    ``LEVEL.v``                      final netlist, for timing and gate-level simulation
    ``LEVEL.pg.v``                   the same netlist with its supply ports, for LVS and power
    ``LEVEL_slow.spef`` and others   extracted parasitics at each corner, for timing the netlist
-   ``LEVEL_func.sdc`` and others    constraints of ``func``, ``mbist`` and ``shift``
+   ``LEVEL_MODE_CORNER.sdc``        constraints of ``func``, ``mbist`` or ``shift`` at one corner
    ===============================  ==========================================================
 
 The top's abstract and timing models are written the way the flow writes
@@ -750,10 +743,14 @@ an ``assign``, as the layout joins them.
 
 The project's SDC files compute each port budget's reference from the
 clock's mean arrival at the registers, with the sign-off command's
-``at_mean_arrival``. The handoff resolves them on the final database, with all
-three corners loaded, and writes each mode as plain SDC: the register
-nearest the mean at every corner is named in ``-reference_pin``, and the
-clocks are propagated. Nothing else needs sourcing. The files hold the
+``at_mean_arrival``. The handoff resolves them on the final database in a
+session of one corner, as sign-off does, and writes each mode at each corner
+as plain SDC: the register nearest that corner's mean is named in
+``-reference_pin``, and the clocks are propagated. The register can differ
+from corner to corner, so a tool times each corner with that corner's file.
+With one file a mode, resolved with all three corners loaded, run T24's
+handoff read setup up to 0.030 ns better than sign-off at typical, on the
+port path from ``axi_wdata[116]``. Nothing else needs sourcing. The files hold the
 constraints as sign-off times them, so ``func`` holds ``scan_en`` and
 ``test_mode`` at 0, while the flow's own version leaves them free. Sign-off
 also times recovery, removal and clock gating checks, and a tool that reads
@@ -778,11 +775,8 @@ one can't be written or read:
 - OpenSTA times the netlist with each mode's SDC and each corner's SPEF, the
   top with the partition's handed-off models. Every driver of a load must
   carry parasitics, and the worst setup and hold slack of each mode and
-  corner must lie within 0.02 ns of sign-off's figure in ``report.json``
+  corner must lie within 0.005 ns of sign-off's figure in ``report.json``
   (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``).
-  Sign-off chooses each reference register in a session of one corner and
-  the handoff one register for all three, which moves the slack by a few
-  picoseconds.
 
 A missing or older sign-off report fails the comparison. The manifest also
 records the checksum of each final database, sign-off's verdict, the

@@ -47,7 +47,7 @@ LIBS = $(foreach corner,$(CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
 NETLIST = $(OUT)/$(LEVEL).v
 SUPPLY_NETLIST = $(OUT)/$(LEVEL).pg.v
 SPEFS = $(foreach corner,$(CORNERS),$(OUT)/$(LEVEL)_$(corner).spef)
-SDCS = $(foreach mode,$(MODES),$(OUT)/$(LEVEL)_$(mode).sdc)
+SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(OUT)/$(LEVEL)_$(mode)_$(corner).sdc))
 VIEWS = $(GDS) $(LEF) $(LIBS) $(NETLIST) $(SUPPLY_NETLIST) $(SPEFS) $(SDCS)
 
 TIMING_RUNS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
@@ -111,10 +111,12 @@ $(OUT)/$(LEVEL)_%.lib: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scri
 	cp $(STAGE)/$(LEVEL)_$*.lib $@
 endif
 
-# one self-contained SDC a mode, as sign-off reads the project's
+# one self-contained SDC a mode and corner, as sign-off reads the project's
+# in a session of one corner
 $(OUT)/$(LEVEL)_%.sdc: $(FINAL)/6_final.odb $(SPEFS) $(PARTITION_LIBS) $(SDC_SOURCES) scripts/handoff_sdc.tcl flow/scripts/load.tcl
 	@mkdir -p $(@D) $(READBACK)
-	MODE=$* DESIGN=$(LEVEL) BUILD=$(FINAL) REPORTS=$(READBACK) DATABASE=$< SPEF_STEM=$(OUT)/$(LEVEL) OUTPUT=$@ \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DESIGN=$(LEVEL) BUILD=$(FINAL) REPORTS=$(READBACK) \
+		DATABASE=$< SPEF=$(OUT)/$(LEVEL)_$(word 2,$(subst _, ,$*)).spef OUTPUT=$@ \
 		$(OPENROAD_RUN) scripts/handoff_sdc.tcl > $(READBACK)/sdc_$*.log 2>&1 || { tail -20 $(READBACK)/sdc_$*.log; exit 1; }
 
 # readback: each reader keeps its FIGURE, PORT, PIN, PASS and FAIL lines
@@ -154,13 +156,12 @@ $(READBACK)/timing_%.txt: $(NETLIST) $(SPEFS) $(SDCS) $(PARTITION_LIBS) scripts/
 	@mkdir -p $(@D)
 	LEVEL=$(LEVEL) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		LIBERTY="$(LIBERTY_$(word 2,$(subst _, ,$*)))" NETLIST=$(NETLIST) SPEF=$(OUT)/$(LEVEL)_$(word 2,$(subst _, ,$*)).spef \
-		SDC=$(OUT)/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc $(STA) scripts/handoff_timing.tcl > $(@:.txt=.log) 2>&1 || true
+		SDC=$(OUT)/$(LEVEL)_$*.sdc $(STA) scripts/handoff_timing.tcl > $(@:.txt=.log) 2>&1 || true
 	$(call keep,$(@:.txt=.log),timing)
 
 # Slack of the handoff's views against sign-off's figure of each mode and
-# corner. Sign-off picks each port budget's reference register in a session
-# of one corner, the handoff's SDC one register for all three.
-SLACK_TOLERANCE = 0.02
+# corner.
+SLACK_TOLERANCE = 0.005
 
 $(READBACK)/verdict.txt: $(READBACK_FILES) scripts/handoff_verdict.py FORCE
 	@python3 scripts/handoff_verdict.py $(LEVEL) $(SIGNOFF_REPORTS)/$(LEVEL)/report.json $(FINAL)/6_final.odb $(SLACK_TOLERANCE) \

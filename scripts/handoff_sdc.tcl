@@ -1,18 +1,19 @@
-# One mode's constraints as plain SDC, resolved on the final database
+# One mode's constraints at one corner as plain SDC, resolved on the final
+# database
 source flow/scripts/load.tcl
 
 # Sign-off reads the constraints without the flow's exceptions, so the
 # written file holds what sign-off times.
 unset ::env(FLOW_SDC)
 
-# every corner with its parasitics, so that each port budget's reference
-# register is the one nearest the mean arrival at all three
-set corners {slow typ fast}
-read_corners $corners
+# One corner a session, as sign-off times them: each port budget counts from
+# the register nearest that corner's mean clock arrival, which need not be
+# the register nearest another corner's mean (with all three corners loaded,
+# run T24's typical setup read 0.030 ns from sign-off's).
+set corner $::env(CORNER)
+read_libs $corner
 read_db $::env(DATABASE)
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF_STEM)_$corner.spef
-}
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

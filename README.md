@@ -82,7 +82,7 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make signoff` | both levels to GDS from an empty `build/`, the ECO included, `signoff run --record` on each level, then `make checks checks-cases`; every step runs and the target fails at the end if one failed |
 | `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
-| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode, a manifest), each read back, from the databases that `make signoff` built |
+| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
 | `make model` | the Murphi models of the channel, outside CI |
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
 
@@ -148,18 +148,17 @@ Done:
   flat timing across the hierarchy passing on them (T24: +0.282 ns);
 - one clean `make signoff` of commit `7156478` with SIGNOFF PASS at both
   levels and every own check passing (R15, T24, with `--record`);
+- `make handoff` with one SDC a mode and corner, each resolved in a session
+  of that corner as sign-off resolves it: on T24's build every one of the
+  36 timing readbacks of both levels gave sign-off's slack to the
+  picosecond, and the tolerance is now 0.005 ns (one SDC a mode had missed
+  0.02 ns on 4 of the top's 18);
 
 Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 
 - a release run: `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
   from a clean checkout into an empty build folder, which has not been made
   since release 1.0;
-- `make handoff` on T24 (`7ddc1ac`) wrote and read back every view of both
-  levels, but the top's timing readback missed its 0.02 ns tolerance on 4
-  of 18 mode and corner runs (up to +0.030 ns at typical on the port path
-  from `axi_wdata[116]`): the handoff's one SDC a mode takes each port
-  budget's reference register nearest the mean of all three corners, where
-  sign-off takes it at each corner (`runs/r15_t24_clean_signoff.rst`);
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
   of the view's session, so the top reads paths into a partition short by
   what a slow input edge adds inside (0.02 ns on the view derate check's
