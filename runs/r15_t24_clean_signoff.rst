@@ -231,8 +231,15 @@ The worst path at typical is ``axi_wdata[116]`` into
 one SDC a mode, with each budget's reference register chosen nearest the
 mean clock arrival at all three corners at once, where sign-off chooses
 the register nearest each corner's own mean; the two registers' arrivals
-differ at typical. This is open (README, Status); the bad cases of the
-handoff failed as they must.
+differ at typical. The bad cases of the handoff failed as they must.
+
+With ``c21a02e`` the handoff writes one SDC a mode and corner, each resolved
+in a session of that corner alone. ``make handoff`` of ``c21a02e`` on the
+same build gave ``PASS handoff mcdp_chan`` and ``PASS handoff mcdp_top``:
+all 36 timing comparisons of both levels within 0.0005 ns of sign-off's
+figure (for the top at typical, setup 1.817 ns against sign-off's
+1.817 ns), so the tolerance was brought from 0.02 ns to 0.005 ns, and the
+three bad cases still failed.
 
 .. image:: images/t24_mcdp_top_final.png
 
