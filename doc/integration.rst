@@ -11,6 +11,11 @@ with their south edges on the top of a 435.64 um corridor that holds the
 top's own logic. Between them run plain channels of 39.84 um, and above them
 a 30 um north strip.
 
+These notes describe release 1.1, commit ``1f67b96``. Its views come from
+``make handoff`` after the release run, R16 (``mcdp_chan``) and T25
+(``mcdp_top``), which sign-off passed at both levels with its release bars;
+the layout is that of runs R15 and T24, whose figures these notes quote.
+
 Outline
 -------
 

@@ -960,38 +960,29 @@ other cells are given the activity of the net they are on. OpenSTA reads
 the file with the scope ``mcdp_tb/dut``. The check prints the share of pins
 annotated from the file and fails below 95%.
 
-In run T12 both traffic windows ran from 3,679 ns to 26,179 ns and the idle
-window from 11,389 ns to 33,889 ns. The idle run's first AXI4 request was
-taken at 38,921 ns, after its window closed. OpenSTA annotated 492,718 pins
-from the SAIF file and left none to its defaults, an annotated share of
-100.0% in every workload. The full-load run moved 508 W and R beats per
-1,000 cycles (``workload_beats_per_kcycle``). The bench counts them over
-cycles 400 to 4,000 of the load, which is not exactly the power window.
+In the release run (top T25 on partition R16, commit ``1f67b96``) both
+traffic windows ran from 3,679 ns to 26,179 ns and the idle window from
+11,389 ns to 33,889 ns. OpenSTA annotated 492,563 pins from the SAIF file
+and left none to its defaults, an annotated share of 100.0% in every
+workload. The full-load run moved 508 W and R beats per 1,000 cycles
+(``workload_beats_per_kcycle``). The bench counts them over cycles 400 to
+4,000 of the load, which is not exactly the power window.
 
 Figures
 ~~~~~~~
 
-With the balancing chains rebuilt (Distribution, above), the check passed
-both ratios in the release run (top T19 on partition R12, commit
-``f2d5c12``). The standard cells took 109.650 mW at full load, 14.498 mW at
-idle (13.2%, 12.592 mW of the block's idle power in the clock group) and
-43.140 mW with one channel busy (39.3%). The one-channel ratio is 0.7 points
-inside its limit. The table below is from before the rebuild.
+The figures below are the power check's in the release run, at the typical
+corner, with the typical Liberty of both libraries, the ``func``
+constraints with propagated clocks, both levels' final netlists and typical
+extraction, and the activity of the netlist simulation. All figures are in
+mW.
 
-The figures below come from the power check run again on the inputs of
-T12's check run, with the groups by level added. The top's netlist and
-parasitics are those of run T12 and the partition's those of run R10, with
-the typical Liberty of both libraries and the ``func`` constraints with
-propagated clocks. The activity is T12's netlist simulation. The check's
-own lines and verdicts are the same as in T12's check run. All figures are
-in mW.
-
-Both ratios miss their limits. At idle the standard cells take 21.698 mW,
-18.0% of the 120.650 mW at full load, against a limit of 15%. With one
-channel busy they take 51.240 mW, 42.5%, against a limit of 40%. The check
-reads these totals from OpenSTA's JSON report, which keeps three
-significant digits, so they differ a little from the table below, whose
-standard-cell figures give 18.1% and 42.6%.
+Both ratios pass. At idle the standard cells take 14.798 mW, 13.4% of
+the 110.650 mW at full load, against a limit of 15%. With one channel busy
+they take 43.740 mW, 39.5%, against a limit of 40%, 0.5 points inside
+it. The check reads these totals from OpenSTA's JSON report, which keeps
+three significant digits, so they differ a little from the table below,
+whose standard-cell figures are summed from the groups.
 
 .. list-table::
    :header-rows: 1
@@ -1007,86 +998,86 @@ standard-cell figures give 18.1% and 42.6%.
      - macro
      - leakage
    * - full load
-     - block (T12 on R10)
-     - 127.623\*
-     - 120.277
-     - 72.444
-     - 32.257
-     - 15.582
+     - block (T25 on R16)
+     - 117.641\*
+     - 110.296
+     - 62.554
+     - 32.249
+     - 15.496
      - 7.346\*
-     - 0.051\*
+     - 0.050\*
    * -
-     - top's own cells (T12)
-     - 37.236
-     - 37.236
-     - 22.380
-     - 8.531
-     - 6.325
+     - top's own cells (T25)
+     - 34.097
+     - 34.097
+     - 19.353
+     - 8.534
+     - 6.209
      - 0.000
      - 0.016
    * -
-     - four partitions (R10)
-     - 90.392\*
-     - 83.046
-     - 50.064
-     - 23.726
-     - 9.257
+     - four partitions (R16)
+     - 83.549\*
+     - 76.203
+     - 43.201
+     - 23.715
+     - 9.287
      - 7.346\*
      - 0.034\*
    * - one channel
-     - block (T12 on R10)
-     - 52.737\*
-     - 51.275
-     - 35.693
-     - 11.235
-     - 4.349
+     - block (T25 on R16)
+     - 45.186\*
+     - 43.724
+     - 28.105
+     - 11.233
+     - 4.388
      - 1.461\*
      - 0.050\*
    * -
-     - top's own cells (T12)
-     - 21.813
-     - 21.813
-     - 16.295
-     - 3.797
-     - 1.721
-     - 0.000
-     - 0.017
-   * -
-     - four partitions (R10)
-     - 30.925\*
-     - 29.463
-     - 19.397
-     - 7.438
-     - 2.628
-     - 1.461\*
-     - 0.034\*
-   * - idle
-     - block (T12 on R10)
-     - 21.737\*
-     - 21.735
-     - 19.863
-     - 1.797
-     - 0.076
-     - 0.002\*
-     - 0.050\*
-   * -
-     - top's own cells (T12)
-     - 12.595
-     - 12.595
-     - 11.694
-     - 0.882
-     - 0.019
+     - top's own cells (T25)
+     - 19.299
+     - 19.299
+     - 13.751
+     - 3.799
+     - 1.749
      - 0.000
      - 0.016
    * -
-     - four partitions (R10)
-     - 9.143\*
-     - 9.141
-     - 8.170
-     - 0.915
-     - 0.056
+     - four partitions (R16)
+     - 25.888\*
+     - 24.426
+     - 14.354
+     - 7.433
+     - 2.640
+     - 1.461\*
+     - 0.033\*
+   * - idle
+     - block (T25 on R16)
+     - 14.833\*
+     - 14.831
+     - 12.955
+     - 1.796
+     - 0.080
      - 0.002\*
-     - 0.034\*
+     - 0.049\*
+   * -
+     - top's own cells (T25)
+     - 10.080
+     - 10.080
+     - 9.179
+     - 0.884
+     - 0.017
+     - 0.000
+     - 0.016
+   * -
+     - four partitions (R16)
+     - 4.754\*
+     - 4.752
+     - 3.776
+     - 0.913
+     - 0.063
+     - 0.002\*
+     - 0.033\*
 
 Figures marked \* include the 16 SRAM macros and are estimates. The macros'
 power comes from their Liberty views in the PDK, taken as they are. They
@@ -1096,11 +1087,16 @@ reads them at the typical corner alone. We have nothing to check them
 against. The standard-cell figures depend on the macros only through their
 pin loads and output slews, and both ratios leave the macros out.
 
-At idle 19.863 mW of the block's 21.737 mW is in the clock group, and 11.694
+At idle 12.955 mW of the block's 14.833 mW is in the clock group, and 9.179
 mW of that is in the top's own cells. Clock power, above, lists the clock
-cells that run every cycle at idle. The clock group holds every cell whose outputs
-are all on clock nets, clock gates included, and with them the cells that
-have no output, such as fillers and antenna diodes.
+cells that run every cycle at idle. The clock group holds every cell whose
+outputs are all on clock nets, clock gates included, and with them the
+cells that have no output, such as fillers and antenna diodes.
+
+Run T12, before the balancing chains were rebuilt (Distribution, above),
+read 21.735 mW for the standard cells at idle (18.0% of full load) and
+51.275 mW with one channel busy (42.5%); the release 1.0 run (T19 on R12,
+commit ``f2d5c12``) read 13.2% and 39.3%.
 
 Cell count
 ----------
@@ -1113,6 +1109,11 @@ which the floorplan removes, and the tie cells, macros and partitions, which
 take the totals that synthesis reports to 19,646 and 24,332. The partition
 holds 4,352 flops and 98 clock gates, the top 7,712 flops and 276 clock
 gates.
+
+In the release run of release 1.1 (R16 and T25, commit ``1f67b96``),
+synthesis reported 19,642 cells in all for the partition and 24,350 for the
+top, and the routed levels hold 25,423 placed cells (528,281 um\ :sup:`2`)
+and 42,739 (967,785 um\ :sup:`2`) after scan, the clock trees and repair.
 
 ``MERGE_ENTRIES`` sets the partition's size, and the requirements plan 16
 entries and accept 8 to 24. With 16 entries the partition synthesized to

@@ -519,3 +519,25 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean
      - 967,785
      - R15 and T24
+   * - R16
+     - ``mcdp_chan`` of the release run of release 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone)
+     - ``1f67b96``
+     - GDS, whole sign-off run with ``--release``: SIGNOFF PASS; the same layout as R15
+     - +0.390 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 528,281
+     - R16 and T25
+   * - T25
+     - ``mcdp_top`` of the release run of release 1.1, on R16's views
+     - ``1f67b96``
+     - GDS, whole sign-off run with ``--release``: SIGNOFF PASS; every own check passed; ``make handoff`` PASS; the same layout as T24
+     - +0.307 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 967,785
+     - R16 and T25

@@ -9,19 +9,21 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T24: four partitions in a row and the top's logic in the corridor below them](runs/images/t24_mcdp_top_final.png)
+![mcdp_top routed, runs T24 and T25 (the same layout): four partitions in a row and the top's logic in the corridor below them](runs/images/t24_mcdp_top_final.png)
 
-One `make signoff` from a clean clone of commit `7156478`, into an empty
-build folder, gave **SIGNOFF PASS at both levels**, and every one of the
-project's own checks passed and rejected its bad case: runs R15
-(`mcdp_chan`) and T24 (`mcdp_top`), recorded with `--record`
-(`runs/r15_t24_clean_signoff.rst`). Both levels are signed off at that
-commit.
+**Release 1.1 is commit `1f67b96`, and it is signed off.** From a clean
+clone of it into an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS at both levels** with the
+release bars: run R16 (`mcdp_chan`, 30 passed) and run T25 (`mcdp_top`, 31
+passed). Every one of the project's own checks passed in that run and
+rejected its bad case, and `make handoff` then built every view of both
+levels and read each back (`PASS handoff` at both levels;
+`runs/r16_t25_release.rst`). The build repeats R15 and T24 of commit
+`7156478`, which were recorded with `--record`, to the layout.
 
-Release 1.0 is commit `f2d5c12`, and it is **not signed off**: its clean
-`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF FAIL at both levels
-(runs R12 and T19, `runs/r11_t19_release.rst`). No release run has been
-made since, so there is no signed-off release yet. Since release 1.0:
+Release 1.0, commit `f2d5c12`, was not signed off: its release run gave
+SIGNOFF FAIL at both levels (runs R12 and T19, `runs/r11_t19_release.rst`).
+Since release 1.0:
 
 - The flow repeats a build exactly: every tool runs in the flow's own
   environment (`flow/scripts/tool_env.sh`,
@@ -40,26 +42,33 @@ made since, so there is no signed-off release yet. Since release 1.0:
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.390 ns; top +0.307 ns | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.048 ns (fast) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.282 ns (slow), hold +0.048 ns (fast), in `func`, `mbist` and `shift` | `make checks` in that `make signoff` (T24 with R15) |
-| clock skew at port registers | <= 0.5 ns | partition 0.358 ns (slow); top 0.345 ns on `clk` and 0.295 ns on `cfg_clk` (slow) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| clock slew at typical | <= 150 ps | partition 106.5 ps; top 108.8 ps | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| idle standard-cell power | <= 15% of full load | 13.4% (14.798 of 110.650 mW) | `make checks` in that `make signoff` (T24 with R15) |
-| one channel busy | <= 40% of full load | 39.5% (43.740 mW) | `make checks` in that `make signoff` (T24 with R15) |
-| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` in that `make signoff` (T24 with R15) |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in that `make signoff` (T24 with R15) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.079% (0.95 mV), top 0.706% (8.48 mV), on VDD; sum 0.786% | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels (top DRC 3,748 s) | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in that `make signoff` |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis, 25,423 placed with scan, tree and repair | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
-| sign-off power (signoff's workload) | none | partition 17.818 mW, top 100.86 mW | whole sign-off runs of R15 and T24 (`make signoff`, `7156478`) |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.390 ns; top +0.307 ns | release run R16 and T25 (`1f67b96`) |
+| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.048 ns (fast) | release run R16 and T25 (`1f67b96`) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.282 ns (slow), hold +0.048 ns (fast), in `func`, `mbist` and `shift` | `make checks` in the release run (T25 with R16) |
+| clock skew at port registers | <= 0.5 ns | partition 0.358 ns (slow); top 0.345 ns on `clk` and 0.295 ns on `cfg_clk` (slow) | release run R16 and T25 (`1f67b96`) |
+| clock slew at typical | <= 150 ps | partition 106.5 ps; top 108.8 ps | release run R16 and T25 (`1f67b96`) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | release run R16 and T25 (`1f67b96`) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release run R16 and T25 (`1f67b96`) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release run R16 and T25 (`1f67b96`) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release run R16 and T25 (`1f67b96`) |
+| idle standard-cell power | <= 15% of full load | 13.4% (14.798 of 110.650 mW) | `make checks` in the release run (T25 with R16) |
+| one channel busy | <= 40% of full load | 39.5% (43.740 mW) | `make checks` in the release run (T25 with R16) |
+| power at full load (typical, activity of the netlist simulation) | none | block 117.641 mW\*: standard cells 110.296 mW (clock 62.554, sequential 32.249, combinational 15.496, leakage 0.050\*), macros 7.346 mW\*; top's own cells 34.097 mW, four partitions 83.549 mW\*; 508 W and R beats per 1,000 cycles | `make checks` in the release run (T25 with R16) |
+| power with one channel busy | none | block 45.186 mW\*: standard cells 43.724 mW (clock 28.105, sequential 11.233, combinational 4.388), macros 1.461 mW\*; top's own cells 19.299 mW, four partitions 25.888 mW\* | `make checks` in the release run (T25 with R16) |
+| power at idle | none | block 14.833 mW\*: standard cells 14.831 mW (clock 12.955, sequential 1.796, combinational 0.080), macros 0.002 mW\*; top's own cells 10.080 mW, four partitions 4.754 mW\* | `make checks` in the release run (T25 with R16) |
+| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` in the release run (T25 with R16) |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T25 with R16) |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.079% (0.95 mV), top 0.706% (8.48 mV), on VDD; sum 0.786% | release run R16 and T25 (`1f67b96`); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels (top DRC 3,748 s) | release run R16 and T25 (`1f67b96`) |
+| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in the release run |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release run R16 and T25 (`1f67b96`) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release run R16 and T25 (`1f67b96`) |
+| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis, 25,423 placed with scan, tree and repair | release run R16 and T25 (`1f67b96`) |
+| sign-off power (signoff's workload) | none | partition 17.818 mW, top 100.86 mW | release run R16 and T25 (`1f67b96`) |
+
+Figures marked \* include the 16 SRAM macros, whose power comes from their
+Liberty views at the typical corner alone, and are estimates. The three
+workloads and their windows are defined in the MCDP plan, section Power.
 
 ## Tools
 
@@ -135,7 +144,9 @@ Done:
 - the top's clock slew, 124 ps at typical in the release run (T13 read
   169 ps);
 - `make signoff` and `make handoff` from a clean clone with `--release`
-  (release 1.0, above), with every view of both levels read back;
+  (release 1.0, above), with every view of both levels read back; and again
+  for release 1.1 (R16 and T25, commit `1f67b96`), with SIGNOFF PASS at
+  both levels and `PASS handoff` at both;
 - a flow that repeats a build exactly from any checkout and shell (tools
   in the flow's own environment, R14);
 - the partition's setup on `u_dfi.u_return.head` to `u_merge.copy_checks`
@@ -156,9 +167,6 @@ Done:
 
 Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 
-- a release run: `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-  from a clean checkout into an empty build folder, which has not been made
-  since release 1.0;
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
   of the view's session, so the top reads paths into a partition short by
   what a slow input edge adds inside (0.02 ns on the view derate check's
@@ -176,7 +184,10 @@ Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 - A `CTRL` write with `APPLY` on the exact `cfg_clk` edge where a pending
   apply loads is lost (interface specification, Where requests meet). Until
   the register file is changed, software waits for `CTRL[1]` to read 0.
+- `make -n signoff` does not only print: its recipe is one shell block that
+  calls `$(MAKE)`, so make runs the whole block, sign-off runs included.
 
-Run records are in `runs/`; the release run is `runs/r11_t19_release.rst`,
-and the runs since then are in `runs/r14_t20_repeatable.rst` and
-`runs/r15_t24_clean_signoff.rst`.
+Run records are in `runs/`, with the run table `runs/runs.rst`. The release
+run of release 1.1 is `runs/r16_t25_release.rst`, that of release 1.0
+`runs/r11_t19_release.rst`, and the runs between them are in
+`runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`.
