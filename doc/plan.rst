@@ -1440,3 +1440,17 @@ on ``scan_in[1:0]`` and ``scan_out[1:0]``, and passes ``scan_in[9:2]`` and
 ``scan_out[9:2]`` to the partitions, two bits each. The memory BIST runs March
 C- at the core clock in mode ``mbist`` on all 16 macros, through their BIST
 ports.
+
+On the final netlists of both levels, March C- runs inside ``make signoff``
+(``make check-march-netlist``): the bench's ``mbist`` run, started from
+AXI4-Lite, runs the solid and the checkerboard background on all 16 macros
+and the check passes only if the bench run passes and every macro saw BIST
+accesses. In the release run of release 1.1 (T25 on R16, commit
+``1f67b96``) it took 13,908 cycles and made 142,944 BIST accesses, and
+passed. The kit's behavioural array under the macros' models is ideal, so
+on the design the run shows that each macro is reached, written and read
+back as written; a fault shows only where an array is replaced, as in the
+check's bad case (a stuck-at-0 bit, which fails the run). Transition,
+coupling and address-decoder faults have no model and are not shown. Scan
+shift runs on the same netlists: 64 bits pass through each of the 12 chains
+of both levels.

@@ -57,6 +57,7 @@ Since release 1.0:
 | power with one channel busy | none | block 45.186 mW\*: standard cells 43.724 mW (clock 28.105, sequential 11.233, combinational 4.388), macros 1.461 mW\*; top's own cells 19.299 mW, four partitions 25.888 mW\* | `make checks` in the release run (T25 with R16) |
 | power at idle | none | block 14.833 mW\*: standard cells 14.831 mW (clock 12.955, sequential 1.796, combinational 0.080), macros 0.002 mW\*; top's own cells 10.080 mW, four partitions 4.754 mW\* | `make checks` in the release run (T25 with R16) |
 | flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` in the release run (T25 with R16) |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,908 cycles, 142,944 BIST accesses (the SRAM model shows stuck bits only where its array is replaced; no transition, coupling or decoder faults) | `make checks` in the release run (T25 with R16) |
 | SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T25 with R16) |
 | static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.079% (0.95 mV), top 0.706% (8.48 mV), on VDD; sum 0.786% | release run R16 and T25 (`1f67b96`); `check-ir-sum` |
 | DRC and LVS | clean | clean at both levels (top DRC 3,748 s) | release run R16 and T25 (`1f67b96`) |
