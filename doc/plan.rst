@@ -905,6 +905,87 @@ specification asks for at least 970 beats per 1,000 cycles of a write stream,
 which leaves about 1% for the start of the stream and the ends of the
 measuring window.
 
+Full load
+~~~~~~~~~
+
+The requirements define full load as all four channels at line rate with
+one write in four partial. We take line rate to mean that each channel's
+data bus carries data in every cycle except those that the DRAM protocol
+forces out, and we let reads and writes run in long phases, as a DMA engine
+moves whole pages. The bench's ``workload`` run therefore alternates a write
+phase of 256 beats (64 a channel, one 4 KB page) with a read phase of as
+many. A write phase opens with its 64 partial beats, so that each channel's
+16 merge reads follow the reads of the phase before and need no turnaround
+of their own. The merged writes and the 48 full writes of each channel
+follow. One channel busy is the same traffic on channel 0 alone, 64 beats a
+phase in single-beat requests.
+
+A partial beat takes the bus twice, four cycles for its merge read and four
+for its merged write. With the default timings a change from read to write
+leaves one idle cycle (the WR goes six cycles after the RD, and its data
+follows at write latency 1), and a change from write to read leaves three
+(tWTR of 1 and read latency 2 after the last write word). Refresh costs at
+most 21 cycles in 1,040, as in the write stream. For each channel and pair
+of phases this gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bursts
+     - bus cycles
+   * - reads
+     - 64
+     - 256
+   * - merge reads
+     - 16
+     - 64
+   * - full writes
+     - 48
+     - 192
+   * - merged writes
+     - 16
+     - 64
+   * - turnarounds
+     - 2
+     - 4 idle
+   * - total
+     - 144
+     - 580
+
+The bus carries data in 576 of every 580 cycles, and with refresh in 4,076
+of every 4,160 cycles that is 97.3% occupancy. The channel moves 128 AXI
+beats in 580 cycles, 216 beats per 1,000 cycles after refresh, so the four
+channels move 865. The bench measures a window of 4,160 cycles that opens
+once eight refreshes are owed, as in the stream runs, and prints the lowest
+channel's occupancy and the beats per 1,000 cycles. The top's sign-off has
+them as goals 2% below these figures, 95.4% and 848 beats for full load and
+95.4% and 212 beats for one channel busy.
+
+In run ``workload`` of ``main`` at present the RTL reaches 72.3% occupancy
+(641 beats per 1,000 cycles) at full load and 87.8% (197 beats) with one
+channel busy, so all four goals fail and stand in ``signoff/pending``. The
+counters show the cause. A channel made 193 turnarounds in the window
+instead of about 14, and lost 940 cycles to them. The formatter takes a
+finished merged write ahead of the command queue's head, and a merged write
+is ready about nine cycles after its merge read, so at the start of a write
+phase merge reads and merged writes alternate with a turnaround each time.
+About 200 further idle cycles a channel come from the formatter's in-order
+ring, in which a merged write to a bank still in write recovery holds every
+later burst. Both are in the partition's DFI formatter, so the fix is an
+RTL change to the partition, with its review and a full closure of both
+levels.
+
+The fixed mix of short bursts (the second part of ``workload``), in which
+reads and writes alternate one for one in bursts of one to four beats,
+keeps each data bus busy only about 53% of the time (2,115 to 2,172 of
+4,000 cycles in the release run) and moves about 508 beats per 1,000 cycles
+(``mixed_beats_per_kcycle``, 538 in the present bench). Each channel turns
+its bus round at nearly every burst, and AR waits for ARREADY in most
+cycles, since requests reach the channels in AXI order and one channel's
+full queue holds the others. That is the block's figure for short
+alternating traffic. It is a functional run and is not used for power.
+
 Power
 -----
 

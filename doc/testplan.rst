@@ -90,21 +90,28 @@ Runs
      - drives
      - checks
    * - ``workload``
-     - 4,000 cycles of full load on all channels in the fixed mix: writes
-       and reads alternate one for one, one write in four is partial (random
-       strobes or a 32-bit INCR inside one block), full writes and reads are
-       INCR bursts of 1, 2 or 4 beats. Writes go to consecutive addresses in
-       one half of a 4,096-block region and reads in the other, so that
-       every channel gets an equal share, and only the readies hold the
-       master back. Then 16 single reads
-     - every B and R beat; DRAM contents; prints ``FIGURE
-       workload_beats_per_kcycle`` (W and R beats per 1,000 cycles over the
-       last 3,600 cycles of the load) and ``FIGURE
-       read_latency_cycles``, the largest latency from the first
-       ``dfiN_rddata_valid`` of a burst to the first ``axi_rvalid`` of its
-       beat, counted only for beats that were the oldest outstanding beat
-       when their data returned (nothing ahead of them held R); fails above
-       12
+     - Full load first: long phases on all channels for 8 refresh intervals,
+       then a 4,160-cycle window. A write phase of 256 beats (64 a channel)
+       opens with 16 INCR4 bursts whose every beat is partial, then 12 full
+       INCR16 bursts, and a read phase of 16 INCR16 reads follows. Writes go
+       through one half of a 4,096-block region and reads through the other.
+       Then 4,000 cycles of the fixed mix: writes and reads alternate one for
+       one, one write in four is partial (random strobes or a 32-bit INCR
+       inside one block), full writes and reads are INCR bursts of 1, 2 or 4
+       beats, and only the readies hold the master back. Then 16 single
+       reads
+     - every B and R beat; DRAM contents. Prints the full-load window as
+       ``FIGURE full_load_from_ns`` and ``full_load_to_ns``, the lowest
+       channel's data-bus occupancy in it as ``full_load_occupancy_pct``,
+       and the W and R beats per 1,000 cycles in it as
+       ``full_load_beats_per_kcycle``, with each channel's RD, WR, REF,
+       turnarounds and idle cycles. Prints ``FIGURE
+       mixed_beats_per_kcycle`` (W and R beats per 1,000 cycles over the last
+       3,600 cycles of the mix) and ``FIGURE read_latency_cycles``, the
+       largest latency from the first ``dfiN_rddata_valid`` of a burst to the
+       first ``axi_rvalid`` of its beat, counted only for beats that were the
+       oldest outstanding beat when their data returned (nothing ahead of
+       them held R); fails above 12
    * - ``stream``
      - full-strobe INCR16 writes to consecutive addresses on all channels
        for 8 refresh intervals, then a 4,160-cycle window
@@ -189,9 +196,13 @@ Runs
        and the DRAM contents afterwards; the readies and the requests
        waiting through the reset as in ``core_reset``
    * - ``one_channel``
-     - the fixed mix at random addresses on channel 0 alone, 4,000 cycles
+     - the full load's phases on channel 0 alone, in single-beat requests (a
+       phase is 64 beats, the first 16 writes partial), for 8 refresh
+       intervals, then a 4,160-cycle window
      - every response; no ACT, RD, WR or data on channels 1 to 3; DRAM
-       contents
+       contents; prints ``FIGURE one_channel_from_ns``, ``one_channel_to_ns``,
+       ``one_channel_occupancy_pct`` and ``one_channel_beats_per_kcycle`` as
+       ``workload`` does for full load
 
 Every run also fails on an ``$error`` of a DRAM channel model (DDR timing,
 bus collisions, refresh starvation, commands before initialization, a cycle
@@ -385,9 +396,21 @@ Figures
    * - ``read_stream_beats_per_kcycle``
      - ``read_stream``
      - at least 970, the run fails below
-   * - ``workload_beats_per_kcycle``
+   * - ``full_load_occupancy_pct``
      - ``workload``
-     - none, it records the load that the power figures see
+     - at least 95.4, a sign-off goal of the top
+   * - ``full_load_beats_per_kcycle``
+     - ``workload``
+     - at least 848, a sign-off goal of the top
+   * - ``one_channel_occupancy_pct``
+     - ``one_channel``
+     - at least 95.4, a sign-off goal of the top
+   * - ``one_channel_beats_per_kcycle``
+     - ``one_channel``
+     - at least 212, a sign-off goal of the top
+   * - ``mixed_beats_per_kcycle``
+     - ``workload``
+     - none, it records the efficiency of short alternating bursts
 
 Not covered
 -----------

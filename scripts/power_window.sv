@@ -1,17 +1,13 @@
-// Activity window of a power run, bound into mcdp_top. Under traffic it
-// opens at the first AXI4 address handshake; in the idle run it opens a fixed
-// time after reset, once the DRAM initialization is over. +power_stop=open
-// or +power_stop=close ends the run there, so that two runs give the window
-// by difference.
+// Activity window of a power run, bound into mcdp_top. Under traffic it is
+// the bench's measuring window of the load (mcdp_tb.load_window); in the idle
+// run it opens a fixed time after reset, once the DRAM initialization is
+// over, and lasts 3,000 cycles. +power_stop=open or +power_stop=close ends
+// the run there, so that two runs give the window by difference.
 `timescale 1ns/1ps
 
 module power_window (
   input logic clk,
-  input logic rst_n,
-  input logic axi_awvalid,
-  input logic axi_awready,
-  input logic axi_arvalid,
-  input logic axi_arready
+  input logic rst_n
 );
 
   localparam int CYCLES = 3000;
@@ -39,17 +35,22 @@ module power_window (
     end else begin
       since_reset <= since_reset + 1;
     end
-    if (opened < 0 && rst_n && (idle_run ? since_reset == IDLE_START : (axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+
+    // open
+    if (opened < 0 && rst_n && (idle_run ? since_reset == IDLE_START : mcdp_tb.load_window)) begin
       opened <= 1;
       $display("POWER WINDOW OPEN %0t", $time);
       if (stop == "open") begin
         $finish;
       end
     end
+
+    // close
     if (opened > 0) begin
       length <= length + 1;
-      if (length + 1 == CYCLES) begin
-        $display("POWER WINDOW CLOSE %0t", $time);
+      if (idle_run ? length + 1 == CYCLES : !mcdp_tb.load_window) begin
+        opened <= 0;
+        $display("POWER WINDOW CLOSE %0t after %0d cycles", $time, length + (idle_run ? 1 : 0));
         if (stop == "close") begin
           $finish;
         end

@@ -10,6 +10,13 @@ synth = "$build/mcdp_chan/1_synth.v"
 odb = "$build/mcdp_chan/6_final.odb"
 gds = "$build/mcdp_chan/6_final.gds"
 
+# power and IR drop at full load: the measuring window of the workload run's
+# long phases at line rate
+[power]
+workload = "test=workload"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcdp_chan.sdc"]

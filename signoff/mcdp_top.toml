@@ -20,6 +20,13 @@ synth = "$build/mcdp_top/1_synth.v"
 odb = "$build/mcdp_top/6_final.odb"
 gds = "$build/mcdp_top/6_final.gds"
 
+# power and IR drop at full load: the measuring window of the workload run's
+# long phases at line rate
+[power]
+workload = "test=workload"
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcdp_top.sdc"]
@@ -74,3 +81,24 @@ reason = "registers are whole 32-bit words, so the byte offset is not decoded"
 what = "unread_input"
 names = ["axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "no register has a writable bit above bit 28"
+
+# Full load at line rate, long phases of 64 beats a channel and direction
+# with one write in four partial: 97.3% data-bus occupancy on each channel
+# and 865 W and R beats per 1,000 cycles, as the plan derives from the DRAM
+# timings, with 2% allowed for the ends of the phases
+[[goal]]
+figure = "bench_full_load_occupancy_pct"
+min = 95.4
+
+[[goal]]
+figure = "bench_full_load_beats_per_kcycle"
+min = 848
+
+# the same traffic on channel 0 alone: 97.3% and 216 beats
+[[goal]]
+figure = "bench_one_channel_occupancy_pct"
+min = 95.4
+
+[[goal]]
+figure = "bench_one_channel_beats_per_kcycle"
+min = 212

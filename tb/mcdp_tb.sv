@@ -441,6 +441,13 @@ module mcdp_tb;
   bit data_moved [4];
   int bus_cycles [4];
 
+  // idle data-bus cycles between bursts, at a change of direction or not
+  int bus_last [4];
+  int bus_gap [4];
+  int turnarounds [4];
+  int turnaround_idle [4];
+  int other_idle [4];
+
   // read latency: a beat counts when its burst returns while it is the
   // oldest outstanding R beat, so nothing ahead of it holds the R channel
   bit latency_armed = 1'b0;
@@ -465,6 +472,11 @@ module mcdp_tb;
       return_last_valid[c] = 1'b0;
       data_moved[c] = 1'b0;
       bus_cycles[c] = 0;
+      bus_last[c] = 0;
+      bus_gap[c] = 0;
+      turnarounds[c] = 0;
+      turnaround_idle[c] = 0;
+      other_idle[c] = 0;
     end
   end
 
@@ -477,6 +489,11 @@ module mcdp_tb;
       ref_cycles[c].delete();
       data_moved[c] = 1'b0;
       bus_cycles[c] = 0;
+      bus_last[c] = 0;
+      bus_gap[c] = 0;
+      turnarounds[c] = 0;
+      turnaround_idle[c] = 0;
+      other_idle[c] = 0;
     end
   endfunction
 
@@ -523,6 +540,16 @@ module mcdp_tb;
       if (dfi_wrdata_en[c] || dfi_rddata_en[c]) begin
         data_moved[c] = 1'b1;
         bus_cycles[c]++;
+        if (bus_last[c] != 0 && bus_last[c] != (dfi_wrdata_en[c] ? 1 : 2)) begin
+          turnarounds[c]++;
+          turnaround_idle[c] += bus_gap[c];
+        end else if (bus_last[c] != 0) begin
+          other_idle[c] += bus_gap[c];
+        end
+        bus_last[c] = dfi_wrdata_en[c] ? 1 : 2;
+        bus_gap[c] = 0;
+      end else begin
+        bus_gap[c]++;
       end
 
       // returning bursts, four words each
@@ -1093,13 +1120,13 @@ module mcdp_tb;
     end
   endtask
 
-  // The same mix at full load. Writes go through consecutive addresses in
-  // the lower half of the region and reads in the upper half, so that all
-  // four channels get an equal share. Requests reach the channels in AXI
-  // order, so an uneven share would hold every channel to the pace of the
-  // busiest. The readies alone hold the master back. W and R beats are
-  // counted from cycle fill on.
-  task automatic full_load(input int cycles, input int first_block, input int blocks, input int fill, output int beats_moved);
+  // The same mix on all four channels, as fast as the readies allow. Writes
+  // go through consecutive addresses in the lower half of the region and
+  // reads in the upper half, so that all four channels get an equal share.
+  // Requests reach the channels in AXI order, so an uneven share would hold
+  // every channel to the pace of the busiest. W and R beats are counted from
+  // cycle fill on.
+  task automatic mixed_load(input int cycles, input int first_block, input int blocks, input int fill, output int beats_moved);
     int beats_before;
     int write_block;
     int read_block;
@@ -1162,9 +1189,142 @@ module mcdp_tb;
     beats_moved = u_axi.w_beats + u_axi.r_beats - beats_before;
   endtask
 
+  // INCR burst whose every beat is partial
+  function automatic int write_incr_partial(input logic [3:0] id, input logic [27:0] addr, input int beats);
+    logic [127:0] data_list [$];
+    logic [15:0] strobe_list [$];
+    logic [27:0] user_list [$];
+    logic [127:0] data;
+    for (int beat = 0; beat < beats; beat++) begin
+      data = random_beat();
+      data_list.push_back(data);
+      strobe_list.push_back(16'(1 + random_below(16'hfffe)));
+      user_list.push_back(good_user(addr + 28'(16 * beat), data));
+    end
+    return u_axi.write(id, addr, 8'(beats - 1), 3'd4, 2'b01, data_list, strobe_list, user_list);
+  endfunction
+
+  // Line rate in long phases, as a DMA engine moves data: a write phase,
+  // then a read phase of as many beats on each channel. A write phase opens
+  // with its partial beats, one in four, so that their merge reads follow the
+  // reads of the phase before. Writes go through the lower half of the
+  // region and reads through the upper half, so no read waits on a write. A
+  // phase ends once its last address has been taken, so the channels see the
+  // two directions in turn. On channel 0 alone every request is one beat.
+  bit load_window = 1'b0;
+
+  task automatic phased_load(input int cycles, input logic [3:0] channels, input int phase_beats,
+                             input int first_block, input int blocks);
+    bit writing;
+    bit all_channels;
+    int issued;
+    int write_block;
+    int read_block;
+    int half;
+    all_channels = channels == 4'hf;
+    writing = 1'b1;
+    issued = 0;
+    write_block = 0;
+    read_block = 0;
+    half = blocks / 2;
+    for (int n = 0; n < cycles; n++) begin
+      @(posedge clk);
+
+      // write phase
+      if (writing && issued < phase_beats && u_axi.aw_queue.size() < 3 && u_axi.w_queue.size() < 48) begin
+        if (all_channels && issued < phase_beats / 4) begin
+          void'(write_incr_partial(4'(random_below(16)), block_addr(first_block + write_block), 4));
+          write_block += 4;
+          issued += 4;
+        end else if (all_channels) begin
+          void'(write_incr(4'(random_below(16)), block_addr(first_block + write_block), 16));
+          write_block += 16;
+          issued += 16;
+        end else if (issued < phase_beats / 4) begin
+          void'(write_partial(4'(random_below(16)), block_addr(first_block + write_block), 16'(1 + random_below(16'hfffe))));
+          write_block += 4;
+          issued++;
+        end else begin
+          void'(write_full(4'(random_below(16)), block_addr(first_block + write_block)));
+          write_block += 4;
+          issued++;
+        end
+        write_block %= half;
+      end else if (writing && issued >= phase_beats && u_axi.aw_queue.size() == 0) begin
+        writing = 1'b0;
+        issued = 0;
+      end
+
+      // read phase
+      if (!writing && issued < phase_beats && u_axi.ar_queue.size() < 3 && u_axi.r_expect.size() < 192) begin
+        if (all_channels) begin
+          void'(u_axi.read(4'(random_below(16)), block_addr(first_block + half + read_block), 8'd15, 3'd4, 2'b01));
+          read_block += 16;
+          issued += 16;
+        end else begin
+          void'(read_one(4'(random_below(16)), block_addr(first_block + half + read_block)));
+          read_block += 4;
+          issued++;
+        end
+        read_block %= half;
+      end else if (!writing && issued >= phase_beats && u_axi.ar_queue.size() == 0) begin
+        writing = 1'b1;
+        issued = 0;
+      end
+    end
+  endtask
+
+  // Runs phased_load and measures it over a window that opens once eight
+  // refreshes are owed, as the stream runs do, so that refresh is paid at
+  // its steady rate inside it.
+  localparam int LOAD_WARMUP = 8 * 1040 + 600;
+  localparam int LOAD_WINDOW = 4 * 1040;
+
+  task automatic measured_load(input string name, input logic [3:0] channels, input int phase_beats);
+    int beats_before;
+    int beats;
+    longint from_ns;
+    longint to_ns;
+    int lowest;
+    monitor_clear();
+    u_axi.aw_stalls = 0;
+    u_axi.ar_stalls = 0;
+    fork
+      phased_load(LOAD_WARMUP + LOAD_WINDOW, channels, phase_beats, 0, 4096);
+      begin
+        wait_cycles(LOAD_WARMUP);
+        monitor_clear();
+        beats_before = u_axi.w_beats + u_axi.r_beats;
+        from_ns = longint'($time);
+        load_window = 1'b1;
+        wait_cycles(LOAD_WINDOW);
+        load_window = 1'b0;
+        to_ns = longint'($time);
+        beats = u_axi.w_beats + u_axi.r_beats - beats_before;
+      end
+    join
+    lowest = LOAD_WINDOW;
+    for (int c = 0; c < 4; c++) begin
+      if (channels[c]) begin
+        note($sformatf("%s: channel %0d data bus busy in %0d of %0d cycles, %0d RD, %0d WR, %0d REF, %0d turnarounds with %0d idle cycles, %0d other idle cycles",
+                       name, c, bus_cycles[c], LOAD_WINDOW, commands(c, MON_RD), commands(c, MON_WR), commands(c, MON_REF),
+                       turnarounds[c], turnaround_idle[c], other_idle[c]));
+        if (bus_cycles[c] < lowest) begin
+          lowest = bus_cycles[c];
+        end
+      end
+    end
+    note($sformatf("%s: %0d W and R beats in %0d cycles; over the whole load AW waited for AWREADY in %0d and AR for ARREADY in %0d cycles",
+                   name, beats, LOAD_WINDOW, u_axi.aw_stalls, u_axi.ar_stalls));
+    $display("FIGURE %s_from_ns %0d", name, from_ns);
+    $display("FIGURE %s_to_ns %0d", name, to_ns);
+    $display("FIGURE %s_occupancy_pct %0.1f", name, 100.0 * lowest / LOAD_WINDOW);
+    $display("FIGURE %s_beats_per_kcycle %0d", name, beats * 1000 / LOAD_WINDOW);
+  endtask
+
   // runs
 
-  // full load, then single reads for the uncontended latency
+  // full load, the mixed traffic, then single reads for the uncontended latency
   task automatic run_workload();
     localparam int CYCLES = 4000;
     localparam int FILL = 400;
@@ -1173,17 +1333,22 @@ module mcdp_tb;
     start_default();
     backdoor_fill(0, 4096);
     monitor_clear();
+    measured_load("full_load", 4'hf, 256);
+    wait_quiet(4000);
+
+    // the mixed traffic of short bursts
     u_axi.aw_stalls = 0;
     u_axi.ar_stalls = 0;
-    full_load(CYCLES, 0, 4096, FILL, beats_in_window);
-    note($sformatf("workload: %0d writes and %0d reads issued, %0d W and %0d R beats",
-                   traffic_writes, traffic_reads, u_axi.w_beats, u_axi.r_beats));
-    note($sformatf("workload: DFI data bus busy in %0d, %0d, %0d and %0d of %0d cycles",
-                   bus_cycles[0], bus_cycles[1], bus_cycles[2], bus_cycles[3], CYCLES));
-    note($sformatf("workload: AW waited for AWREADY in %0d and AR for ARREADY in %0d of %0d cycles",
+    monitor_clear();
+    mixed_load(CYCLES, 0, 4096, FILL, beats_in_window);
+    note($sformatf("mixed: %0d writes and %0d reads issued",
+                   traffic_writes, traffic_reads));
+    note($sformatf("mixed: DFI data bus busy in %0d, %0d, %0d and %0d of %0d cycles, channel 0 with %0d turnarounds",
+                   bus_cycles[0], bus_cycles[1], bus_cycles[2], bus_cycles[3], CYCLES, turnarounds[0]));
+    note($sformatf("mixed: AW waited for AWREADY in %0d and AR for ARREADY in %0d of %0d cycles",
                    u_axi.aw_stalls, u_axi.ar_stalls, CYCLES));
-    note($sformatf("workload: %0d W and R beats in the last %0d cycles", beats_in_window, CYCLES - FILL));
-    $display("FIGURE workload_beats_per_kcycle %0d", beats_in_window * 1000 / (CYCLES - FILL));
+    note($sformatf("mixed: %0d W and R beats in the last %0d cycles", beats_in_window, CYCLES - FILL));
+    $display("FIGURE mixed_beats_per_kcycle %0d", beats_in_window * 1000 / (CYCLES - FILL));
     wait_quiet(4000);
 
     for (int n = 0; n < 16; n++) begin
@@ -2580,8 +2745,7 @@ module mcdp_tb;
   task automatic run_one_channel();
     start_default();
     backdoor_fill(0, 4096);
-    monitor_clear();
-    traffic(4000, 4'h1, 0, 4096);
+    measured_load("one_channel", 4'h1, 64);
     wait_quiet(4000);
     for (int c = 1; c < 4; c++) begin
       if (commands(c, MON_ACT) + commands(c, MON_RD) + commands(c, MON_WR) != 0 || data_moved[c]) begin
