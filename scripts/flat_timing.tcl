@@ -74,6 +74,38 @@ puts [format "FIGURE flat_setup_tns_ns_%s %.3f" $label $setup_total]
 puts [format "FIGURE flat_hold_wns_ns_%s %.3f" $label $hold]
 puts [format "FIGURE flat_hold_tns_ns_%s %.3f" $label $hold_total]
 
+# The register bridge's crossings, both ways. Both clock pins come from one
+# source, so the smaller of these is the skew that the pins can take.
+foreach {from to} {cfg_clk clk clk cfg_clk} {
+  if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
+    continue
+  }
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+    if {[llength $paths]} {
+      puts [format "FIGURE flat_%s_%s_to_%s_ns_%s %.3f" $kind $from $to $label [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+
+# recovery and removal from each region's release register
+foreach pin [get_pins -quiet -hierarchical -filter "direction == output" {*release_*/Q}] {
+  set region [regsub {\$_DFF.*} [get_full_name [get_cells -of_objects $pin]] {}]
+  foreach {kind delay} {recovery max removal min} {
+    set paths [find_timing_paths -from $pin -path_delay $delay -group_path_count 20]
+    set worst {}
+    foreach path $paths {
+      set end [get_property $path endpoint]
+      if {[string match *RESET_B [get_full_name $end]] && ($worst eq {} || [get_property $path slack] < $worst)} {
+        set worst [get_property $path slack]
+      }
+    }
+    if {$worst ne {}} {
+      puts [format "FIGURE flat_%s_ns_%s_%s %.3f" $kind $label $region $worst]
+    }
+  }
+}
+
 set failed 0
 if {$setup < 0 || $hold < 0} {
   puts [format "FAIL flat_timing: %s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
