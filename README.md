@@ -21,6 +21,30 @@ levels and read each back (`PASS handoff` at both levels;
 `runs/r16_t25_release.rst`). The build repeats R15 and T24 of commit
 `7156478`, which were recorded with `--record`, to the layout.
 
+**Main is not signed off since `a40ce34`.** Full load is now measured as
+the specification defines it: every channel at line rate, with reads and
+writes in long phases and one write in four partial (the plan's Throughput
+section, Full load). Release 1.1's power and IR figures were read from a
+mix of short alternating bursts that keeps each data bus busy about 53% of
+the time. On the release build (T25 on R16) with the bench of `a40ce34`:
+
+| figure | plan | measured | state |
+|---|---|---|---|
+| full-load data-bus occupancy, lowest channel | 97.3% (goal 95.4%) | 72.3% | pending, DFI formatter scheduling |
+| full-load W and R beats per 1,000 cycles | 865 (goal 848) | 641 | pending, same cause |
+| one channel busy, occupancy and beats | 97.3% and 216 (goals 95.4%, 212) | 87.8% and 197 | pending, same cause |
+| idle standard-cell power | <= 15% of full load | 12.2% (14.798 of 120.910 mW) | passes |
+| one channel busy, standard-cell power | <= 40% of full load | 37.7% (45.540 mW) | passes |
+| partition power and IR drop at full load | IR <= 0.8% | 23.597 mW, 0.0945% | passes |
+| top power and IR drop at full load | IR <= 0.8% | 130.09 mW, 0.877% on VDD | pending, top grid |
+
+These figures come from `signoff run --only bench,power,ir` of both levels
+and `make check-power` on the release build, not from a whole sign-off
+run. The formatter's cause and the top grid's cause are in
+`signoff/pending`; both need a change to the design and a full closure of
+both levels, so release 1.1 stays the last signed-off release, and its
+power and IR figures below are at the earlier, lighter workload.
+
 Release 1.0, commit `f2d5c12`, was not signed off: its release run gave
 SIGNOFF FAIL at both levels (runs R12 and T19, `runs/r11_t19_release.rst`).
 Since release 1.0:
