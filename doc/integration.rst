@@ -235,10 +235,13 @@ waveform 0 to 7.5 ns), so the SoC must deliver them in phase at the pins.
 Any skew that the SoC adds between the two pins comes straight off the
 paths between the clocks, a late ``cfg_clk`` off their hold slack and an
 early one off their setup slack. The allowed skew is the smaller of the two
-slacks on paths between the clocks at the top's timing sign-off. Run T24
-signed off with +0.307 ns setup and +0.048 ns hold over all paths, which
-bounds it from below; the slacks of the paths between the clocks alone have
-not been reported, so no larger bound is given. The register bridge finds for itself which ``clk`` edge
+slacks on paths between the clocks. The flat timing check reports them
+(commit ``eebf5f5`` on the release build, T25 on R16): from ``cfg_clk`` to
+``clk`` +1.038 ns setup at the slow corner and +0.064 ns hold at the fast
+corner, and from ``clk`` to ``cfg_clk`` +3.217 ns setup and +0.292 ns hold.
+The hold slack already takes off the SDC's 0.05 ns hold uncertainty. So
+``cfg_clk`` may reach its pin at most 0.06 ns before ``clk`` and at most
+1.0 ns after it. The register bridge finds for itself which ``clk`` edge
 is also a ``cfg_clk`` edge, so either parity of ``cfg_clk`` against the
 release of the core reset works (run ``registers``, case B4). In scan shift both pins
 take 40 ns. The SDC drives both clock pins with an ``sg13g2_buf_8``.
