@@ -45,6 +45,28 @@ run. The formatter's cause and the top grid's cause are in
 both levels, so release 1.1 stays the last signed-off release, and its
 power and IR figures below are at the earlier, lighter workload.
 
+A build repeats exactly on this host at a fixed `THREADS`, but not across
+hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
+machine of the same kind gave SIGNOFF PASS at both levels and every own
+check passing, with other figures. Its reports equal this host's up to and
+including the partition's clock tree stage, and first differ at the
+partition's global route (`5_1_grt_before.txt`); the top differs from
+there on, since it reads the partition's views. On this host that stage gave
+the same result at other thread counts, other CPU counts, another checkout
+path and environment, and with glibc's AVX2 and FMA code paths switched off,
+so no flow setting was found that makes the hosts agree, and the cause is
+not shown. The spread seen is below, and the worse build's margins are to be
+taken as the design's. The hand-off manifest's checksums tell the builds
+apart.
+
+| figure | this host (R16, T25) | second host |
+|---|---|---|
+| partition setup / hold | +0.390 / +0.050 ns | +0.372 / +0.0495 ns |
+| top setup / hold | +0.307 / +0.048 ns | +0.210 / +0.026 ns |
+| flat timing setup / hold | +0.282 / +0.048 ns | +0.175 / +0.050 ns |
+| IR drop partition / top / sum | 0.079 / 0.706 / 0.786% | 0.063 / 0.700 / 0.763% |
+| idle / one channel | 13.4% / 39.5% | 13.5% / 39.6% |
+
 Release 1.0, commit `f2d5c12`, was not signed off: its release run gave
 SIGNOFF FAIL at both levels (runs R12 and T19, `runs/r11_t19_release.rst`).
 Since release 1.0:
