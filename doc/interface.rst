@@ -203,8 +203,10 @@ so requests from several IDs meet exactly as requests from one ID would.
        in different cycles
    * - Reads and writes to different bursts waiting at one channel
      - Order free. The channel's request port takes reads and writes in
-       turn while both wait, so neither a read nor a write waits for the
-       end of a stream of the other kind.
+       runs. A run goes on while its stream does, and a request of the
+       other kind that waits lets at most 16 writes or 4 reads go past it,
+       so neither a read nor a write waits for the end of a stream of the
+       other kind.
      - ``ordering``, streams meet (a read behind 48 writes and a partial
        write inside 48 reads, on every channel at four phases)
    * - Two writes to the same bytes

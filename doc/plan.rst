@@ -32,7 +32,7 @@ uncorrectable lane poisoned. Full beats wait in the write queue, partial beats
 in a merge entry. A partial beat is merged with the old burst read from the
 DRAM. The old words are corrected, the strobed bytes replaced and the check
 bytes updated by linearity. The data never leaves the code. The merged
-write takes its data from the entry and goes to the DFI formatter ahead of the
+write takes its data from the entry and goes to the DFI formatter beside the
 in-order command queue.
 
 On the read side the DFI formatter routes each returning burst into the read
@@ -249,8 +249,13 @@ acts on that match with the entries' state of the moment.
   it is decoded, other than its own, and waits at the head of the queue until
   all of them have sent their merged writes. An entry freed in the cycle of
   the decode is left out, because nothing would clear it again.
-* A merged write needs no queue slot. It goes to the formatter ahead of the
-  queue head and waits for nothing.
+* A merged write needs no queue slot and waits for no command. The formatter
+  takes it ahead of the queue head, unless the last burst taken was a read
+  and the head is a read or merge read that can go. The head then goes
+  first, so that the merge reads of a write phase leave as one run and their
+  merged writes as the next, with one turnaround between them. At most eight
+  queued bursts go past a waiting merged write, so a stream of reads can't
+  hold it. The pipeline model lets either go first in that case.
 * A full write's command is issued only after its four words are in the write
   queue. A read is issued only when a return buffer slot and a place among
   the reads in flight are free.

@@ -371,7 +371,7 @@ end;
 
 -- one clock edge
 
-ruleset data_in: boolean; accept: boolean; execute: boolean; rd_ready: boolean do
+ruleset data_in: boolean; accept: boolean; execute: boolean; rd_ready: boolean; head_first: boolean do
   rule "clock"
     !all_done()
   ==>
@@ -601,9 +601,12 @@ ruleset data_in: boolean; accept: boolean; execute: boolean; rd_ready: boolean d
       end;
     end;
 
-    -- formatter accepts a merged write first, else the queue head
+    -- formatter accepts a merged write or the queue head; head_first lets
+    -- a ready read or merge read at the head go first, as the RTL may
     if accept & !s.issue then
-      if any_mergeable() then
+      if any_mergeable() & !(head_first & s.cmdq_count > 0 & !waiting(0)
+                             & ((s.cmdq[0].kind = CMD_READ & s.rb_count < RB_SLOTS)
+                                | s.cmdq[0].kind = CMD_MERGE_READ)) then
         e := first_mergeable();
         n.entry[e].sending := true;
         n.issue := true;

@@ -1,7 +1,7 @@
 // Channel partition. Requests are decoded one at a time into the in-order
 // command queue, the merge entries and the route of their write data; the
 // write converter's words go to the write queue or through the merge, and
-// the formatter takes the queue head, or first a finished merge, to the DFI.
+// the formatter takes the queue head, or a finished merge, to the DFI.
 // Returned words go to the return buffer and the read converter, or back into
 // their merge entry. Everything but the input buffers, the formatter and the
 // idle detect runs on a root clock gate that closes while the channel has

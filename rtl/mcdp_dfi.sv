@@ -1,9 +1,10 @@
-// DFI formatter of one channel. Bursts come in order, merged writes first,
-// into a ring of four entries, and each gets its ACT as soon as its bank and
-// tRRD allow, usually while the burst ahead still has data on the bus. A WR
-// is committed four cycles before it goes out, which gives the write data
-// fetch enough time at any write latency, and a RD one cycle before. Refresh
-// and software commands wait until every bank has closed.
+// DFI formatter of one channel. Bursts come in order into a ring of four
+// entries, and each gets its ACT as soon as its bank and tRRD allow, usually
+// while the burst ahead still has data on the bus. A finished merged write
+// goes ahead of the queue head, unless the head is a read that continues a
+// run of reads. A WR is committed four cycles before it goes out, which gives
+// the write data fetch enough time at any write latency, and a RD one cycle
+// before. Refresh and software commands wait until every bank has closed.
 module mcdp_dfi (
   input  logic        clk,
   input  logic        rst_n,
@@ -104,6 +105,9 @@ module mcdp_dfi (
   localparam int WRITE_AHEAD = 4;
   localparam int BURST_CYCLES = 4;
   localparam int ENTRIES = 4;
+
+  // queued bursts that may pass a waiting merged write
+  localparam int PASS_LIMIT = 8;
 
   // Every register but the refresh interval timer, the DFI input registers,
   // the software command handshake, the DFI command register and its command
@@ -358,16 +362,25 @@ module mcdp_dfi (
   assign commit_read = commit_go && !commit_write_entry;
   assign commit_write = commit_go && commit_write_entry;
 
-  // intake, merged writes first
-  logic accept_open;
-  logic take_merged;
-  logic take_queued;
-  logic take;
+  // intake, one direction at a time
+  logic       accept_open;
+  logic       last_write;
+  logic [3:0] passed;
+  logic       merged_open;
+  logic       take_merged;
+  logic       take_queued;
+  logic       take;
 
+  // A merged write waits behind a queued read or merge read only while the
+  // last burst taken was a read, so that the merge reads of a write phase go
+  // out together and their merged writes together. It goes once the queue
+  // head is a write, waits or is empty, or once PASS_LIMIT bursts have passed
+  // it, so that a stream of reads cannot hold it for good.
   assign accept_open = quiet_done && (entry_count != 3'(ENTRIES));
-  assign mw_ready = accept_open;
-  assign cmd_ready = accept_open && !mw_valid;
-  assign take_merged = mw_valid && accept_open;
+  assign merged_open = last_write || !cmd_valid || (cmd_kind == 2'd1) || (passed == 4'(PASS_LIMIT));
+  assign mw_ready = accept_open && merged_open;
+  assign cmd_ready = accept_open && !(mw_valid && merged_open);
+  assign take_merged = mw_valid && mw_ready;
   assign take_queued = cmd_valid && cmd_ready;
   assign take = take_merged || take_queued;
 
@@ -385,6 +398,8 @@ module mcdp_dfi (
       head <= 2'd0;
       act_index <= 2'd0;
       tail <= 2'd0;
+      last_write <= 1'b0;
+      passed <= 4'd0;
       entry_count <= 3'd0;
       active_count <= 3'd0;
     end else begin
@@ -396,6 +411,12 @@ module mcdp_dfi (
       end
       if (take) begin
         tail <= tail + 2'd1;
+        last_write <= take_merged || (cmd_kind == 2'd1);
+      end
+      if (take_merged) begin
+        passed <= 4'd0;
+      end else if (take_queued && mw_valid) begin
+        passed <= passed + 4'd1;
       end
       if (take && !commit_go) begin
         entry_count <= entry_count + 3'd1;

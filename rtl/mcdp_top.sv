@@ -619,6 +619,7 @@ module mcdp_top (
       .read_ready(read_port_ready[c]),
       .read_burst(read_beat_burst),
       .write_valid(write_req_valid),
+      .write_busy(write_busy),
       .write_take(write_req_take),
       .write_partial(write_req_partial),
       .write_burst(write_req_burst),

@@ -1,4 +1,4 @@
-// Request port of one channel: read beats and write beats take turns
+// Request port of one channel: reads and writes in runs of a bounded length
 module mcdp_top_req (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,8 +10,9 @@ module mcdp_top_req (
   output logic        read_ready,
   input  logic [21:0] read_burst,
 
-  // write beat, held by the width converter until taken
+  // write beat, held by the width converter until taken, and its slots busy
   input  logic        write_valid,
+  input  logic        write_busy,
   output logic        write_take,
   input  logic        write_partial,
   input  logic [21:0] write_burst,
@@ -47,18 +48,50 @@ module mcdp_top_req (
     hold_burst <= read_burst;
   end
 
-  // Reads and writes alternate when both wait, so neither stream starves.
+  // Each direction keeps the port while its stream goes on, so that the
+  // channel gets reads and writes in runs and turns its bus round once a
+  // run, not at every request. A stream goes on while its next request is
+  // on the way (a write's words still in the width converter, a read beat
+  // waiting in the burst generator), and the other side then waits up to
+  // WAIT_LIMIT cycles for it, one gap of a channel at line rate. Once
+  // WRITE_PASSES writes or READ_PASSES reads have gone past a waiting
+  // request of the other side, the port turns, so a long stream cannot hold
+  // the other side. Reads get the shorter bound because a partial write
+  // behind them waits again in the partition, for its merge read and behind
+  // the formatter's queue.
   // req_ready comes over the corridor from a partition register, so it only
   // selects the load of the output register and the pop of its source.
+  localparam int WRITE_PASSES = 16;
+  localparam int READ_PASSES = 4;
+  localparam int WAIT_LIMIT = 4;
+
   logic        out_free;
+  logic        run_write;
+  logic [4:0]  passed;
+  logic [2:0]  waited;
+  logic        run_valid;
+  logic        run_coming;
+  logic        other_valid;
+  logic        keep_run;
+  logic        send_run;
+  logic        wait_run;
+  logic        send_other;
   logic        pick_write;
+  logic        send_read;
   logic        out_load;
-  logic        write_turn;
   logic        out_clk;
 
   assign out_free = !req_valid || req_ready;
-  assign pick_write = write_valid && (!hold_valid || write_turn);
-  assign out_load = out_free && (hold_valid || write_valid);
+  assign run_valid = run_write ? write_valid : hold_valid;
+  assign run_coming = run_write ? write_busy : read_coming;
+  assign other_valid = run_write ? hold_valid : write_valid;
+  assign keep_run = (passed != 5'(run_write ? WRITE_PASSES : READ_PASSES));
+  assign send_run = run_valid && (!other_valid || keep_run);
+  assign wait_run = !run_valid && run_coming && other_valid && keep_run && (waited != 3'(WAIT_LIMIT));
+  assign send_other = other_valid && !send_run && !wait_run;
+  assign pick_write = run_write ? send_run : send_other;
+  assign send_read = run_write ? send_other : send_run;
+  assign out_load = out_free && (send_run || send_other);
   assign write_take = out_load && pick_write;
 
   mcdp_clock_gate u_out_gate (
@@ -78,12 +111,22 @@ module mcdp_top_req (
     if (!rst_n) begin
       hold_valid <= 1'b0;
       req_valid <= 1'b0;
-      write_turn <= 1'b0;
+      run_write <= 1'b0;
+      passed <= 5'd0;
+      waited <= 3'd0;
     end else begin
-      hold_valid <= hold_load || (hold_valid && !(out_load && !pick_write));
+      hold_valid <= hold_load || (hold_valid && !(out_load && send_read));
       req_valid <= out_load || (req_valid && !req_ready);
-      if (out_load && hold_valid && write_valid) begin
-        write_turn <= !pick_write;
+      if (out_load && send_other) begin
+        run_write <= !run_write;
+        passed <= 5'd0;
+      end else if (out_load && other_valid) begin
+        passed <= passed + 5'd1;
+      end
+      if (out_load) begin
+        waited <= 3'd0;
+      end else if (out_free && wait_run) begin
+        waited <= waited + 3'd1;
       end
     end
   end
