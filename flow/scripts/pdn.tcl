@@ -182,6 +182,62 @@ if {$::env(PARTITIONS) ne ""} {
   add_shape VDD $topmetal2 $left $vdd_bottom $width $vdd_top
   add_shape VSS $topmetal2 0.0 $vss_bottom $width $vss_top
 
+  # A TopMetal1 VDD bar under the TopMetal2 one, unbroken along the edge,
+  # feeds each VDD bar segment from both ends and takes the VDD straps in
+  # without a cut. Without it each VDD tap fed only the segment west of it,
+  # through two cuts a strap, and run T25 read 0.877% of drop on VDD at full
+  # load against 0.34% on VSS. The VSS straps end under the VSS bar.
+  set vss_end [ord::microns_to_dbu $vss_top]
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box yMax] <= $vss_end} {
+        continue
+      }
+      set left [$box xMin]
+      set bottom [$box yMin]
+      set right [$box xMax]
+      odb::dbSBox_destroy $box
+      if {$bottom < $vss_end} {
+        odb::dbSBox_create $wire $topmetal1 $left $bottom $right $vss_end STRIPE
+      }
+    }
+  }
+  set ground_port [$block findBTerm VSS]
+  foreach pin [$ground_port getBPins] {
+    set kept {}
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] < $vss_end} {
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $kept] == [llength [$pin getBoxes]]} {
+      continue
+    }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    if {[llength $kept]} {
+      set pin [odb::dbBPin_create $ground_port]
+      foreach box $kept {
+        odb::dbBox_create $pin {*}$box
+      }
+      $pin setPlacementStatus $status
+    }
+  }
+  set trimmed {}
+  foreach strap $straps {
+    lassign $strap net_name left bottom right top
+    if {$net_name eq "VSS"} {
+      if {$bottom >= $vss_top} {
+        continue
+      }
+      set top [expr {min($top, $vss_top)}]
+    }
+    lappend trimmed [list $net_name $left $bottom $right $top]
+  }
+  set straps $trimmed
+  add_shape VDD $topmetal1 0.0 $vdd_bottom $width $vdd_top
+  lappend straps [list VDD 0.0 $vdd_bottom $width $vdd_top]
+
   # taps, as pins on the north edge
   foreach tap $taps {
     lassign $tap net_name order first last
