@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: test test-chan test-top top-synth model codes designs handoff
+.PHONY: test test-chan test-top top-synth model codes designs handoff picture
 
 # functional sign-off checks of both levels: lock, design, bench, coverage, mutants
 test: test-chan test-top
@@ -24,6 +24,12 @@ model:
 
 codes:
 	python3 scripts/gen_codes.py
+
+# the routed top's floorplan for the README: partitions, macros, the top's
+# cells and the pin edges, which the flow's own picture buries under the grid
+picture:
+	python3 scripts/floorplan_picture.py $(BUILD_ROOT)/mcdp_top/6_final.odb $(BUILD_ROOT)/mcdp_chan/6_final.odb \
+		$(BUILD_ROOT)/mcdp_top/reports/6_final_floorplan.png
 
 designs:
 	python3 scripts/gen_designs.py

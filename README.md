@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, runs T24 and T25 (the same layout): four partitions in a row and the top's logic in the corridor below them](runs/images/t24_mcdp_top_final.png)
+![mcdp_top routed, run T25: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t25_mcdp_top_floorplan.png)
 
 **Release 1.1 is commit `1f67b96`, and it is signed off.** From a clean
 clone of it into an empty build folder, `make signoff
@@ -140,6 +140,7 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
 | `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
 | `make model` | the Murphi models of the channel, outside CI |
+| `make picture` | the routed top's floorplan (partitions, SRAM macros, the top's cells by density, pins by interface) as `build/mcdp_top/reports/6_final_floorplan.png`, from `scripts/floorplan_picture.py`; the README's picture is one such file |
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
 
 CI (`.ci/run`) checks that the generated files match their generators, runs
