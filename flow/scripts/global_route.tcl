@@ -97,7 +97,14 @@ if {[sta::worst_slack_cmd max] < $::env(GRT_SETUP_MARGIN) || [sta::worst_slack_c
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$allow
+
+  # The incremental route takes no overflow rounds. In the partition of
+  # 2d7e94a it left 21 overflows in the merge entries after 175 repair
+  # buffers, where the first route had none, so the repaired netlist is
+  # routed again in full.
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations $::env(GRT_ITERATIONS) \
+    {*}$allow
   estimate_parasitics -global_routing
 }
 
