@@ -14,6 +14,12 @@ The rule that a read also closes its burst's merge entries to joins came
 later, from the Murphi models (Murphi models of the channel, section
 Counterexamples, case 1), and has had no review reading of its own.
 
+Finding F1 comes from a failing run, not a reading: the full-load
+measurement of ``a40ce34``. Its fix was an RTL change, which one reviewer
+read against the plan's ordering rules, the interface specification and the
+bench, with a probe build that counted passes and waits at every port and
+formatter. The row gives what that reading found.
+
 The findings C1 to C20 come from a later reading of the revised sections on
 clocks, root gating, clock power and resets, by a reviewer given only the
 requirements and those sections. No run was made for that reading. Each
@@ -156,7 +162,10 @@ last column says plainly when nothing covers the finding, and why.
        behind that read in the in-order queue. The channel hangs.
      - high
      - Merged writes leave from the merge entries straight to the DFI
-       formatter, ahead of the queue, with no queue slot.
+       formatter, with no queue slot. The formatter takes one ahead of the
+       queue head unless the head is a read or merge read that can go. A
+       read that waits for an entry is never ready, so its entry's merged
+       write goes first.
      - ``test=ordering``, case partial write then read to one burst. Murphi
        pipeline model.
    * - S3
@@ -318,8 +327,12 @@ last column says plainly when nothing covers the finding, and why.
      - Plan's text: the budget takes the spread of the top's registers (about
        1.0 ns on T5's placement, slack at least 2.8 ns) and leaves removal
        to timing.
-     - Not covered yet: recovery and removal by region in sign-off timing of
-       the next routed top. No run has placed the per-region release.
+     - Flat timing of release 1.1 (T25 with R16, ``scripts/flat_timing.tcl``
+       since ``eebf5f5``), which reports recovery and removal from each
+       region's release register: recovery at least +0.843 ns (``u_chan0``'s
+       copy, slow corner) and removal at least +0.149 ns (``g_port[2]``'s
+       copy, fast corner). T25 places the per-region release. No removal
+       budget is set beyond sign-off's own timing.
    * - C12
      - Delayed clock branches for the partition release registers run every
        cycle, and nothing stops synthesis from merging the copies.
@@ -393,8 +406,12 @@ last column says plainly when nothing covers the finding, and why.
      - Plan's text: the flow keeps the tree builder's balancing, so the
        estimate is withdrawn and the branches that run at idle are
        listed.
-     - The power check on run T12: idle 18.0% and one channel 42.5% of
-       full load, both over their limits (the plan's Power section).
+     - The power check. Run T12 read idle 18.0% and one channel 42.5% of
+       full load, both over their limits. Once the tree's balancing chains
+       were rebuilt of small buffers (T16 on), release 1.1 (T25 with R16)
+       read 13.4% and 39.5% on the old mix, and 12.2% and 37.7% on the
+       full-load window of long phases (``a40ce34``), both within limits
+       (the plan's Power section).
    * - C19
      - The idle activity window may hold no refresh.
      - low
@@ -411,5 +428,32 @@ last column says plainly when nothing covers the finding, and why.
      - Plan's text: both pins from one source, the skew comes off the
        crossing paths' slack, and the bound is to be set at the top's timing
        sign-off.
-     - Not covered: no constraint models the skew, and the top has no timing
-       sign-off.
+     - Flat timing of release 1.1 (T25 with R16) reports the bridge's
+       crossing slack both ways: ``cfg_clk`` to ``clk`` setup +1.038 ns
+       (slow) and hold +0.064 ns (fast), ``clk`` to ``cfg_clk`` setup
+       +3.217 ns and hold +0.292 ns (fast). The integration notes give the
+       bound that follows, ``cfg_clk`` at most 0.06 ns early and 1.0 ns late
+       at the pins. No constraint models a skew between the pins, so
+       sign-off times both clocks from their pins with none, and a skew
+       within the bound is taken on trust in the integration notes.
+   * - F1
+     - Full load in long phases (``test=workload`` of ``a40ce34``) keeps
+       the data buses busy 72.3% of the time against the 97.3% that the
+       plan derives. The formatter takes every finished merged write ahead
+       of the head, so merge reads and merged writes alternate, and the
+       request port alternates the last writes of a phase with the first
+       reads of the next.
+     - high
+     - RTL change ``2d7e94a``: the formatter lets a ready read or merge read
+       at the head go first while the last burst was a read (at most 8
+       passes), and the request port keeps a direction while its stream
+       goes on (at most 16 writes past a waiting read, 4 reads past a
+       waiting write). The review found no fault. It noted that the new
+       logic lengthens clock gate enables at both levels (not timed by it),
+       that the pipeline model never reaches the new choice, that
+       ``ordering`` would pass a raised limit, that no run applies R or B
+       back-pressure, and that a read held at one port now stalls the
+       shared read generator behind up to 16 writes.
+     - ``test=workload`` and ``test=one_channel`` (occupancy and beats, the
+       top's goals), ``test=ordering`` streams meet, which fails with either
+       limit removed. Full load still misses its goal (``signoff/pending``).

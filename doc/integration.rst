@@ -512,12 +512,22 @@ The north bus is two TopMetal2 bars, 8 um wide (``BUS_WIDTH``): VDD from y
 1,739.32 to 1,747.32 um along the edge and VSS from 1,729.32 to 1,737.32 um
 just inside it, above the partitions' top at 1,718.32 um. The VDD bar is
 broken 2 um either side of each VSS tap, which passes through it to the VSS
-bar. TopMetal2 trunks, 10 um wide (``TRUNK_WIDTH``), run north to south every
-36.28 um from x = 46.60 um, over every TopMetal1 strap and partition pin,
-VSS and VDD alternating. A VSS trunk runs up into the VSS bar. A VDD trunk
-stops 2 um short of it and reaches the VDD bar through the TopMetal1 strap
-beneath it. TopVia2 cuts every 4 um join each TopMetal2 shape to the
-TopMetal1 straps and pins of its own net beneath it.
+bar. Under the VDD bar lies a TopMetal1 VDD bar of the same width, which
+runs the whole edge unbroken and so joins the VDD bar's pieces on both sides
+of each VSS tap. The VSS straps end under the VSS bar, at y 1,737.32 um, to
+leave room for it. TopMetal2 trunks, 10 um wide (``TRUNK_WIDTH``), run north
+to south every 36.28 um from x = 46.60 um, over every TopMetal1 strap and
+partition pin, VSS and VDD alternating. A VSS trunk runs up into the VSS
+bar. A VDD trunk stops 2 um short of it and reaches the VDD bars through the
+TopMetal1 strap beneath it, which runs into the TopMetal1 bar. TopVia2 cuts
+every 4 um join each TopMetal2 shape to the TopMetal1 straps, bar and pins
+of its own net beneath it.
+
+Without the TopMetal1 bar each VDD tap fed only the piece of the VDD bar west
+of it, up to 1,050 um long, and each VDD strap met the bar through two cuts.
+On release 1.1's layout at full load in long phases the top's VDD drop was
+0.877% against 0.34% on VSS, with the whole north strip already 6 to 9 mV
+down. With the bar added to that layout the VDD drop read 0.26%.
 
 Static drop must stay within 2% at 1.25 times full-load power, which is 1.6%
 at full load. The drops of the two levels add, so each has 0.8% at full load:

@@ -255,7 +255,11 @@ acts on that match with the entries' state of the moment.
   first, so that the merge reads of a write phase leave as one run and their
   merged writes as the next, with one turnaround between them. At most eight
   queued bursts go past a waiting merged write, so a stream of reads can't
-  hold it. The pipeline model lets either go first in that case.
+  hold it. A burst can pass a waiting merged write only with an empty wait
+  set, so it is to another burst or was decoded before the entry opened, and
+  the order between the two is free. The pipeline model has a choice for
+  this case, but with its one burst the case never arises there, so the
+  model does not cover it.
 * A full write's command is issued only after its four words are in the write
   queue. A read is issued only when a return buffer slot and a place among
   the reads in flight are free.
@@ -967,25 +971,47 @@ channel's occupancy and the beats per 1,000 cycles. The top's sign-off has
 them as goals 2% below these figures, 95.4% and 848 beats for full load and
 95.4% and 212 beats for one channel busy.
 
-In run ``workload`` of ``main`` at present the RTL reaches 72.3% occupancy
-(641 beats per 1,000 cycles) at full load and 87.8% (197 beats) with one
-channel busy, so all four goals fail and stand in ``signoff/pending``. The
-counters show the cause. A channel made 193 turnarounds in the window
-instead of about 14, and lost 940 cycles to them. The formatter takes a
-finished merged write ahead of the command queue's head, and a merged write
-is ready about nine cycles after its merge read, so at the start of a write
-phase merge reads and merged writes alternate with a turnaround each time.
-About 200 further idle cycles a channel come from the formatter's in-order
-ring, in which a merged write to a bank still in write recovery holds every
-later burst. Both are in the partition's DFI formatter, so the fix is an
-RTL change to the partition, with its review and a full closure of both
-levels.
+The first RTL reached 72.3% occupancy (641 beats per 1,000 cycles) at full
+load and 87.8% (197 beats) with one channel busy (``a40ce34``). The counters
+showed two causes. A channel made 193 turnarounds in the window instead of
+about 14. Its formatter took a finished merged write ahead of the command
+queue's head, and a merged write is ready about nine cycles after its merge
+read, so at the start of a write phase merge reads and merged writes
+alternated. At the end of a write phase the request port alternated the last
+writes with the first reads of the next phase, since it took reads and
+writes in turn, and each of those reads found its bank just written.
+
+Two changes followed. The formatter now lets a ready read or merge read at
+the head go ahead of a merged write while the last burst was a read (Ordering
+in a channel), so that a write phase's merge reads leave as one run and their
+merged writes as the next. With eight merge entries and 16 partial writes a
+channel this takes two such groups, one turnaround pair more than the
+derivation above. The request port keeps a direction while its stream goes
+on, and turns after 16 writes have passed a waiting read or 4 reads a waiting
+write (interface specification, Where requests meet). The lower bound for
+reads holds a partial write inside a read stream short of the stream's end,
+because it waits again in the formatter.
+
+On the RTL bench of ``2d7e94a`` one channel busy reaches 96.9% and 215
+beats, within its goals. Full load reaches 93.2% and 827 beats, short of its
+goals by 2.2 points and 21 beats, and both stay in ``signoff/pending``. The
+loss that remains comes from the last reads of each read phase. The bench
+starts a write phase once every AR of the read phase is accepted, and the
+read burst generator, which all channels share, hands the accepted reads to
+the channels one beat a cycle. So a channel gets the last few reads of a
+phase after its write phase has begun, and they go as short runs among its
+merge reads and writes, with 48 turnarounds a channel in the window. Those
+reads also meet rows that the merge reads of the same banks have just
+opened. Reaching the goal needs reads that pass queued writes inside the
+channel, or a read generator that serves each channel on its own, and either
+is a larger change than this release takes.
 
 The fixed mix of short bursts (the second part of ``workload``), in which
 reads and writes alternate one for one in bursts of one to four beats,
-keeps each data bus busy only about 53% of the time (2,115 to 2,172 of
-4,000 cycles in the release run) and moves about 508 beats per 1,000 cycles
-(``mixed_beats_per_kcycle``, 538 in the present bench). Each channel turns
+kept each data bus busy only about 53% of the time (2,115 to 2,172 of
+4,000 cycles in the release run of release 1.1) and moved about 508 beats per
+1,000 cycles. With the request port's runs the same mix moves 661 beats on
+the RTL bench of ``2d7e94a`` (``mixed_beats_per_kcycle``), at about 67%. Each channel turns
 its bus round at nearly every burst, and AR waits for ARREADY in most
 cycles, since requests reach the channels in AXI order and one channel's
 full queue holds the others. That is the block's figure for short

@@ -426,6 +426,13 @@ either. No run applies a core reset after a configuration reset alone
 their sum, not by kind, because events that meet in one cycle inside a
 channel are counted without their kind.
 
+The request port's and the formatter's pass limits (16 writes, 4 reads and
+8 bursts) are seen only in part. ``ordering`` (streams meet) fails when a
+limit is removed, but it checks only that one command of the stream
+follows the lone request, so a limit raised (16 to 40, say) would pass. No
+run holds ``rready`` or ``bready`` low, although the AXI4 master can, so
+the order queue is never full while a read waits at a port.
+
 Among the project's own checks, the power check's comparison of the top's
 and the partitions' groups with the block's own figures (within 0.1%) has
 no bad input in tests/cases, so it has not been seen to fail.
