@@ -541,3 +541,25 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean
      - 967,785
      - R16 and T25
+   * - R17
+     - ``mcdp_chan`` on the new intake order, full load at line rate
+     - ``691cf34``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.218 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 532,532
+     - R17 and T26
+   * - T26
+     - ``mcdp_top`` with the TopMetal1 north bar, on R17's views
+     - ``691cf34``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF FAIL on slack alone, goals open; flat timing fails, every other own check passed
+     - -0.013 (sign-off)
+     - -0.024
+     - -0.080 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 995,006
+     - R17 and T26
