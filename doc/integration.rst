@@ -535,13 +535,16 @@ the top from the taps to the partitions' pins and its own cells, and the
 partition from its pins to its cells (``ir_drop_pct`` in
 signoff/mcdp_chan.limits.toml and signoff/mcdp_top.limits.toml). The
 project's IR sum check (scripts/ir_sum.py) adds the two levels' sign-off
-figures and holds the sum to 1.6%. Run R4 measured 0.468% (5.6 mV) in the
-partition at full load, on its earlier outline 1,176 um wide. On the
-current outline the partition's whole sign-off run R10 passed, its IR drop
-check among the others, but its record gives no figure. Run T3's sign-off
-run passed the top's IR drop check on the earlier die, again with no figure
-in its record. The top on the current die and grid has not been routed, so
-its drop and the sum are not measured.
+figures and holds the sum to 1.6%. At full load in long phases (run T26 on
+R17, commit ``691cf34``, with each partition at its own full-load run's
+27.08 mW) sign-off reads 0.085% (1.03 mV, VDD) in the partition and 0.37%
+(4.40 mV, VSS; VDD 0.30%) at the top, so 0.45% in all. Static drop scales
+with current, so at 1.25 times full-load power the levels read about 0.11%
+and 0.46%, 0.57% in all against the 2% of the specification. Release 1.1's
+grid, without the TopMetal1 VDD bar, read 0.877% at the top on the same
+workload. These figures come from a run that is not signed off (its top
+misses timing by a little), and the release that carries them will give its
+own.
 
 Routing, antennas and fill
 --------------------------

@@ -1002,8 +1002,11 @@ the channels one beat a cycle. So a channel gets the last few reads of a
 phase after its write phase has begun, and they go as short runs among its
 merge reads and writes, with 48 turnarounds a channel in the window. Those
 reads also meet rows that the merge reads of the same banks have just
-opened. Reaching the goal needs reads that pass queued writes inside the
-channel, or a read generator that serves each channel on its own, and either
+opened. A read queue of four at each request port, tried on the RTL bench
+alone, cut the turnarounds to 37 a channel but lost more cycles to those
+rows, and reached 92.1%. Run T26 on R17 reads the same 93.2% and 827 beats
+as the RTL bench. Reaching the goal needs reads that pass queued writes
+inside the channel, or a read generator that serves each channel on its own, and either
 is a larger change than this release takes.
 
 The fixed mix of short bursts (the second part of ``workload``), in which
@@ -1072,29 +1075,31 @@ other cells are given the activity of the net they are on. OpenSTA reads
 the file with the scope ``mcdp_tb/dut``. The check prints the share of pins
 annotated from the file and fails below 95%.
 
-In the release run (top T25 on partition R16, commit ``1f67b96``) both
-traffic windows ran from 3,679 ns to 26,179 ns and the idle window from
-11,389 ns to 33,889 ns. OpenSTA annotated 492,563 pins from the SAIF file
-and left none to its defaults, an annotated share of 100.0% in every
-workload. The full-load run moved 508 W and R beats per 1,000 cycles
-(``workload_beats_per_kcycle``). The bench counts them over cycles 400 to
-4,000 of the load, which is not exactly the power window.
+In run T26 on R17 (commit ``691cf34``, a whole ``make signoff``) both
+traffic windows are the bench's full-load window, from 70,564 ns to
+101,764 ns (4,160 cycles), and the idle window runs 3,000 cycles from 1,500
+cycles after release. OpenSTA annotated every pin from the SAIF files, a
+share of 100.0% in each workload. In its window the full-load run moved 827
+W and R beats per 1,000 cycles at 93.2% occupancy (Throughput, Full load).
 
 Figures
 ~~~~~~~
 
-The figures below are the power check's in the release run, at the typical
+The figures below are the power check's in run T26 on R17, at the typical
 corner, with the typical Liberty of both libraries, the ``func``
 constraints with propagated clocks, both levels' final netlists and typical
 extraction, and the activity of the netlist simulation. All figures are in
 mW.
 
-Both ratios pass. At idle the standard cells take 14.798 mW, 13.4% of
-the 110.650 mW at full load, against a limit of 15%. With one channel busy
-they take 43.740 mW, 39.5%, against a limit of 40%, 0.5 points inside
-it. The check reads these totals from OpenSTA's JSON report, which keeps
-three significant digits, so they differ a little from the table below,
-whose standard-cell figures are summed from the groups.
+Both ratios pass. At idle the standard cells take 14.898 mW, 11.1% of
+the 134.400 mW at full load, against a limit of 15%. With one channel busy
+they take 47.620 mW, 35.4%, against a limit of 40%. The check reads
+these totals from OpenSTA's JSON report, which keeps three significant
+digits, so they differ a little from the table below, whose standard-cell
+figures are summed from the groups. Release 1.1 (T25 on R16) read 13.4% and
+39.5% of 110.650 mW on the old mix of short bursts, and 12.2% and 37.7% of
+120.910 mW on the full-load window of ``a40ce34``, whose RTL kept the buses
+busy 72.3% of the time.
 
 .. list-table::
    :header-rows: 1
@@ -1110,86 +1115,86 @@ whose standard-cell figures are summed from the groups.
      - macro
      - leakage
    * - full load
-     - block (T25 on R16)
-     - 117.641\*
-     - 110.296
-     - 62.554
-     - 32.249
-     - 15.496
-     - 7.346\*
-     - 0.050\*
-   * -
-     - top's own cells (T25)
-     - 34.097
-     - 34.097
-     - 19.353
-     - 8.534
-     - 6.209
+     - block (T26 on R17)
+     - 148.773\*
+     - 134.140
+     - 66.832
+     - 43.090
+     - 24.217
+     - 14.634\*
+     - 0.051\*
+   * - 
+     - top's own cells (T26)
+     - 40.886
+     - 40.886
+     - 19.738
+     - 11.558
+     - 9.590
      - 0.000
-     - 0.016
-   * -
-     - four partitions (R16)
-     - 83.549\*
-     - 76.203
-     - 43.201
-     - 23.715
-     - 9.287
-     - 7.346\*
+     - 0.017
+   * - 
+     - four partitions (R17)
+     - 107.887\*
+     - 93.253
+     - 47.093
+     - 31.532
+     - 14.628
+     - 14.634\*
      - 0.034\*
    * - one channel
-     - block (T25 on R16)
-     - 45.186\*
-     - 43.724
-     - 28.105
-     - 11.233
-     - 4.388
-     - 1.461\*
-     - 0.050\*
-   * -
-     - top's own cells (T25)
-     - 19.299
-     - 19.299
-     - 13.751
-     - 3.799
-     - 1.749
+     - block (T26 on R17)
+     - 51.458\*
+     - 47.576
+     - 27.757
+     - 13.135
+     - 6.688
+     - 3.882\*
+     - 0.051\*
+   * - 
+     - top's own cells (T26)
+     - 20.265
+     - 20.265
+     - 12.932
+     - 4.384
+     - 2.949
      - 0.000
-     - 0.016
-   * -
-     - four partitions (R16)
-     - 25.888\*
-     - 24.426
-     - 14.354
-     - 7.433
-     - 2.640
-     - 1.461\*
-     - 0.033\*
-   * - idle
-     - block (T25 on R16)
-     - 14.833\*
-     - 14.831
-     - 12.955
-     - 1.796
-     - 0.080
-     - 0.002\*
-     - 0.049\*
-   * -
-     - top's own cells (T25)
-     - 10.080
-     - 10.080
-     - 9.179
-     - 0.884
      - 0.017
-     - 0.000
-     - 0.016
-   * -
-     - four partitions (R16)
-     - 4.754\*
-     - 4.752
-     - 3.776
-     - 0.913
-     - 0.063
+   * - 
+     - four partitions (R17)
+     - 31.196\*
+     - 27.314
+     - 14.825
+     - 8.750
+     - 3.739
+     - 3.882\*
+     - 0.034\*
+   * - idle
+     - block (T26 on R17)
+     - 14.940\*
+     - 14.938
+     - 13.080
+     - 1.794
+     - 0.065
      - 0.002\*
-     - 0.033\*
+     - 0.050\*
+   * - 
+     - top's own cells (T26)
+     - 10.055
+     - 10.055
+     - 9.150
+     - 0.884
+     - 0.022
+     - 0.000
+     - 0.017
+   * - 
+     - four partitions (R17)
+     - 4.885\*
+     - 4.883
+     - 3.930
+     - 0.910
+     - 0.043
+     - 0.002\*
+     - 0.034\*
 
 Figures marked \* include the 16 SRAM macros and are estimates. The macros'
 power comes from their Liberty views in the PDK, taken as they are. They
@@ -1199,7 +1204,7 @@ reads them at the typical corner alone. We have nothing to check them
 against. The standard-cell figures depend on the macros only through their
 pin loads and output slews, and both ratios leave the macros out.
 
-At idle 12.955 mW of the block's 14.833 mW is in the clock group, and 9.179
+At idle 13.080 mW of the block's 14.940 mW is in the clock group, and 9.150
 mW of that is in the top's own cells. Clock power, above, lists the clock
 cells that run every cycle at idle. The clock group holds every cell whose
 outputs are all on clock nets, clock gates included, and with them the

@@ -26,24 +26,27 @@ the specification defines it: every channel at line rate, with reads and
 writes in long phases and one write in four partial (the plan's Throughput
 section, Full load). Release 1.1's power and IR figures were read from a
 mix of short alternating bursts that keeps each data bus busy about 53% of
-the time. On the release build (T25 on R16) with the bench of `a40ce34`:
+the time. Main since then changes the channel's intake order (`2d7e94a`)
+and the top's north supply bar (`1a80d2b`). Its whole `make signoff` with
+`--record` (runs R17 and T26 of `691cf34`, `runs/r17_t26_full_load.rst`)
+gave SIGNOFF PASS for `mcdp_chan` and SIGNOFF FAIL, on slack alone (the full-load goals open) for `mcdp_top`:
 
-| figure | plan | measured | state |
+| figure | plan or limit | R17 and T26 | state |
 |---|---|---|---|
-| full-load data-bus occupancy, lowest channel | 97.3% (goal 95.4%) | 72.3% | pending, DFI formatter scheduling |
-| full-load W and R beats per 1,000 cycles | 865 (goal 848) | 641 | pending, same cause |
-| one channel busy, occupancy and beats | 97.3% and 216 (goals 95.4%, 212) | 87.8% and 197 | pending, same cause |
-| idle standard-cell power | <= 15% of full load | 12.2% (14.798 of 120.910 mW) | passes |
-| one channel busy, standard-cell power | <= 40% of full load | 37.7% (45.540 mW) | passes |
-| partition power and IR drop at full load | IR <= 0.8% | 23.597 mW, 0.0945% | passes |
-| top power and IR drop at full load | IR <= 0.8% | 130.09 mW, 0.877% on VDD | pending, top grid |
-
-These figures come from `signoff run --only bench,power,ir` of both levels
-and `make check-power` on the release build, not from a whole sign-off
-run. The formatter's cause and the top grid's cause are in
-`signoff/pending`; both need a change to the design and a full closure of
-both levels, so release 1.1 stays the last signed-off release, and its
-power and IR figures below are at the earlier, lighter workload.
+| full-load data-bus occupancy, lowest channel | 97.3% (goal 95.4%) | 93.2% (72.3% before) | pending, the last reads of each read phase |
+| full-load W and R beats per 1,000 cycles | 865 (goal 848) | 827 (641 before) | pending, same cause |
+| one channel busy, occupancy and beats | 97.3% and 216 (goals 95.4%, 212) | 96.9% and 215 | passes |
+| top setup, slow corner | >= 0 ns | -0.013 ns, 2 endpoints | pending, ECO |
+| top hold, fast corner | >= 0 ns | -0.080 ns, 21 endpoints | pending, ECO |
+| partition setup / hold | >= 0 ns | +0.218 / +0.052 ns | passes |
+| IR drop at full load, partition / top | <= 0.8% each | 0.085% / 0.37% (VSS) | passes |
+| power at full load (sign-off), partition / top | none | 27.076 mW / 149.2 mW | |
+| idle standard-cell power | <= 15% of full load | 11.1% (14.898 of 134.400 mW) | passes |
+| one channel busy, standard-cell power | <= 40% of full load | 35.4% (47.620 mW) | passes |
+| block power at full load (power check, typical) | none | 148.773 mW\*: standard cells 134.140 mW, macros 14.634 mW\*; top's own cells 40.886 mW, four partitions 107.887 mW\* | |
+Release 1.1 stays the last signed-off release, and its power and IR
+figures in the targets below are at the earlier, lighter workload. The
+pending rows give each miss's cause and next step.
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -213,7 +216,7 @@ Done:
   picosecond, and the tolerance is now 0.005 ns (one SDC a mode had missed
   0.02 ns on 4 of the top's 18);
 
-Open (`signoff/pending` is empty: nothing that sign-off judges fails):
+Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
   of the view's session, so the top reads paths into a partition short by
@@ -224,7 +227,14 @@ Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 - the ECO repairs setup by sizing, with placement estimates for the nets it
   changes: the register file's read path runs along the corridor and reads
   up to 1.5 ns worse once extracted (T16, and T21's first ECO), so the top
-  takes two ECO rounds (T24: -0.708 ns before them, +0.259 ns after);
+  takes two ECO rounds (T24: -0.708 ns before them, +0.259 ns after), and in
+  T26 they left -0.013 ns of setup and -0.080 ns of hold, the second
+  round's reroute moving wires after its estimate;
+- the request port's and the formatter's new pass limits are seen by
+  `ordering` only when removed, not when raised, and no run holds `rready`
+  or `bready` low (test plan, Not covered); the source comments of
+  `mcdp_top_req.sv` and `mcdp_dfi.sv` describe `write_busy` and the
+  formatter's intake more loosely than the RTL acts;
 - C6 of the design review: every clock gate's test enable is `test_mode`,
   which stays high in scan capture, so no scan pattern can see a fault in a
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
@@ -238,4 +248,5 @@ Open (`signoff/pending` is empty: nothing that sign-off judges fails):
 Run records are in `runs/`, with the run table `runs/runs.rst`. The release
 run of release 1.1 is `runs/r16_t25_release.rst`, that of release 1.0
 `runs/r11_t19_release.rst`, and the runs between them are in
-`runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`.
+`runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`. The
+first whole run at full load in long phases is `runs/r17_t26_full_load.rst`.
