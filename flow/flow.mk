@@ -14,7 +14,8 @@ include flow/common.mk
 include flow/$(DESIGN).mk
 
 BUILD = $(BUILD_ROOT)/$(DESIGN)
-ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),5_4_eco,5_3_eco)
+ECO_REPAIRED = $(if $(filter 2,$(ECO_ROUNDS)),5_4_eco,5_3_eco)
+ECO_LAST = $(if $(filter 1,$(ECO_TIMING)),5_5_eco,$(ECO_REPAIRED))
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -38,7 +39,7 @@ FLOW_EXPORTS = DESIGN BUILD REPORTS THREADS PLATFORM_DIR SRAM_DIR \
   CLOCK_SPINE_STEP DELAY_CHAIN_CELL CTS_EXTRA_ARGS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE MAX_DISPLACEMENT \
   CTS_SETUP_MARGIN GRT_SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_ALIGN CLOCK_ALIGN_CELL \
   LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS \
-  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_LAST ECO_REPAIR ECO_PORT_SKEW CTS_PORT_SKEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS \
+  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_REPAIRED ECO_LAST ECO_REPAIR ECO_PORT_SKEW CTS_PORT_SKEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS \
   PIN_TABLE
 export $(FLOW_EXPORTS) FLOW_EXPORTS
 
@@ -155,6 +156,13 @@ $(BUILD)/5_3_eco_slow.spef: $(BUILD)/5_3_eco.odb flow/scripts/extract.tcl $(LOAD
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
 	$(call stage,eco_2,ECO_ROUND=2 $(OPENROAD_RUN) flow/scripts/eco.tcl)
+
+# the last repair, with the clock tree frozen, where the level asks for it
+$(BUILD)/5_4_eco_slow.spef: $(BUILD)/5_4_eco.odb flow/scripts/extract.tcl $(LOAD) FORCE
+	$(call stage,extract_eco_2,EXTRACT_STAGE=5_4_eco $(OPENROAD_RUN) flow/scripts/extract.tcl)
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/$(ECO_REPAIRED).odb $(BUILD)/$(ECO_REPAIRED)_slow.spef $(SDC_FILES) flow/scripts/eco_timing.tcl $(LOAD) FORCE
+	$(call stage,eco_timing,$(OPENROAD_RUN) flow/scripts/eco_timing.tcl)
 
 # fill, the final database and its DEF, then the GDS
 $(BUILD)/6_final.odb: $(BUILD)/$(ECO_LAST).odb $(SDC_FILES) flow/scripts/final.tcl $(LOAD) FORCE

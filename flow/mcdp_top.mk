@@ -120,3 +120,7 @@ CTS_PORT_SKEW = 0.30 0.15 0.10
 # its worst path (the register file's read data, 14.8 ns of cfg_clk's 15 ns
 # along the corridor) at +0.138 ns, and the final extraction at -0.379 ns.
 ECO_ROUNDS = 2
+# Then hold and setup are repaired once more on the second round's
+# extraction, with every clock net and clock sink left in place
+# (flow/scripts/eco_timing.tcl).
+ECO_TIMING = 1

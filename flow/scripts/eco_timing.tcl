@@ -1,0 +1,169 @@
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+
+# The last repair on the routed database leaves the clock tree as it was
+# routed and extracted. Run T26's second round took balancing delays out of
+# the tree ahead of the AW skid's port registers, which put a 1.5 mm wire
+# in front of u_axi_write's burst state clock. Its placement estimate hid
+# the wire, and hold at the burst registers read +0.050 ns in the repair
+# and -0.080 ns after routing.
+set source $::env(ECO_REPAIRED)
+load_stage $source {slow fast}
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+read_corner_spefs $build/$source
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_timing_before_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_timing_before_hold_paths.txt
+stage_summary 5_5_eco_before "routed, extracted, before the timing repair"
+
+# Clock nets are not buffered, and the clock cells and registers keep their
+# sizes: a new size would cost the clock net its wire. A dont touch on the
+# registers themselves stops hold repair at their D pins (RSZ-3009).
+set families {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[regexp {^(.*)_\d+$} [[$inst getMaster] getName] -> family]} {
+      lappend families $family
+    }
+  }
+}
+foreach family [lsort -unique $families] {
+  if {$family ni {sg13g2_buf sg13g2_inv sg13g2_antennanp}} {
+    set_dont_use [get_lib_cells */${family}_*]
+  }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -skip_pin_swap -skip_buffering -skip_gate_cloning
+# A path that sizing leaves failing gets a buffer beside its slowest gate,
+# or beside its launching register when the rest are buffers: the register
+# keeps its size here, and the kit has no stronger o21ai. In T26 these were
+# o21ai_1 on the register file's read response (1.05 ns into one long wire)
+# and the bridge's cfg_rdlat[0] copy driving 0.11 pF toward u_chan3.
+set buffered {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set slowest ""
+  set longest 0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$slowest eq ""} {
+      set slowest $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell] && $arrival - $previous > $longest} {
+        set slowest $pin
+        set longest [expr {$arrival - $previous}]
+      }
+    }
+    set previous $arrival
+  }
+  if {[llength [get_ports -quiet [get_full_name $slowest]]]} {
+    continue
+  }
+  set net [get_nets -of_objects $slowest]
+  if {[get_full_name $net] in $buffered} {
+    continue
+  }
+  lappend buffered [get_full_name $net]
+  lassign [[sta::sta_to_db_pin $slowest] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_timing_drive_[llength $buffered]
+}
+puts "timing ECO: [llength $buffered] drivers buffered on failing paths"
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, sized and moved cells, which lose their wires
+set touched {}
+set clock_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_timing.rpt
+puts "timing ECO: [llength $touched] nets rerouted, $clock_nets of them clock nets"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
+detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set round 0
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  incr round
+}
+global_connect
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
+
+set markers 0
+if {[file exists $reports/eco_timing_drc.rpt]} {
+  set handle [open $reports/eco_timing_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+stage_summary 5_5_eco "timing repair with the clock tree frozen (changed nets estimated)" \
+  [list "nets rerouted" [llength $touched] "clock nets rerouted" $clock_nets "router violations" $markers \
+    "antenna violations" [ant::antenna_violation_count]]
+
+save_stage 5_5_eco
+if {$markers > 0} {
+  error "$markers routing violations remain after the timing repair, see $reports/eco_timing_drc.rpt"
+}
+if {$clock_nets > 0} {
+  error "the timing repair rerouted $clock_nets clock nets"
+}
