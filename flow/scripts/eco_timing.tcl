@@ -51,10 +51,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_pin_swap -skip_buffering -skip_gate_cloning
 # A path that sizing leaves failing gets a buffer beside its slowest gate,
-# or beside its launching register when the rest are buffers: the register
-# keeps its size here, and the kit has no stronger o21ai. In T26 these were
-# o21ai_1 on the register file's read response (1.05 ns into one long wire)
-# and the bridge's cfg_rdlat[0] copy driving 0.11 pF toward u_chan3.
+# or beside its launching register when the rest are buffers, since the
+# register keeps its size here. In T26 that was the bridge's cfg_rdlat[0]
+# copy, which drove 0.11 pF into a chain of buf_16 toward u_chan3.
 set buffered {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   set slowest ""
