@@ -131,8 +131,8 @@ sees the same misses (setup -0.017 ns, hold -0.080 ns).
 Not checked
 -----------
 
-The top's figures were not recorded, since its run failed; the partition's
-were (``runs/signoff.csv``). No release run and no ``make handoff`` were
+Both levels' figures were recorded in ``runs/signoff.csv``, the top's
+failing slack among them. No release run and no ``make handoff`` were
 made of this commit. The full-load goals stay pending with their cause.
 
 .. image:: images/t26_mcdp_top_floorplan.png

@@ -563,3 +563,14 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean
      - 995,006
      - R17 and T26
+   * - T27
+     - ``mcdp_top``: T26's database with a last timing repair, the clock tree frozen, on R17's views (R17 judged again)
+     - ``f0854f1``
+     - GDS, whole sign-off run with ``--record``: SIGNOFF OPEN, the full-load goals alone; R17 SIGNOFF PASS; every own check passed
+     - +0.150 (sign-off)
+     - 0
+     - +0.021 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 996,563
+     - R17 and T27

@@ -35,17 +35,17 @@ mcdp_top,bench_one_channel_to_ns,101764
 mcdp_top,bench_read_latency_cycles,11
 mcdp_top,bench_read_stream_beats_per_kcycle,984
 mcdp_top,bench_stream_beats_per_kcycle,979
-mcdp_top,cell_area_um2,995006
+mcdp_top,cell_area_um2,996563
 mcdp_top,core_area_um2,9.00588e+06
 mcdp_top,die_area_um2,9.16987e+06
 mcdp_top,die_aspect,3
 mcdp_top,excepted_endpoints,200
 mcdp_top,exceptions,8
-mcdp_top,hold_slack_ns,-0.079653
+mcdp_top,hold_slack_ns,0.020813
 mcdp_top,multicycles,3
 mcdp_top,period_ns,7.5
-mcdp_top,power_mw,149.203
-mcdp_top,setup_slack_ns,-0.012806
+mcdp_top,power_mw,149.251
+mcdp_top,setup_slack_ns,0.150438
 mcdp_top,synth_cells,24501
 mcdp_top,timed_endpoints,53550
-mcdp_top,wire_length_um,4.89006e+06
+mcdp_top,wire_length_um,4.89777e+06
