@@ -535,15 +535,15 @@ the top from the taps to the partitions' pins and its own cells, and the
 partition from its pins to its cells (``ir_drop_pct`` in
 signoff/mcdp_chan.limits.toml and signoff/mcdp_top.limits.toml). The
 project's IR sum check (scripts/ir_sum.py) adds the two levels' sign-off
-figures and holds the sum to 1.6%. At full load in long phases (run T26 on
-R17, commit ``691cf34``, with each partition at its own full-load run's
+figures and holds the sum to 1.6%. At full load in long phases (run T27 on
+R17, commit ``f0854f1``, with each partition at its own full-load run's
 27.08 mW) sign-off reads 0.085% (1.03 mV, VDD) in the partition and 0.37%
-(4.40 mV, VSS; VDD 0.30%) at the top, so 0.45% in all. Static drop scales
+(4.41 mV, VSS; VDD 0.30%) at the top, so 0.45% in all. Static drop scales
 with current, so at 1.25 times full-load power the levels read about 0.11%
 and 0.46%, 0.57% in all against the 2% of the specification. Release 1.1's
 grid, without the TopMetal1 VDD bar, read 0.877% at the top on the same
-workload. These figures come from a run that is not signed off (its top
-misses timing by a little), and the release that carries them will give its
+workload. The top of that run is not signed off, because the full-load
+goals are open, and the release that carries these figures will give its
 own.
 
 Routing, antennas and fill

@@ -1075,7 +1075,7 @@ other cells are given the activity of the net they are on. OpenSTA reads
 the file with the scope ``mcdp_tb/dut``. The check prints the share of pins
 annotated from the file and fails below 95%.
 
-In run T26 on R17 (commit ``691cf34``, a whole ``make signoff``) both
+In run T27 on R17 (commit ``f0854f1``, a whole ``make signoff``) both
 traffic windows are the bench's full-load window, from 70,564 ns to
 101,764 ns (4,160 cycles), and the idle window runs 3,000 cycles from 1,500
 cycles after release. OpenSTA annotated every pin from the SAIF files, a
@@ -1085,7 +1085,7 @@ W and R beats per 1,000 cycles at 93.2% occupancy (Throughput, Full load).
 Figures
 ~~~~~~~
 
-The figures below are the power check's in run T26 on R17, at the typical
+The figures below are the power check's in run T27 on R17, at the typical
 corner, with the typical Liberty of both libraries, the ``func``
 constraints with propagated clocks, both levels' final netlists and typical
 extraction, and the activity of the netlist simulation. All figures are in
@@ -1115,21 +1115,21 @@ busy 72.3% of the time.
      - macro
      - leakage
    * - full load
-     - block (T26 on R17)
-     - 148.773\*
-     - 134.140
-     - 66.832
-     - 43.090
-     - 24.217
+     - block (T27 on R17)
+     - 148.822\*
+     - 134.188
+     - 66.836
+     - 43.098
+     - 24.253
      - 14.634\*
      - 0.051\*
    * - 
-     - top's own cells (T26)
-     - 40.886
-     - 40.886
-     - 19.738
-     - 11.558
-     - 9.590
+     - top's own cells (T27)
+     - 40.934
+     - 40.934
+     - 19.743
+     - 11.566
+     - 9.626
      - 0.000
      - 0.017
    * - 
@@ -1142,21 +1142,21 @@ busy 72.3% of the time.
      - 14.634\*
      - 0.034\*
    * - one channel
-     - block (T26 on R17)
-     - 51.458\*
-     - 47.576
-     - 27.757
-     - 13.135
-     - 6.688
+     - block (T27 on R17)
+     - 51.474\*
+     - 47.592
+     - 27.759
+     - 13.137
+     - 6.700
      - 3.882\*
      - 0.051\*
    * - 
-     - top's own cells (T26)
-     - 20.265
-     - 20.265
-     - 12.932
-     - 4.384
-     - 2.949
+     - top's own cells (T27)
+     - 20.281
+     - 20.281
+     - 12.934
+     - 4.386
+     - 2.960
      - 0.000
      - 0.017
    * - 
@@ -1169,19 +1169,19 @@ busy 72.3% of the time.
      - 3.882\*
      - 0.034\*
    * - idle
-     - block (T26 on R17)
-     - 14.940\*
-     - 14.938
-     - 13.080
+     - block (T27 on R17)
+     - 14.941\*
+     - 14.939
+     - 13.081
      - 1.794
      - 0.065
      - 0.002\*
-     - 0.050\*
+     - 0.051\*
    * - 
-     - top's own cells (T26)
-     - 10.055
-     - 10.055
-     - 9.150
+     - top's own cells (T27)
+     - 10.056
+     - 10.056
+     - 9.151
      - 0.884
      - 0.022
      - 0.000

@@ -26,27 +26,34 @@ the specification defines it: every channel at line rate, with reads and
 writes in long phases and one write in four partial (the plan's Throughput
 section, Full load). Release 1.1's power and IR figures were read from a
 mix of short alternating bursts that keeps each data bus busy about 53% of
-the time. Main since then changes the channel's intake order (`2d7e94a`)
-and the top's north supply bar (`1a80d2b`). Its whole `make signoff` with
-`--record` (runs R17 and T26 of `691cf34`, `runs/r17_t26_full_load.rst`)
-gave SIGNOFF PASS for `mcdp_chan` and SIGNOFF FAIL, on slack alone (the full-load goals open) for `mcdp_top`:
+the time. Main since then changes the channel's intake order (`2d7e94a`),
+the top's north supply bar (`1a80d2b`) and adds a last timing repair at the
+top with the clock tree frozen (`f0854f1`). Its whole `make signoff` with
+`--record` (runs R17 and T27, `runs/r17_t27_timing_eco.rst`) gave SIGNOFF
+PASS for `mcdp_chan` and SIGNOFF OPEN for `mcdp_top`, open on the two
+full-load goals alone, with every own check passing:
 
-| figure | plan or limit | R17 and T26 | state |
+| figure | plan or limit | R17 and T27 | state |
 |---|---|---|---|
 | full-load data-bus occupancy, lowest channel | 97.3% (goal 95.4%) | 93.2% (72.3% before) | pending, the last reads of each read phase |
 | full-load W and R beats per 1,000 cycles | 865 (goal 848) | 827 (641 before) | pending, same cause |
 | one channel busy, occupancy and beats | 97.3% and 216 (goals 95.4%, 212) | 96.9% and 215 | passes |
-| top setup, slow corner | >= 0 ns | -0.013 ns, 2 endpoints | pending, ECO |
-| top hold, fast corner | >= 0 ns | -0.080 ns, 21 endpoints | pending, ECO |
+| top setup, slow corner | >= 0 ns | +0.150 ns (T26: -0.013 ns) | passes |
+| top hold, fast corner | >= 0 ns | +0.021 ns (T26: -0.080 ns) | passes |
+| flat timing, setup / hold | >= 0 ns | +0.136 / +0.021 ns | passes |
 | partition setup / hold | >= 0 ns | +0.218 / +0.052 ns | passes |
-| IR drop at full load, partition / top | <= 0.8% each | 0.085% / 0.37% (VSS) | passes |
-| power at full load (sign-off), partition / top | none | 27.076 mW / 149.2 mW | |
+| IR drop at full load, partition / top | <= 0.8% each | 0.085% / 0.367% (VSS) | passes |
+| power at full load (sign-off), partition / top | none | 27.076 mW / 149.3 mW | |
 | idle standard-cell power | <= 15% of full load | 11.1% (14.898 of 134.400 mW) | passes |
 | one channel busy, standard-cell power | <= 40% of full load | 35.4% (47.620 mW) | passes |
-| block power at full load (power check, typical) | none | 148.773 mW\*: standard cells 134.140 mW, macros 14.634 mW\*; top's own cells 40.886 mW, four partitions 107.887 mW\* | |
+| block power at full load (power check, typical) | none | 148.822 mW\*: standard cells 134.188 mW, macros 14.634 mW\*; top's own cells 40.934 mW, four partitions 107.887 mW\* | |
+
 Release 1.1 stays the last signed-off release, and its power and IR
 figures in the targets below are at the earlier, lighter workload. The
-pending rows give each miss's cause and next step.
+pending rows give each miss's cause. The full-load goals have been missed by
+three different attempts, and a release run applies the release bars,
+under which nothing may be open, so a release of main will not be signed
+off at the top while they stay open.
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -227,9 +234,15 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
 - the ECO repairs setup by sizing, with placement estimates for the nets it
   changes: the register file's read path runs along the corridor and reads
   up to 1.5 ns worse once extracted (T16, and T21's first ECO), so the top
-  takes two ECO rounds (T24: -0.708 ns before them, +0.259 ns after), and in
-  T26 they left -0.013 ns of setup and -0.080 ns of hold, the second
-  round's reroute moving wires after its estimate;
+  takes two ECO rounds (T24: -0.708 ns before them, +0.259 ns after). The
+  second round's changes to the clock tree are timed by estimate too, and
+  in T26 a balancing delay it took out left a 1.46 mm clock wire and
+  -0.080 ns of hold. A last repair with the tree frozen closes the top
+  (T27), but the rounds that change the tree still time their clock wires
+  by estimate;
+- two of the top's margins are thin in T27: clock slew 149.46 ps at the
+  typical corner against 150 ps, and the port skew of `clk` 0.483 ns at the
+  slow corner against 0.5 ns;
 - the request port's and the formatter's new pass limits are seen by
   `ordering` only when removed, not when raised, and no run holds `rready`
   or `bready` low (test plan, Not covered); the source comments of
@@ -249,4 +262,5 @@ Run records are in `runs/`, with the run table `runs/runs.rst`. The release
 run of release 1.1 is `runs/r16_t25_release.rst`, that of release 1.0
 `runs/r11_t19_release.rst`, and the runs between them are in
 `runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`. The
-first whole run at full load in long phases is `runs/r17_t26_full_load.rst`.
+first whole run at full load in long phases is `runs/r17_t26_full_load.rst`,
+and the run that closed the top's timing on it `runs/r17_t27_timing_eco.rst`.
