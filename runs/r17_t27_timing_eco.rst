@@ -127,7 +127,10 @@ left, which this repair did not change.
 Not checked
 -----------
 
-No release run and no ``make handoff`` were made of this commit. The
+No release run was made of this commit. ``make handoff JOBS=4`` on this
+build (commit ``7b7b157``, where only a comment and documents changed since
+``f0854f1``) gave ``PASS
+handoff`` at both levels, and its three bad cases failed, as they must. The
 full-load goals stay pending with their cause.
 
 .. image:: images/t27_mcdp_top_final.png
