@@ -55,3 +55,6 @@ handoff:
 
 # the project's own sign-off scripts
 include scripts/checks.mk
+
+# the functional ECO on a released top
+include eco.mk

@@ -1,0 +1,49 @@
+# Functional ECO on a released top: the patches of eco/ on the commit that
+# the start build was made from, synthesised and copied into its routed top
+
+# ECO_START_BUILD holds the released build (both levels), and ECO_SOURCE
+# names the commit it was built from
+ECO_START_BUILD ?= $(BUILD_ROOT)
+ECO_SOURCE ?= HEAD
+ECO_BUILD = $(BUILD_ROOT)/mcdp_top_eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_UNFIXED = $(ECO_BUILD)/src_unfixed
+ECO_RTL_PATCHES = eco/regs_apply_request.patch
+ECO_BENCH_PATCHES = eco/bench_apply_race.patch
+ECO_SIGNOFF = $(ECO_BUILD)/signoff
+
+ECO_SIGNOFF_VARS = -D build=$(BUILD_ROOT) -D start=$(ECO_START_BUILD) -D chan_signoff=$(ECO_START_BUILD)/signoff/mcdp_chan
+
+.PHONY: eco-source eco-bench eco-bench-case
+
+# The released RTL, bench and design descriptions with the patches: src/
+# has all of them, src_unfixed/ the bench patch alone. A patch that does not
+# apply stops the target. Sign-off reads the design description that
+# eco/design.py writes beside the flow's, with paths into the copy.
+define eco_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	git archive $(ECO_SOURCE) rtl tb designs | tar -x -C $(1)
+	@for patch in $(2); do \
+	  patch -p1 -d $(1) --forward --no-backup-if-mismatch -r - < $$patch || exit 1; done
+	@git rev-parse $(ECO_SOURCE) > $(1)/commit
+	python3 eco/design.py $(1)
+endef
+
+eco-source:
+	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES))
+	$(call eco_copy,$(ECO_UNFIXED),$(ECO_BENCH_PATCHES))
+
+# Every bench run on the patched copy, by sign-off's bench check. The case
+# runs the same bench on the unpatched RTL, which must fail the run
+# registers and pass every other run.
+eco-bench: eco-source
+	$(SIGNOFF) run signoff/mcdp_top_eco.toml -j $(JOBS) --only design,bench -D src=$(ECO_SRC) $(ECO_SIGNOFF_VARS) \
+		--out $(ECO_SIGNOFF)/bench
+
+eco-bench-case: eco-source
+	@mkdir -p $(ECO_SIGNOFF)
+	@if $(SIGNOFF) run signoff/mcdp_top_eco.toml -j $(JOBS) --only bench -D src=$(ECO_UNFIXED) $(ECO_SIGNOFF_VARS) \
+		--out $(ECO_SIGNOFF)/bench_unfixed > $(ECO_SIGNOFF)/bench_unfixed.log 2>&1; then \
+		cat $(ECO_SIGNOFF)/bench_unfixed.log; exit 1; fi
+	@python3 eco/bench_failures.py $(ECO_SIGNOFF)/bench_unfixed/report.json test=registers
+	@echo "the unpatched register file failed the bench's run registers alone, as it must"
