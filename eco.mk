@@ -12,9 +12,19 @@ ECO_RTL_PATCHES = eco/regs_apply_request.patch
 ECO_BENCH_PATCHES = eco/bench_apply_race.patch
 ECO_SIGNOFF = $(ECO_BUILD)/signoff
 
+# the registers whose next state the patch changes or adds
+ECO_REGISTERS = u_ctrl.u_regs.apply_pending u_ctrl.u_regs.apply_request_last
+
+# The ECO shares the machine with other runs, so its OpenROAD sessions take
+# four threads.
+ECO_THREADS ?= 4
+ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco_function.mk DESIGN=mcdp_top THREADS=$(ECO_THREADS) \
+	BUILD=$(ECO_BUILD) RTL_ROOT=$(ECO_SRC) ECO_LAST=5_5_eco_function ECO_START_BUILD=$(ECO_START_BUILD) \
+	MACRO_VIEWS=$(ECO_START_BUILD)/mcdp_chan/mcdp_chan MACRO_GDS=$(ECO_START_BUILD)/mcdp_chan/6_final.gds \
+	ECO_REGISTERS="$(ECO_REGISTERS)"
 ECO_SIGNOFF_VARS = -D build=$(BUILD_ROOT) -D start=$(ECO_START_BUILD) -D chan_signoff=$(ECO_START_BUILD)/signoff/mcdp_chan
 
-.PHONY: eco-source eco-bench eco-bench-case
+.PHONY: eco-source eco-bench eco-bench-case eco-synth eco-compare eco eco-signoff
 
 # The released RTL, bench and design descriptions with the patches: src/
 # has all of them, src_unfixed/ the bench patch alone. A patch that does not
@@ -47,3 +57,24 @@ eco-bench-case: eco-source
 		cat $(ECO_SIGNOFF)/bench_unfixed.log; exit 1; fi
 	@python3 eco/bench_failures.py $(ECO_SIGNOFF)/bench_unfixed/report.json test=registers
 	@echo "the unpatched register file failed the bench's run registers alone, as it must"
+
+# synthesis of the patched copy, and the registers and gates that differ
+# from the start's synthesis
+eco-synth: eco-source
+	$(ECO_FLOW) synth
+
+eco-compare: eco-synth
+	$(ECO_FLOW) eco-compare
+
+# the ECO on the routed top, then the flow's fill, GDS and final timing
+eco: eco-compare
+	$(ECO_FLOW) final
+
+# sign-off of the ECO's layout; drc and lvs run on their own, they take an
+# hour at this top
+ECO_SIGNOFF_GROUPS ?= logic,timing,layout
+comma = ,
+ECO_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/$(subst $(comma),_,$(ECO_SIGNOFF_GROUPS))
+eco-signoff:
+	$(SIGNOFF) run signoff/mcdp_top_eco.toml -j $(JOBS) --only $(ECO_SIGNOFF_GROUPS) -D src=$(ECO_SRC) $(ECO_SIGNOFF_VARS) \
+		--out $(ECO_SIGNOFF_OUT)

@@ -1,0 +1,31 @@
+# The functional ECO as a stage of the top's flow, read after flow/flow.mk:
+# its result stands in for the last ECO round, and the flow's own final,
+# gds and final timing stages follow it. BUILD is the ECO's folder.
+
+ECO_START_BUILD ?= $(BUILD_ROOT)
+ECO_START = $(ECO_START_BUILD)/mcdp_top/6_final.odb
+ECO_PLAN = $(BUILD)/eco_plan.txt
+ECO_REGISTERS ?=
+FLOW_EXPORTS += ECO_START ECO_PLAN
+export ECO_START ECO_PLAN
+
+ECO_CONES = $(TOOL_ENV) python3 flow/scripts/eco_cones.py
+ECO_LIBERTY = --liberty $(SC_LIB_SLOW) $(foreach view,$(MACRO_VIEWS),--liberty $(view)_slow.lib)
+
+# The plan's cones end at nets of the routed top's own netlist.
+$(BUILD)/$(ECO_LAST).odb: $(ECO_START) $(ECO_START_BUILD)/mcdp_top/6_final.v $(ECO_START_BUILD)/mcdp_top/6_final_slow.spef \
+		$(ECO_START_BUILD)/mcdp_top/reports/scan_chains.txt \
+		$(BUILD)/1_synth.v $(SDC_FILES) flow/scripts/eco_cones.py flow/scripts/eco_function.tcl $(LOAD) FORCE
+	$(call stage,eco_function,{ $(ECO_CONES) plan $(ECO_START_BUILD)/mcdp_top/6_final.v $(BUILD)/1_synth.v --top $(DESIGN) \
+		$(ECO_LIBERTY) $(foreach register,$(ECO_REGISTERS),--register $(register)) > $(ECO_PLAN) && \
+		$(OPENROAD_RUN) flow/scripts/eco_function.tcl; })
+
+# the registers that differ between the start's synthesis and the patched one
+$(REPORTS)/eco_compare.txt: $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_synth.v flow/scripts/eco_cones.py FORCE
+	@mkdir -p $(REPORTS)
+	$(ECO_CONES) compare $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_synth.v --top $(DESIGN) $(ECO_LIBERTY) \
+		--expect $(ECO_REGISTERS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+eco-compare: $(REPORTS)/eco_compare.txt
