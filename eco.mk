@@ -24,19 +24,21 @@ ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco_function.mk 
 	ECO_REGISTERS="$(ECO_REGISTERS)"
 ECO_SIGNOFF_VARS = -D build=$(BUILD_ROOT) -D start=$(ECO_START_BUILD) -D chan_signoff=$(ECO_START_BUILD)/signoff/mcdp_chan
 
-.PHONY: eco-source eco-bench eco-bench-case eco-synth eco-compare eco eco-signoff
+.PHONY: eco-source eco-bench eco-bench-case eco-synth eco-compare eco-compare-case eco eco-signoff
 
 # The released RTL, bench and design descriptions with the patches: src/
-# has all of them, src_unfixed/ the bench patch alone. A patch that does not
-# apply stops the target. Sign-off reads the design description that
+# has all of them, src_unfixed/ the bench patch alone. A copy is made again
+# only when the commit or a patch changes, and a patch that does not apply
+# stops the target. Sign-off reads the design description that
 # eco/design.py writes beside the flow's, with paths into the copy.
 define eco_copy
-	@rm -rf $(1) && mkdir -p $(1)
-	git archive $(ECO_SOURCE) rtl tb designs | tar -x -C $(1)
-	@for patch in $(2); do \
-	  patch -p1 -d $(1) --forward --no-backup-if-mismatch -r - < $$patch || exit 1; done
-	@git rev-parse $(ECO_SOURCE) > $(1)/commit
-	python3 eco/design.py $(1)
+	@state="$$(git rev-parse $(ECO_SOURCE)) $$(cat $(2) eco/design.py | md5sum)"; \
+	if [ "$$(cat $(1)/source 2>/dev/null)" != "$$state" ]; then \
+	  echo "copying $(ECO_SOURCE) into $(1)"; \
+	  rm -rf $(1) && mkdir -p $(1) && git archive $(ECO_SOURCE) rtl tb designs | tar -x -C $(1) || exit 1; \
+	  for patch in $(2); do patch -p1 -d $(1) --forward --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
+	  python3 eco/design.py $(1) && echo "$$state" > $(1)/source; \
+	fi
 endef
 
 eco-source:
@@ -66,13 +68,16 @@ eco-synth: eco-source
 eco-compare: eco-synth
 	$(ECO_FLOW) eco-compare
 
+eco-compare-case: eco-synth
+	$(ECO_FLOW) eco-compare-case
+
 # the ECO on the routed top, then the flow's fill, GDS and final timing
 eco: eco-compare
 	$(ECO_FLOW) final
 
-# sign-off of the ECO's layout; drc and lvs run on their own, they take an
-# hour at this top
-ECO_SIGNOFF_GROUPS ?= logic,timing,layout
+# Sign-off of the ECO's layout and its goals. drc and lvs are left to a run
+# of their own, which takes an hour at this top.
+ECO_SIGNOFF_GROUPS ?= logic,timing,layout,goals
 comma = ,
 ECO_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/$(subst $(comma),_,$(ECO_SIGNOFF_GROUPS))
 eco-signoff:

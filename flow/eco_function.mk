@@ -29,3 +29,12 @@ $(REPORTS)/eco_compare.txt: $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_syn
 	@cat $@
 
 eco-compare: $(REPORTS)/eco_compare.txt
+
+# With the last register left out of the list, the compare must fail.
+eco-compare-case: $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_synth.v flow/scripts/eco_cones.py
+	@mkdir -p $(REPORTS)
+	@if $(ECO_CONES) compare $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_synth.v --top $(DESIGN) $(ECO_LIBERTY) \
+		--expect $(filter-out $(lastword $(ECO_REGISTERS)),$(ECO_REGISTERS)) > $(REPORTS)/eco_compare_case.txt 2>&1; then \
+		cat $(REPORTS)/eco_compare_case.txt; exit 1; fi
+	@grep '^FAIL compare: .*$(lastword $(ECO_REGISTERS))' $(REPORTS)/eco_compare_case.txt
+	@echo "the list without $(lastword $(ECO_REGISTERS)) failed the compare, as it must"

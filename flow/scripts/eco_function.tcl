@@ -1,0 +1,514 @@
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+read_corners {slow fast}
+read_db $::env(ECO_START)
+read_sdc $::env(SDC_FILE)
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set target $::env(ECO_LAST)
+
+# the start as released, on its own extraction
+set start_stem [file rootname $::env(ECO_START)]
+read_corner_spefs $start_stem
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_function_before_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_function_before_hold_paths.txt
+stage_summary ${target}_before "released top, extracted"
+set start_setup [sta::worst_slack_cmd max]
+set start_hold [sta::worst_slack_cmd min]
+
+# the plan of eco_cones.py
+set handle [open $::env(ECO_PLAN)]
+set plan {}
+foreach line [split [read $handle] \n] {
+  if {[llength $line]} {
+    lappend plan $line
+  }
+}
+close $handle
+
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] 1
+}
+
+# Fill comes out here and goes back in the flow's final stage. The router
+# follows every net that the edits touch from the incremental start on.
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name"
+  }
+  return $master
+}
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
+  }
+  return $net
+}
+
+# registers: a new one is the scan twin of the patched netlist's flop
+set new_cells {}
+set registers {}
+set siblings [dict create]
+foreach line $plan {
+  lassign $line kind name value extra
+  switch $kind {
+    register {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [master_of [regsub {^sg13g2_d} $value sg13g2_sd]] $name]
+        lappend new_cells $inst
+      }
+      dict set registers $name $inst
+    }
+    like {
+      dict set siblings $name [$block findInst $value]
+    }
+    output {
+      set net [odb::dbNet_create $block $extra]
+      [[dict get $registers $name] findITerm $value] connect $net
+    }
+  }
+}
+
+# gates of the cones, each with its output net
+set gates [dict create]
+set cone_nets [dict create]
+foreach line $plan {
+  lassign $line kind index master
+  if {$kind eq "cell"} {
+    set inst [odb::dbInst_create $block [master_of $master] eco_gate_$index]
+    lappend new_cells $inst
+    dict set gates $index $inst
+    dict set cone_nets $index [odb::dbNet_create $block eco_net_$index]
+  }
+}
+
+proc end_net {block cone_nets end} {
+  set parts [split $end :]
+  switch [lindex $parts 0] {
+    cone {
+      return [dict get $cone_nets [lindex $parts 1]]
+    }
+    net {
+      set net [$block findNet [join [lrange $parts 1 end] :]]
+      if {$net eq "NULL"} {
+        error "no net [join [lrange $parts 1 end] :] in the start"
+      }
+      return $net
+    }
+    output {
+      set inst [$block findInst [join [lrange $parts 1 end-1] :]]
+      if {$inst eq "NULL"} {
+        error "no instance [join [lrange $parts 1 end-1] :] in the start"
+      }
+      return [net_of [$inst findITerm [lindex $parts end]]]
+    }
+    port {
+      set bterm [$block findBTerm [join [lrange $parts 1 end] :]]
+      return [$bterm getNet]
+    }
+    tie {
+      lassign [expr {[lindex $parts 1] ? $::env(TIEHI_CELL) : $::env(TIELO_CELL)}] master pin
+      set tie [odb::dbInst_create $block [master_of $master] eco_tie_[llength $::new_cells]]
+      set net [odb::dbNet_create $block eco_tie_net_[llength $::new_cells]]
+      [$tie findITerm $pin] connect $net
+      lappend ::new_cells $tie
+      return $net
+    }
+    default {
+      error "unknown end $end"
+    }
+  }
+}
+
+# connections; a register's old D net is kept for the sweep
+set touched {}
+set old_nets {}
+foreach line $plan {
+  lassign $line kind name pin end
+  if {$kind ne "pin"} {
+    continue
+  }
+  set net [end_net $block $cone_nets $end]
+  if {[dict exists $registers $name]} {
+    set iterm [[dict get $registers $name] findITerm $pin]
+  } else {
+    set iterm [[dict get $gates $name] findITerm $pin]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+}
+
+# Liberty's fanout limit binds every net here, clock and reset too
+set handle [open $::env(SC_LIB_SLOW)]
+regexp {default_max_fanout\s*:\s*([\d.]+)} [read $handle 20000] -> fanout_limit
+close $handle
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The nets of one buffer tree carry one signal. Of the tree's nets within a
+# few buffers of the given one, the nearest to the location with a load to
+# spare, the given net first.
+proc net_with_room {net limit x y} {
+  if {[loads $net] < $limit} {
+    return $net
+  }
+  set tree [list $net]
+  set frontier [list $net]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other_net getSigType] eq [$net getSigType] && [lsearch -exact $tree $other_net] < 0} {
+            lappend tree $other_net
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set best ""
+  foreach candidate $tree {
+    if {[loads $candidate] >= $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $candidate]
+    }
+  }
+  if {$best eq ""} {
+    error "no net of the tree of [$net getName] has a load to spare"
+  }
+  return [lindex $best 1]
+}
+
+# A new register takes its neighbour's clock leaf, reset and scan enable, or
+# the nearest net of the same tree where the neighbour's is full, and
+# follows it in the scan chain. The neighbour's chain successor then takes
+# the new register's output.
+set scan_report {}
+dict for {name sibling} $siblings {
+  set inst [dict get $registers $name]
+  lassign [$sibling getLocation] x y
+  foreach pin {CLK RESET_B SCE} {
+    set net [net_with_room [net_of [$sibling findITerm $pin]] $fanout_limit $x $y]
+    [$inst findITerm $pin] connect $net
+    lappend touched $net
+    lappend scan_report "$name $pin on [$net getName]"
+  }
+  set sibling_q [net_of [$sibling findITerm Q]]
+  set new_q [net_of [$inst findITerm Q]]
+  set followers {}
+  foreach iterm [$sibling_q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend followers $iterm
+    }
+  }
+  set ports {}
+  foreach bterm [$sibling_q getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend ports $bterm
+    }
+  }
+  foreach iterm $followers {
+    $iterm disconnect
+    $iterm connect $new_q
+    lappend scan_report "[[$iterm getInst] getName] SCD from $name"
+  }
+  foreach bterm $ports {
+    $bterm disconnect
+    $bterm connect $new_q
+    lappend scan_report "[$bterm getName] from $name"
+  }
+  [$inst findITerm SCD] connect $sibling_q
+  lappend touched $sibling_q $new_q
+  puts "$name: clock [[net_of [$inst findITerm CLK]] getName], after [$sibling getName] in its scan chain"
+}
+
+
+# Sweep: a gate whose output drives nothing but antenna diodes goes, with
+# the diodes, and its inputs' drivers are looked at in turn. Registers,
+# clock gates and partitions stay.
+set removed {}
+set work [lsort -unique $old_nets]
+while {[llength $work]} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  set driver ""
+  set loads 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} {
+      lappend diodes [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    lappend touched $net
+    continue
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]
+      || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  foreach inst [concat [list $driver] $diodes] {
+    lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  set work [lsort -unique [concat $work $inputs]]
+}
+
+# every net that the edits gave a load stays within the limit
+foreach net [lsort -unique $touched] {
+  if {[loads $net] > $fanout_limit} {
+    error "[$net getName] drives [loads $net] loads after the ECO, over the limit of $fanout_limit"
+  }
+}
+puts "ECO: [llength $new_cells] cells added, [llength $removed] removed"
+
+# New cells start at the mean of the pins they meet, and are legalized with
+# every released cell locked, so that only they move.
+foreach inst $new_cells {
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $released [$neighbour getName]] && ![[$neighbour getMaster] isBlock]} {
+        lassign [$neighbour getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "[$inst getName] meets no placed cell"
+  }
+  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set placement_report {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lappend placement_report [format "%-50s %-18s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+
+# timing on placement estimates for the changed nets
+estimate_parasitics -placement
+read_corner_spefs $start_stem
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]] \
+  -format full_clock_expanded -digits 3 > $reports/eco_function_new_setup_paths.txt
+report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]] \
+  -format full_clock_expanded -digits 3 > $reports/eco_function_new_hold_paths.txt
+stage_summary ${target}_placed "patched and placed, changed nets estimated"
+
+# Only new cells may be repaired, and only where the change made timing
+# worse than the release had it: every released cell is held.
+set repaired 0
+if {[sta::worst_slack_cmd min] < min(0.0, $start_hold) || [sta::worst_slack_cmd max] < min(0.0, $start_setup)} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0} {
+      lappend held [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $held]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+  set repaired 1
+}
+
+# reroute what changed
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_function.rpt
+puts "ECO: [llength $touched] nets rerouted"
+
+proc route {} {
+  detailed_route -output_drc $::env(REPORTS)/eco_function_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+route
+set round 0
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  route
+  incr round
+}
+check_antennas -report_file $reports/eco_function_antennas.txt
+global_connect
+
+set markers 0
+if {[file exists $reports/eco_function_drc.rpt]} {
+  set handle [open $reports/eco_function_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+
+# The scan chain report of the start, with each new register counted in the
+# chain whose scan_out port its output reaches, through hold buffers too.
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list flop [net_of [[$iterm getInst] findITerm Q]]]
+      }
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set chain_counts [dict create]
+dict for {name sibling} $siblings {
+  set net [net_of [[dict get $registers $name] findITerm Q]]
+  while {1} {
+    lassign [scan_successor $net] kind next
+    if {$kind eq "port"} {
+      dict incr chain_counts $next
+      break
+    } elseif {$kind eq ""} {
+      error "the scan chain after $name reaches no scan_out port"
+    }
+    set net $next
+  }
+}
+set handle [open [file dirname $::env(ECO_START)]/reports/scan_chains.txt]
+set chain_lines [split [string trimright [read $handle]] \n]
+close $handle
+set handle [open $reports/scan_chains.txt w]
+foreach line $chain_lines {
+  lassign $line scan_in domain scan_out count
+  if {[dict exists $chain_counts $scan_out]} {
+    set line [format "%-12s %-8s %-12s %6d flops" $scan_in $domain $scan_out [expr {$count + [dict get $chain_counts $scan_out]}]]
+  }
+  puts $handle $line
+}
+close $handle
+
+# the change, for the run records
+set handle [open $reports/eco_function.txt w]
+puts $handle "cells added: [llength $new_cells]"
+puts $handle [join $placement_report \n]
+puts $handle "cells removed: [llength $removed]"
+foreach line $removed {
+  puts $handle "  $line"
+}
+puts $handle "new registers' nets and scan chain:"
+foreach line $scan_report {
+  puts $handle "  $line"
+}
+puts $handle "nets rerouted: [llength $touched]"
+foreach net $touched {
+  puts $handle "  [$net getName]"
+}
+puts $handle "repair of new cells: $repaired"
+puts $handle "antenna repair rounds: $round"
+puts $handle "router violations: $markers"
+puts $handle "antenna violations: [ant::antenna_violation_count]"
+close $handle
+
+save_stage $target
+if {$markers > 0} {
+  error "$markers routing violations remain after the ECO, see $reports/eco_function_drc.rpt"
+}
