@@ -94,6 +94,12 @@ reason = "no register has a writable bit above bit 28"
 [frozen]
 start = "$start/mcdp_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ctrl.u_regs.apply_request_last$_DFF_PN0_", "_29219_", "_29221_"]
+reason = """apply_request_last is a new sink of clknet_2_1_0_cfg_clk_regs, the \
+clock leaf of apply_pending. The inverter _29219_ and the o21ai _29221_ made \
+apply_pending's old next state and drive nothing once the new one is in \
+place, so the ECO removes them. The removed gates are those of release 1.1's \
+top (build/mcdp_top_eco/reports/eco_function.txt lists them for a build)."""
 
 # Bounds from the compare of the patched synthesis with the released one
 # (make eco-compare): 1 added register and 3 added gates, and the nets on
