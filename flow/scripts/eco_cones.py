@@ -84,6 +84,8 @@ class Netlist:
         body = re.sub(r"/\*.*?\*/", "", body, flags=re.S)
         self.cells = cells
         self.sequential = sequential
+        # registers of this netlist that the other one names otherwise
+        self.aliases_of_registers = {}
 
         self.ports = set()
         for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", body, re.M):
@@ -163,7 +165,9 @@ class Netlist:
             return "tie:1"
         if master.startswith("sg13g2_tielo"):
             return "tie:0"
-        # a register that synthesis left unnamed goes by its output net
+        # a register goes by the start's name for it, and one that synthesis
+        # left unnamed by its output net
+        name = self.aliases_of_registers.get(name, name)
         if re.fullmatch(r"_\d+_", name):
             return f"net:{net}"
         return f"output:{name}:{pin}"
@@ -181,9 +185,32 @@ class Netlist:
         found = {}
         for name, (master, pins) in self.instances.items():
             if master in self.sequential and "D" in pins:
-                key = pins.get("Q", name) if re.fullmatch(r"_\d+_", name) else name
+                known = self.aliases_of_registers.get(name, name)
+                key = pins.get("Q", known) if re.fullmatch(r"_\d+_", known) else known
                 found[key] = name
         return found
+
+
+def align(start, patched):
+    """Synthesis may name a register in one netlist and leave it unnamed in
+    the other, or name it otherwise. A register of the patched netlist whose
+    name the start lacks is the start's register with the same named output
+    net, and the patched netlist then calls it by the start's name."""
+    def output_nets(netlist):
+        found = {}
+        for name, (master, pins) in netlist.instances.items():
+            net = pins.get("Q")
+            if master in netlist.sequential and net is not None and not re.fullmatch(r"_\d+_", net):
+                found[net] = name
+        return found
+    start_by_net = output_nets(start)
+    aligned = 0
+    for net, name in output_nets(patched).items():
+        other = start_by_net.get(net)
+        if other is not None and other != name and name not in start.instances and other not in patched.instances:
+            patched.aliases_of_registers[name] = other
+            aligned += 1
+    return aligned
 
 
 def python_function(text):
@@ -381,6 +408,8 @@ def plan(arguments):
     cells, sequential = read_liberty(arguments.liberty)
     start = Netlist(arguments.start, arguments.top, cells, sequential)
     patched = Netlist(arguments.patched, arguments.top, cells, sequential)
+    aligned = align(start, patched)
+    print(f"registers named otherwise in the two netlists, matched by output net: {aligned}", file=sys.stderr)
 
     registers = [patched.register(name) for name in arguments.register]
     roots = [patched.instances[name][1]["D"] for name in registers]
@@ -434,6 +463,7 @@ def compare(arguments):
     cells, sequential = read_liberty(arguments.liberty)
     start = Netlist(arguments.start, arguments.top, cells, sequential)
     patched = Netlist(arguments.patched, arguments.top, cells, sequential)
+    aligned = align(start, patched)
 
     start_registers = start.registers()
     patched_registers = patched.registers()
@@ -499,6 +529,7 @@ def compare(arguments):
         return netlist.instances[name][0]
 
     print(f"registers: {len(start_registers)} in the start, {len(patched_registers)} patched")
+    print(f"registers named otherwise in the two netlists, matched by output net: {aligned}")
     print(f"registers whose next state is proved equal: {len(start_registers.keys() & patched_registers.keys()) - len(changed) - unproved}")
     print(f"registers whose next state is equal on {PATTERNS} random patterns, with more than {COMPARE_INPUTS} inputs: {unproved}")
     for _, name in changed:

@@ -58,6 +58,16 @@ proc net_of {iterm} {
   return $net
 }
 
+# A name from a netlist holds its bus brackets plain, and the database may
+# hold them escaped.
+proc find_in {block kind name} {
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
 # registers: a new one is the scan twin of the patched netlist's flop
 set new_cells {}
 set registers {}
@@ -66,7 +76,7 @@ foreach line $plan {
   lassign $line kind name value extra
   switch $kind {
     register {
-      set inst [$block findInst $name]
+      set inst [find_in $block Inst $name]
       if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [master_of [regsub {^sg13g2_d} $value sg13g2_sd]] $name]
         lappend new_cells $inst
@@ -74,7 +84,7 @@ foreach line $plan {
       dict set registers $name $inst
     }
     like {
-      dict set siblings $name [$block findInst $value]
+      dict set siblings $name [find_in $block Inst $value]
     }
     output {
       set net [odb::dbNet_create $block $extra]
@@ -103,14 +113,14 @@ proc end_net {block cone_nets end} {
       return [dict get $cone_nets [lindex $parts 1]]
     }
     net {
-      set net [$block findNet [join [lrange $parts 1 end] :]]
+      set net [find_in $block Net [join [lrange $parts 1 end] :]]
       if {$net eq "NULL"} {
         error "no net [join [lrange $parts 1 end] :] in the start"
       }
       return $net
     }
     output {
-      set inst [$block findInst [join [lrange $parts 1 end-1] :]]
+      set inst [find_in $block Inst [join [lrange $parts 1 end-1] :]]
       if {$inst eq "NULL"} {
         error "no instance [join [lrange $parts 1 end-1] :] in the start"
       }
@@ -319,58 +329,63 @@ foreach net [lsort -unique $touched] {
 }
 puts "ECO: [llength $new_cells] cells added, [llength $removed] removed"
 
-# New cells start at the mean of the pins they meet, and are legalized with
-# every released cell locked, so that only they move.
-foreach inst $new_cells {
-  set sx 0
-  set sy 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst && [dict exists $released [$neighbour getName]] && ![[$neighbour getMaster] isBlock]} {
-        lassign [$neighbour getLocation] x y
-        incr sx $x
-        incr sy $y
-        incr count
+# New cells start at the mean of the pins they meet on released cells, or
+# on new cells already placed where a gate meets only new ones, and are
+# legalized with every released cell locked, so that only they move.
+set unplaced $new_cells
+set placed_new {}
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && ![[$neighbour getMaster] isBlock]
+            && ([dict exists $released [$neighbour getName]] || [lsearch -exact $placed_new $neighbour] >= 0)} {
+          lassign [$neighbour getLocation] x y
+          incr sx $x
+          incr sy $y
+          incr count
+        }
       }
     }
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $inst setPlacementStatus PLACED
+    lappend placed_new $inst
   }
-  if {$count == 0} {
-    error "[$inst getName] meets no placed cell"
+  if {[llength $waiting] == [llength $unplaced]} {
+    error "[join [lmap inst $waiting {$inst getName}] {, }] meet no placed cell"
   }
-  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-  $inst setPlacementStatus PLACED
+  set unplaced $waiting
 }
 global_connect
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set placement_report {}
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  lappend placement_report [format "%-50s %-18s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-      lappend touched [$iterm getNet]
+proc legalize_new_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::new_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
+legalize_new_cells $block
 
 # timing on placement estimates for the changed nets
 estimate_parasitics -placement
@@ -381,21 +396,69 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap in
   -format full_clock_expanded -digits 3 > $reports/eco_function_new_hold_paths.txt
 stage_summary ${target}_placed "patched and placed, changed nets estimated"
 
-# Only new cells may be repaired, and only where the change made timing
-# worse than the release had it: every released cell is held.
-set repaired 0
-if {[sta::worst_slack_cmd min] < min(0.0, $start_hold) || [sta::worst_slack_cmd max] < min(0.0, $start_setup)} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0} {
-      lappend held [$inst getName]
+# Hold: the patched paths lose the hold buffers that the release gave the
+# old next state, since they hung on the swept gates' nets. A patched
+# register's D pin whose hold slack is below the margin, or below the
+# release's own worst where that is less, takes a delay cell of its own, one
+# a round. No released cell is buffered, resized or moved, and setup must
+# stay no worse than the release had it.
+# sta::worst_slack_cmd gives seconds, and reports and properties give ns.
+set hold_target [expr {min($::env(HOLD_MARGIN), $start_hold * 1e9)}]
+set hold_cells 0
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set failing {}
+  dict for {name inst} $registers {
+    set iterm [$inst findITerm D]
+    set path [find_timing_paths -path_delay min -to [get_pins [$inst getName]/D]]
+    if {[llength $path] && [get_property $path slack] < $hold_target} {
+      puts [format "hold %s/D %.3f ns, below %.3f ns" $name [get_property $path slack] $hold_target]
+      lappend failing $iterm
     }
   }
-  set_dont_touch [get_cells $held]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-  detailed_placement
-  set repaired 1
+  if {![llength $failing]} {
+    break
+  }
+  foreach iterm $failing {
+    set delay [odb::dbInst_create $block [master_of $::env(ECO_HOLD_CELL)] eco_hold_$hold_cells]
+    set net [odb::dbNet_create $block eco_hold_net_$hold_cells]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$delay findITerm A] connect $old
+    [$delay findITerm X] connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend new_cells $delay
+    incr hold_cells
+  }
+  global_connect
+  legalize_new_cells $block
+  estimate_parasitics -placement
+  read_corner_spefs $start_stem
+}
+dict for {name inst} $registers {
+  set path [find_timing_paths -path_delay min -to [get_pins [$inst getName]/D]]
+  if {[llength $path] && [get_property $path slack] < $hold_target} {
+    error [format "%s/D keeps hold slack %.3f ns after %d delay cells" $name [get_property $path slack] $hold_cells]
+  }
+}
+if {[sta::worst_slack_cmd max] < min(0.0, $start_setup)} {
+  error "setup slack [sta::worst_slack_cmd max] ns after the ECO, below the release's"
+}
+puts "ECO: $hold_cells delay cells on the patched registers' D pins"
+stage_summary ${target}_held "patched, placed and held, changed nets estimated"
+
+set placement_report {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lappend placement_report [format "%-50s %-18s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend touched [$iterm getNet]
+    }
+  }
 }
 
 # reroute what changed
@@ -502,7 +565,7 @@ puts $handle "nets rerouted: [llength $touched]"
 foreach net $touched {
   puts $handle "  [$net getName]"
 }
-puts $handle "repair of new cells: $repaired"
+puts $handle "delay cells for hold on the patched registers: $hold_cells"
 puts $handle "antenna repair rounds: $round"
 puts $handle "router violations: $markers"
 puts $handle "antenna violations: [ant::antenna_violation_count]"
