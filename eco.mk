@@ -24,7 +24,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco_function.mk 
 	ECO_REGISTERS="$(ECO_REGISTERS)"
 ECO_SIGNOFF_VARS = -D build=$(BUILD_ROOT) -D start=$(ECO_START_BUILD) -D chan_signoff=$(ECO_START_BUILD)/signoff/mcdp_chan
 
-.PHONY: eco-source eco-bench eco-bench-case eco-synth eco-compare eco-compare-case eco eco-signoff
+.PHONY: eco-picture eco-source eco-bench eco-bench-case eco-synth eco-compare eco-compare-case eco eco-signoff
 
 # The released RTL, bench and design descriptions with the patches: src/
 # has all of them, src_unfixed/ the bench patch alone. A copy is made again
@@ -71,9 +71,10 @@ eco-compare: eco-synth
 eco-compare-case: eco-synth
 	$(ECO_FLOW) eco-compare-case
 
-# the ECO on the routed top, then the flow's fill, GDS and final timing
+# the ECO on the routed top, then the flow's fill, GDS and final timing, and
+# a picture of the changed region (reports/eco_region.png)
 eco: eco-compare
-	$(ECO_FLOW) final
+	$(ECO_FLOW) final eco-picture
 
 # Sign-off of the ECO's layout and its goals. drc and lvs are left to a run
 # of their own, which takes an hour at this top.
@@ -83,3 +84,48 @@ ECO_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/$(subst $(comma),_,$(ECO_SIGNOFF_GROUPS))
 eco-signoff:
 	$(SIGNOFF) run signoff/mcdp_top_eco.toml -j $(JOBS) --only $(ECO_SIGNOFF_GROUPS) -D src=$(ECO_SRC) $(ECO_SIGNOFF_VARS) \
 		--out $(ECO_SIGNOFF_OUT)
+
+# The project's own checks on the ECO's netlist, beside the released
+# partition, with the patched bench: flat timing, scan shift (the new flop
+# in its chain), four-state reset, power, gate share, SRAM enables, pin
+# order, March C- and the top's floorplan, and the bench's run registers,
+# whose load-edge case fails on the released netlist. The IR sum reads the
+# ECO level's sign-off report.
+ECO_CHECKS = $(BUILD_ROOT)/checks_eco
+ECO_SIGNOFF_REPORTS ?= $(ECO_SIGNOFF)
+CHECK_JOBS ?= 3
+eco_chan = $(ECO_START_BUILD)/mcdp_chan
+eco_check_vars = CHECKS=$(1) CHAN_DB=$(eco_chan)/6_final.odb CHAN_SPEF=$(eco_chan)/6_final.spef \
+	CHAN_SPEF_slow=$(eco_chan)/6_final_slow.spef CHAN_SPEF_fast=$(eco_chan)/6_final_fast.spef \
+	CHAN_CHAINS=$(eco_chan)/reports/scan_chains.txt \
+	TOP_DB=$(2)/6_final.odb TOP_SPEF=$(2)/6_final.spef TOP_SPEF_slow=$(2)/6_final_slow.spef \
+	TOP_SPEF_fast=$(2)/6_final_fast.spef TOP_CHAINS=$(2)/reports/scan_chains.txt \
+	BENCH_DESIGN=$(3)/designs/mcdp_top_eco.json IR_SUM_TOP=mcdp_top_eco SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS)
+ECO_CHECK_VARS = $(call eco_check_vars,$(ECO_CHECKS),$(ECO_BUILD),$(ECO_SRC))
+ECO_CASE_VARS = $(call eco_check_vars,$(ECO_CHECKS)_case,$(ECO_START_BUILD)/mcdp_top,$(ECO_UNFIXED))
+ECO_CHECK_TARGETS = check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
+	check-sram-enables check-pin-order check-march-netlist check-floorplan-top check-bench-registers
+
+.PHONY: eco-checks eco-checks-case eco-check-ir-sum check-bench-registers
+
+eco-checks: eco-source
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(ECO_CHECK_TARGETS) $(ECO_CHECK_VARS)
+
+eco-check-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum $(ECO_CHECK_VARS)
+
+# the bench's run registers on a netlist
+check-bench-registers: $(CHECKS)/netlist_sim/registers.log
+	@{ grep -q '^BENCH PASS' $< && ! grep -q 'BENCH FAIL\|%Error' $< \
+		&& echo "PASS bench_registers: run registers passed on the $(CHECK_STAGE) netlists" \
+		|| echo "FAIL bench_registers: run registers on the $(CHECK_STAGE) netlists: $$(grep -m1 'BENCH FAIL\|%Error' $< || echo no verdict)"; \
+	} > $(CHECKS)/bench_registers.lines
+	$(call verdict,bench_registers,$(CHECKS)/bench_registers.lines)
+
+# The released top's netlist under the patched bench fails run registers on
+# the load edge, as the ECO's reason requires.
+eco-checks-case: eco-source
+	@if $(MAKE) --no-print-directory check-bench-registers $(ECO_CASE_VARS) > $(ECO_CHECKS)_case.log 2>&1; then \
+		cat $(ECO_CHECKS)_case.log; exit 1; fi
+	@grep '^FAIL bench_registers: .*apply race, write on edge L:' $(ECO_CHECKS)_case.log
+	@echo "the released netlist failed the bench's load-edge case, as it must"

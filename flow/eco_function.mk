@@ -6,8 +6,12 @@ ECO_START_BUILD ?= $(BUILD_ROOT)
 ECO_START = $(ECO_START_BUILD)/mcdp_top/6_final.odb
 ECO_PLAN = $(BUILD)/eco_plan.txt
 ECO_REGISTERS ?=
-FLOW_EXPORTS += ECO_START ECO_PLAN
-export ECO_START ECO_PLAN
+# A patched register whose D pin misses hold takes a delay cell a round,
+# for at most ECO_HOLD_ROUNDS rounds.
+ECO_HOLD_CELL ?= sg13g2_dlygate4sd3_1
+ECO_HOLD_ROUNDS ?= 4
+FLOW_EXPORTS += ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS
+export ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS
 
 ECO_CONES = $(TOOL_ENV) python3 flow/scripts/eco_cones.py
 ECO_LIBERTY = --liberty $(SC_LIB_SLOW) $(foreach view,$(MACRO_VIEWS),--liberty $(view)_slow.lib)
@@ -38,3 +42,8 @@ eco-compare-case: $(ECO_START_BUILD)/mcdp_top/1_synth.v $(BUILD)/1_synth.v flow/
 		cat $(REPORTS)/eco_compare_case.txt; exit 1; fi
 	@grep '^FAIL compare: .*$(lastword $(ECO_REGISTERS))' $(REPORTS)/eco_compare_case.txt
 	@echo "the list without $(lastword $(ECO_REGISTERS)) failed the compare, as it must"
+
+# the changed region, its new cells and rerouted nets lit
+eco-picture: $(BUILD)/6_final.odb $(REPORTS)/eco_function.txt flow/scripts/eco_picture.tcl
+	$(OPENROAD_GUI) flow/scripts/eco_picture.tcl > $(LOGS)/eco_picture.log 2>&1 || { tail -20 $(LOGS)/eco_picture.log; exit 1; }
+	@grep "ECO region" $(LOGS)/eco_picture.log
