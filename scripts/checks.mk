@@ -163,13 +163,17 @@ check-xcheck-case:
 
 # 4, 6 and 9: the bench on the netlists of both levels
 NETLIST_SIM = $(CHECKS)/netlist_sim/obj/netlist_sim
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcdp_top.json"))["bench"]["files"]))')
-PACKAGES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/mcdp_top.json"))["files"] if f.endswith("_pkg.sv")))')
+# BENCH_DESIGN names the design description whose bench and packages the
+# netlist runs use: a functional ECO's patched copy gives its own
+BENCH_DESIGN ?= designs/mcdp_top.json
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+PACKAGES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(BENCH_DESIGN)"))["files"] if f.endswith("_pkg.sv")))')
+BENCH_TB = $(filter %tb/mcdp_tb.sv,$(BENCH_FILES))
 
-$(CHECKS)/netlist_sim/trace.vlt: scripts/power_trace.vlt tb/mcdp_tb.sv
+$(CHECKS)/netlist_sim/trace.vlt: scripts/power_trace.vlt $(BENCH_TB)
 	@mkdir -p $(@D)
-	@lines=$$(awk '/^ *mcdp_top +dut *\(/ { first = NR } first && /\);/ { print first "-" NR; exit }' tb/mcdp_tb.sv); \
-	[ -n "$$lines" ] || { echo "FAIL power: no instance dut of mcdp_top in tb/mcdp_tb.sv"; exit 1; }; \
+	@lines=$$(awk '/^ *mcdp_top +dut *\(/ { first = NR } first && /\);/ { print first "-" NR; exit }' $(BENCH_TB)); \
+	[ -n "$$lines" ] || { echo "FAIL power: no instance dut of mcdp_top in $(BENCH_TB)"; exit 1; }; \
 	{ cat $<; echo "tracing_on -file \"*tb/mcdp_tb.sv\" -lines $$lines"; } > $@
 
 # Once the design under the bench is traced, Verilator 5.046 stops with an
@@ -261,10 +265,11 @@ check-sram-enables-case: scripts/sram_enables_monitor.sv tests/cases/sram_enable
 	@grep '^FAIL sram_enables: idle_enable on the case bench: 1 of 3 enables' $(CHECKS)/cases/sram_enables.log
 	@echo "the idle enable of tests/cases failed the SRAM enable check, as it must"
 
-# 7. IR drop of both levels, added
+# 7. IR drop of both levels, added; IR_SUM_TOP names the top's sign-off run
+IR_SUM_TOP ?= mcdp_top
 check-ir-sum:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/ir_sum.py $(SIGNOFF_REPORTS)/mcdp_chan/report.json $(SIGNOFF_REPORTS)/mcdp_top/report.json \
+	@python3 scripts/ir_sum.py $(SIGNOFF_REPORTS)/mcdp_chan/report.json $(SIGNOFF_REPORTS)/$(IR_SUM_TOP)/report.json \
 		> $(CHECKS)/ir_sum.lines 2>&1 || true
 	$(call verdict,ir_sum,$(CHECKS)/ir_sum.lines)
 
