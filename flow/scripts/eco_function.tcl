@@ -283,6 +283,7 @@ dict for {name sibling} $siblings {
 # the diodes, and its inputs' drivers are looked at in turn. Registers,
 # clock gates and partitions stay.
 set removed {}
+set removed_nets {}
 set work [lsort -unique $old_nets]
 while {[llength $work]} {
   set net [lindex $work 0]
@@ -317,6 +318,7 @@ while {[llength $work]} {
     lappend removed "[$inst getName] [[$inst getMaster] getName]"
     odb::dbInst_destroy $inst
   }
+  lappend removed_nets [$net getName]
   odb::dbNet_destroy $net
   set work [lsort -unique [concat $work $inputs]]
 }
@@ -565,6 +567,11 @@ puts $handle "nets rerouted: [llength $touched]"
 foreach net $touched {
   puts $handle "  [$net getName]"
 }
+puts $handle "nets removed with the removed cells: [llength $removed_nets]"
+foreach name $removed_nets {
+  puts $handle "  $name"
+}
+puts $handle "nets on the pins of added and removed cells: [expr {[llength $touched] + [llength $removed_nets]}]"
 puts $handle "delay cells for hold on the patched registers: $hold_cells"
 puts $handle "antenna repair rounds: $round"
 puts $handle "router violations: $markers"
