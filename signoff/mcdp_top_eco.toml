@@ -94,20 +94,24 @@ reason = "no register has a writable bit above bit 28"
 [frozen]
 start = "$start/mcdp_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ctrl.u_regs.apply_request_last$_DFF_PN0_", "_29219_", "_29221_"]
-reason = """apply_request_last is a new sink of clknet_2_1_0_cfg_clk_regs, the \
-clock leaf of apply_pending. The inverter _29219_ and the o21ai _29221_ made \
-apply_pending's old next state and drive nothing once the new one is in \
-place, so the ECO removes them. The removed gates are those of release 1.1's \
-top (build/mcdp_top_eco/reports/eco_function.txt lists them for a build)."""
+except = ["u_ctrl.u_regs.apply_request_last$_DFF_PN0_", "_29399_", "_29400_", "_29401_", "hold26482", "hold26483"]
+reason = """apply_request_last is a new sink of apply_pending's clock leaf. \
+The inverter _29399_, the nand3 _29400_ and the o21ai _29401_ made \
+apply_pending's old next state, and the delay cells hold26482 and hold26483 \
+held that path's hold; once the new next state is in place they drive \
+nothing, so the ECO removes them, and the new path takes delay cells of \
+its own. The names are those of the released top that release 1.2 built \
+(build/mcdp_top_eco/reports/eco_function.txt lists them for a build)."""
 
-# Bounds from the compare of the patched synthesis with the released one
-# (make eco-compare): 1 added register and 3 added gates, and the nets on
-# their pins (3 gate outputs, 6 gate inputs and the flop's 6 pins) with the
-# 4 input nets of the 2 gates that the change leaves without loads.
+# Bounds from the patch's synthesis and the ECO stage (make eco-compare and
+# reports/eco_function.txt): 1 register and 6 gates that the compare lists,
+# and 2 delay cells that the new path's hold takes, against the 2 of the old
+# one; no released cell moves; and the nets on the pins of the added and the
+# removed cells (21 and 5), which are all that the patch connects or frees.
+# Nets that the router moves aside to reach the new pins are not among them.
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 9
 
 [[goal]]
 figure = "cells_moved"
@@ -115,4 +119,26 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 26
+
+# The top's full-load goals hold for the ECO's top as for the released one:
+# full load at line rate, long phases of 64 beats a channel and direction
+# with one write in four partial: 97.3% data-bus occupancy on each channel
+# and 865 W and R beats per 1,000 cycles, as the plan derives from the DRAM
+# timings, with 2% allowed for the ends of the phases
+[[goal]]
+figure = "bench_full_load_occupancy_pct"
+min = 95.4
+
+[[goal]]
+figure = "bench_full_load_beats_per_kcycle"
+min = 848
+
+# the same traffic on channel 0 alone: 97.3% and 216 beats
+[[goal]]
+figure = "bench_one_channel_occupancy_pct"
+min = 95.4
+
+[[goal]]
+figure = "bench_one_channel_beats_per_kcycle"
+min = 212
