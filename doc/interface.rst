@@ -285,12 +285,23 @@ from the ``cfg_clk`` edge after the load edge.
      - Taken before the load edge, it is merged with the pending apply, and
        its ``REF_EN`` is in the load. Taken after the load edge, while
        ``CTRL[1]`` still reads 1, it keeps the request pending for a second
-       load. Taken on the load edge itself, it is lost: ``CTRL[0]`` takes
-       its ``REF_EN``, the copies keep the old one, and ``CTRL[1]`` clears.
-       This narrows the merge of Registers, Applying settings, and it is
-       why software should wait for ``CTRL[1]`` to read 0 before it writes
-       ``CTRL`` again.
-     - none
+       load. Taken on the load edge itself, it also keeps the request
+       pending for a second load (the register ``apply_request_last``
+       carries it past the ``apply_done`` of the first), so its
+       ``REF_EN`` reaches the core's copies, and ``CTRL[1]`` reads 1 until
+       it has. This is the functional ECO of ``eco/`` on the routed top.
+       The RTL under ``rtl/`` and the databases that ``make top`` builds
+       from it are the released design without the ECO, in which a write
+       taken on the load edge is lost: ``CTRL[0]`` takes its ``REF_EN``,
+       the copies keep the old one, and ``CTRL[1]`` clears.
+     - ``registers`` with the ECO's bench patch (apply race: ``CTRL``
+       with ``APPLY`` and ``REF_EN`` 1 taken one edge before the load
+       edge, on it and one edge after it, then a ``REF`` on every channel
+       within 1,200 cycles). It passes on the patched RTL (``make
+       eco-bench``) and on the ECO's netlists (``make eco-checks``, check
+       ``bench_registers``), and fails at the load edge on the released
+       RTL (``make eco-bench-case``) and netlists (``make
+       eco-checks-case``).
    * - DRAM command written during traffic
      - Each selected channel issues it once between two bursts, and no
        burst is lost or reordered, as given under DFI, Software commands.

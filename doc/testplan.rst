@@ -451,10 +451,18 @@ checks them. They could each be reached from the ports.
      - Every race of ``ordering`` issues the read and the write in
        different cycles, and traffic never reads a block with a write
        outstanding.
-   * - settings or ``CTRL`` written while an apply is pending, in
-       particular a ``CTRL`` write on the load edge, which is lost
+   * - settings written while an apply is pending
      - The bench applies only with ``CTRL[1]`` at 0. ``cfg_reset`` leaves an
        apply pending and cancels it by the reset.
+   * - a ``CTRL`` write with ``APPLY`` on the load edge of a pending apply
+     - The ECO's bench patch (``eco/bench_apply_race.patch``) adds the
+       apply race to ``registers``: an MRS held behind a refresh keeps an
+       apply pending, a calibration pass finds the load edge from the MRS
+       on the DFI, and a ``CTRL`` write with ``APPLY`` and ``REF_EN`` 1 is
+       taken one edge before the load edge, on it and one edge after it;
+       each must end with ``CTRL[1]`` at 0 and a ``REF`` on every channel
+       within 1,200 cycles. The released RTL fails it on the load edge, the
+       patched RTL and the ECO's netlists pass it.
    * - a DRAM command issued exactly once per channel under traffic
      - ``cfg_reset`` compares the count between channels, and ``registers``
        counts one per channel without traffic.
