@@ -10,8 +10,11 @@ ECO_REGISTERS ?=
 # for at most ECO_HOLD_ROUNDS rounds.
 ECO_HOLD_CELL ?= sg13g2_dlygate4sd3_1
 ECO_HOLD_ROUNDS ?= 4
-FLOW_EXPORTS += ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS
-export ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS
+# A new cell looks this far (um) either side of its legal site for one
+# that fewer released wires cross.
+ECO_SITE_WINDOW ?= 10
+FLOW_EXPORTS += ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS ECO_SITE_WINDOW
+export ECO_START ECO_PLAN ECO_HOLD_CELL ECO_HOLD_ROUNDS ECO_SITE_WINDOW
 
 ECO_CONES = $(TOOL_ENV) python3 flow/scripts/eco_cones.py
 ECO_LIBERTY = --liberty $(SC_LIB_SLOW) $(foreach view,$(MACRO_VIEWS),--liberty $(view)_slow.lib)

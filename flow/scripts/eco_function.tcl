@@ -382,10 +382,149 @@ proc legalize_new_cells {block} {
     }
   }
   detailed_placement
+  foreach inst $::new_cells {
+    clear_site $block $inst
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
+
+# The router moves a released net aside where a new cell's pins lie under
+# its wires. Each new cell therefore takes, within ECO_SITE_WINDOW um and
+# two rows of where legalization put it, the free site whose box meets the
+# fewest signal wires on the cell's pin layers (Metal1, Metal2), the nearest
+# of those. (Widening the box by one Metal2 pitch and leaving the cell's own
+# nets out, tried on T27's top, made the router move 4 released nets aside
+# rather than 1.)
+proc wire_boxes {block area layers} {
+  lassign $area ax0 ay0 ax1 ay1
+  set boxes {}
+  set decoder [odb::new_dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [$decoder getLayer]
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {[llength $last] && $layer ne "" && [$layer getName] in $layers} {
+          set half [expr {[$layer getWidth] / 2}]
+          lassign $last x0 y0
+          lassign $point x1 y1
+          if {max($x0, $x1) < $ax0 || min($x0, $x1) > $ax1 || max($y0, $y1) < $ay0 || min($y0, $y1) > $ay1} {
+            set last [lrange $point 0 1]
+            continue
+          }
+          lappend boxes [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}] [$net getName]]
+        }
+        set last [lrange $point 0 1]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc clear_site {block inst} {
+  set window [ord::microns_to_dbu $::env(ECO_SITE_WINDOW)]
+  lassign [$inst getLocation] cx cy
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set area [list [expr {$cx - $window}] [expr {$cy - 3 * $height}] [expr {$cx + $window + $width}] [expr {$cy + 4 * $height}]]
+  # the released wires, read once over the new cells' region with a margin
+  # of 60 um; only the touched nets' wires change before routing
+  if {![info exists ::eco_wires]} {
+    set margin [ord::microns_to_dbu 60]
+    set rx0 1e12
+    set ry0 1e12
+    set rx1 -1e12
+    set ry1 -1e12
+    foreach cell $::new_cells {
+      lassign [$cell getLocation] x y
+      set rx0 [expr {min($rx0, $x - $margin)}]
+      set ry0 [expr {min($ry0, $y - $margin)}]
+      set rx1 [expr {max($rx1, $x + $margin)}]
+      set ry1 [expr {max($ry1, $y + $margin)}]
+    }
+    set ::eco_wires [wire_boxes $block [list $rx0 $ry0 $rx1 $ry1] {Metal1 Metal2}]
+    puts "released wire segments on Metal1 and Metal2 in the ECO's region: [llength $::eco_wires]"
+  }
+  set wires {}
+  foreach wire $::eco_wires {
+    lassign $wire x0 y0 x1 y1
+    if {$x1 >= [lindex $area 0] && $x0 <= [lindex $area 2] && $y1 >= [lindex $area 1] && $y0 <= [lindex $area 3]} {
+      lappend wires $wire
+    }
+  }
+  set cells {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {$other ne $inst && [$box xMax] > [lindex $area 0] && [$box xMin] < [lindex $area 2]
+        && [$box yMax] > [lindex $area 1] && [$box yMin] < [lindex $area 3]} {
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry [$box yMin]
+    if {abs($ry - $cy) > 2 * $height || [$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2]} {
+      continue
+    }
+    set step [$row getSpacing]
+    set origin [$box xMin]
+    set first [expr {$origin + max(0, ($cx - $window - $origin) / $step) * $step}]
+    for {set x $first} {$x <= $cx + $window && $x + $width <= [$box xMax]} {incr x $step} {
+      set free 1
+      foreach cell $cells {
+        lassign $cell x0 y0 x1 y1
+        if {$x0 < $x + $width && $x1 > $x && $y0 < $ry + $height && $y1 > $ry} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set crossed {}
+      foreach wire $wires {
+        lassign $wire x0 y0 x1 y1 name
+        if {$x0 < $x + $width && $x1 > $x && $y0 < $ry + $height && $y1 > $ry} {
+          dict set crossed $name 1
+        }
+      }
+      set cost [list [dict size $crossed] [expr {abs($x - $cx) + abs($ry - $cy)}]]
+      if {![llength $best] || [lindex $cost 0] < [lindex $best 0]
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $x $ry [$row getOrient]]
+      }
+    }
+  }
+  if {![llength $best]} {
+    return
+  }
+  lassign $best crossings distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  puts [format "site of %s: %d nets cross it, %.2f um from legalization" [$inst getName] $crossings \
+    [ord::dbu_to_microns $distance]]
 }
 legalize_new_cells $block
 
