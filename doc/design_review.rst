@@ -20,6 +20,14 @@ read against the plan's ordering rules, the interface specification and the
 bench, with a probe build that counted passes and waits at every port and
 formatter. The row gives what that reading found.
 
+Finding F2 is the known fault of the interface specification's table of
+requests and outcomes (Registers, DRAM commands and MBIST), shown by a
+failing run: the load-edge case of ``registers`` on the released RTL. Its
+fix is a functional ECO on the routed top (``eco/``), whose patch was read
+against the interface specification and the bench, with a unit bench of the
+register file and the bridge outside the repository; the row gives what
+that reading found.
+
 The findings C1 to C20 come from a later reading of the revised sections on
 clocks, root gating, clock power and resets, by a reviewer given only the
 requirements and those sections. No run was made for that reading. Each
@@ -457,3 +465,28 @@ last column says plainly when nothing covers the finding, and why.
      - ``test=workload`` and ``test=one_channel`` (occupancy and beats, the
        top's goals), ``test=ordering`` streams meet, which fails with either
        limit removed. Full load still misses its goal (``signoff/pending``).
+   * - F2
+     - A ``CTRL`` write with ``APPLY`` that the register file takes on the
+       load edge of a pending apply is lost: ``CTRL[0]`` takes its
+       ``REF_EN``, the core's copies keep the old one and ``CTRL[1]``
+       clears. ``registers`` with the ECO's bench patch on ``d4b77db``:
+       ``BENCH FAIL: cycle 5378: apply race, write on edge L: CTRL reads
+       REF_EN 1 and no apply pending, but channel 0 issued no REF in 1200
+       cycles`` (channels 0 to 3 alike).
+     - high
+     - Functional ECO, ``eco/regs_apply_request.patch``: the register
+       ``apply_request_last`` keeps a request taken on the load edge
+       pending through the ``apply_done`` of that load, with an assertion
+       that it does; ``make eco`` copies the patched cones into the routed
+       top. The reading with the unit bench found loads at L and L+2 for a
+       write on L, no extra load and no pending flag left set over writes
+       at L-1, L and L+1, pairs of writes and 32 offsets of each reset, and
+       the assertion firing on the old equation in all 10 load-edge cases.
+       It noted that the bench case checks neither that ``CTRL[1]`` reads
+       1 until the carrying load nor that no extra load follows (the test
+       plan lists this), and that the assertion has no message.
+     - ``registers`` with ``eco/bench_apply_race.patch``: passes on the
+       patched RTL (``make eco-bench``) and the ECO's netlists (check
+       ``bench_registers`` of ``make eco-checks``), fails at the load edge
+       on the released RTL (``make eco-bench-case``) and netlists (``make
+       eco-checks-case``).

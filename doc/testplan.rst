@@ -462,7 +462,15 @@ checks them. They could each be reached from the ports.
        taken one edge before the load edge, on it and one edge after it;
        each must end with ``CTRL[1]`` at 0 and a ``REF`` on every channel
        within 1,200 cycles. The released RTL fails it on the load edge, the
-       patched RTL and the ECO's netlists pass it.
+       patched RTL and the ECO's netlists pass it. Weakness: it does not
+       check that ``CTRL[1]`` reads 1 until the load that carries the
+       request, nor that no extra load follows. A design that clears
+       ``CTRL[1]`` at the first load and loads again within the 1,200
+       cycles, or one that always loads twice, would pass; only ``REF_EN``
+       going from 0 to 1 is tried. A unit bench of the register file and
+       the bridge, outside the repository and not part of any run, swept
+       one and two writes across the load edge and both resets, and found
+       neither on the patched RTL.
    * - a DRAM command issued exactly once per channel under traffic
      - ``cfg_reset`` compares the count between channels, and ``registers``
        counts one per channel without traffic.
