@@ -166,3 +166,9 @@ if {$markers > 0} {
 if {$clock_nets > 0} {
   error "the timing repair rerouted $clock_nets clock nets"
 }
+# Release 1.2's build (run T28) left one antenna violation after all
+# rounds: the port net axi_wstrb[5] reaches a new hold buffer 90 um south of
+# where the rounds put their diodes, and sign-off's antenna check failed.
+if {[ant::antenna_violation_count] > 0} {
+  error "[ant::antenna_violation_count] antenna violations remain after the timing repair"
+}
