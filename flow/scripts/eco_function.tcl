@@ -617,14 +617,27 @@ proc route {} {
   detailed_route -output_drc $::env(REPORTS)/eco_function_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 route
+# Antenna repair is for the nets that the ECO routed. A violation that the
+# released top already had (release 1.2 has one, on axi_wstrb[5]) stays as
+# it was and is counted in the report, since repair_antennas would add
+# diodes for it too.
+proc touched_antennas {nets} {
+  set count 0
+  foreach net $nets {
+    incr count [check_antennas -net [$net getName]]
+  }
+  return $count
+}
 set round 0
-while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+while {[touched_antennas $touched] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
   route
   incr round
 }
 check_antennas -report_file $reports/eco_function_antennas.txt
+set all_antennas [ant::antenna_violation_count]
+set own_antennas [touched_antennas $touched]
 global_connect
 
 set markers 0
@@ -714,10 +727,13 @@ puts $handle "nets on the pins of added and removed cells: [expr {[llength $touc
 puts $handle "delay cells for hold on the patched registers: $hold_cells"
 puts $handle "antenna repair rounds: $round"
 puts $handle "router violations: $markers"
-puts $handle "antenna violations: [ant::antenna_violation_count]"
+puts $handle "antenna violations: $all_antennas, $own_antennas of them on nets that the ECO routed"
 close $handle
 
 save_stage $target
 if {$markers > 0} {
   error "$markers routing violations remain after the ECO, see $reports/eco_function_drc.rpt"
+}
+if {$own_antennas > 0} {
+  error "$own_antennas antenna violations remain on nets that the ECO routed"
 }
