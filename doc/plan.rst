@@ -1075,7 +1075,8 @@ other cells are given the activity of the net they are on. OpenSTA reads
 the file with the scope ``mcdp_tb/dut``. The check prints the share of pins
 annotated from the file and fails below 95%.
 
-In run T27 on R17 (commit ``f0854f1``, a whole ``make signoff``) both
+In release 1.2's run T28 on R18 (commit ``d4b77db``, a whole ``make
+signoff`` with ``--release``) both
 traffic windows are the bench's full-load window, from 70,564 ns to
 101,764 ns (4,160 cycles), and the idle window runs 3,000 cycles from 1,500
 cycles after release. OpenSTA annotated every pin from the SAIF files, a
@@ -1085,15 +1086,16 @@ W and R beats per 1,000 cycles at 93.2% occupancy (Throughput, Full load).
 Figures
 ~~~~~~~
 
-The figures below are the power check's in run T27 on R17, at the typical
+The figures below are the power check's in run T28 on R18, at the typical
 corner, with the typical Liberty of both libraries, the ``func``
 constraints with propagated clocks, both levels' final netlists and typical
 extraction, and the activity of the netlist simulation. All figures are in
 mW.
 
-Both ratios pass. At idle the standard cells take 14.898 mW, 11.1% of
+Both ratios pass. At idle the standard cells take 14.798 mW, 11.0% of
 the 134.400 mW at full load, against a limit of 15%. With one channel busy
-they take 47.620 mW, 35.4%, against a limit of 40%. The check reads
+they take 47.420 mW, 35.3%, against a limit of 40%. (T27 on R17, an
+incremental build of the same flow, read 11.1% and 35.4%.) The check reads
 these totals from OpenSTA's JSON report, which keeps three significant
 digits, so they differ a little from the table below, whose standard-cell
 figures are summed from the groups. Release 1.1 (T25 on R16) read 13.4% and
@@ -1115,79 +1117,79 @@ busy 72.3% of the time.
      - macro
      - leakage
    * - full load
-     - block (T27 on R17)
-     - 148.822\*
-     - 134.188
-     - 66.836
-     - 43.098
-     - 24.253
+     - block (T28 on R18)
+     - 148.579\*
+     - 133.946
+     - 66.661
+     - 43.080
+     - 24.204
      - 14.634\*
      - 0.051\*
    * - 
-     - top's own cells (T27)
-     - 40.934
-     - 40.934
-     - 19.743
-     - 11.566
-     - 9.626
+     - top's own cells (T28)
+     - 40.689
+     - 40.689
+     - 19.567
+     - 11.548
+     - 9.574
      - 0.000
      - 0.017
    * - 
-     - four partitions (R17)
-     - 107.887\*
-     - 93.253
+     - four partitions (R18)
+     - 107.890\*
+     - 93.256
      - 47.093
      - 31.532
-     - 14.628
+     - 14.631
      - 14.634\*
      - 0.034\*
    * - one channel
-     - block (T27 on R17)
-     - 51.474\*
-     - 47.592
-     - 27.759
-     - 13.137
-     - 6.700
+     - block (T28 on R18)
+     - 51.290\*
+     - 47.408
+     - 27.606
+     - 13.132
+     - 6.674
      - 3.882\*
      - 0.051\*
    * - 
-     - top's own cells (T27)
-     - 20.281
-     - 20.281
-     - 12.934
-     - 4.386
-     - 2.960
+     - top's own cells (T28)
+     - 20.098
+     - 20.098
+     - 12.781
+     - 4.381
+     - 2.935
      - 0.000
      - 0.017
    * - 
-     - four partitions (R17)
-     - 31.196\*
-     - 27.314
+     - four partitions (R18)
+     - 31.195\*
+     - 27.313
      - 14.825
      - 8.750
-     - 3.739
+     - 3.738
      - 3.882\*
      - 0.034\*
    * - idle
-     - block (T27 on R17)
-     - 14.941\*
-     - 14.939
-     - 13.081
-     - 1.794
+     - block (T28 on R18)
+     - 14.798\*
+     - 14.796
+     - 12.939
+     - 1.792
      - 0.065
      - 0.002\*
-     - 0.051\*
+     - 0.050\*
    * - 
-     - top's own cells (T27)
-     - 10.056
-     - 10.056
-     - 9.151
-     - 0.884
+     - top's own cells (T28)
+     - 9.913
+     - 9.913
+     - 9.009
+     - 0.883
      - 0.022
      - 0.000
      - 0.017
    * - 
-     - four partitions (R17)
+     - four partitions (R18)
      - 4.885\*
      - 4.883
      - 3.930

@@ -574,3 +574,25 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean
      - 996,563
      - R17 and T27
+   * - R18
+     - ``mcdp_chan`` of the release run of release 1.2
+     - ``d4b77db``
+     - GDS, whole sign-off run with ``--release``: SIGNOFF PASS; ``make handoff`` PASS
+     - +0.218 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - none
+     - 0 router, DRC clean
+     - 532,532
+     - R18 and T28
+   * - T28
+     - ``mcdp_top`` of the release run of release 1.2, on R18's views
+     - ``d4b77db``
+     - GDS, whole sign-off run with ``--release``: SIGNOFF FAIL on an antenna rule of ``axi_wstrb[5]`` and the full-load goals; every own check passed; ``make handoff`` PASS
+     - +0.094 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, DRC clean, 1 antenna violation
+     - 990,336
+     - R18 and T28
