@@ -11,10 +11,22 @@ with their south edges on the top of a 435.64 um corridor that holds the
 top's own logic. Between them run plain channels of 39.84 um, and above them
 a 30 um north strip.
 
-These notes describe release 1.1, commit ``1f67b96``. Its views come from
-``make handoff`` after the release run, R16 (``mcdp_chan``) and T25
-(``mcdp_top``), which sign-off passed at both levels with its release bars;
-the layout is that of runs R15 and T24, whose figures these notes quote.
+These notes describe release 1.2, commit ``d4b77db``, and say where
+release 1.1, commit ``1f67b96``, differs. Release 1.2's views come from
+``make handoff`` after its release run, R18 (``mcdp_chan``) and T28
+(``mcdp_top``). Sign-off passed the partition and failed the top on one
+antenna rule (``axi_wstrb[5]`` at ``hold27118/A``, Metal2 ratio 234.05
+against 200) and the two full-load throughput goals, so release 1.2's top
+is not signed off and its views are not for tape-out. Release 1.1 (R16 and
+T25, the layout of R15 and T24) is signed off at both levels; its power and
+IR figures are at a lighter workload than full load.
+
+Both releases carry the register file's load-edge fault (interface
+specification, Registers, DRAM commands and MBIST): a ``CTRL`` write with
+``APPLY`` taken on the edge where a pending apply loads is lost, so software
+must wait for ``CTRL[1]`` to read 0 before it writes ``CTRL`` again. A
+functional ECO on the routed top (``make eco``, run T29) removes the fault;
+no release carries it yet.
 
 Outline
 -------
@@ -535,16 +547,15 @@ the top from the taps to the partitions' pins and its own cells, and the
 partition from its pins to its cells (``ir_drop_pct`` in
 signoff/mcdp_chan.limits.toml and signoff/mcdp_top.limits.toml). The
 project's IR sum check (scripts/ir_sum.py) adds the two levels' sign-off
-figures and holds the sum to 1.6%. At full load in long phases (run T27 on
-R17, commit ``f0854f1``, with each partition at its own full-load run's
-27.08 mW) sign-off reads 0.085% (1.03 mV, VDD) in the partition and 0.37%
-(4.41 mV, VSS; VDD 0.30%) at the top, so 0.45% in all. Static drop scales
+figures and holds the sum to 1.6%. At full load in long phases (release
+1.2's run T28 on R18, with each partition at its own full-load run's
+27.08 mW) sign-off reads 0.085% (1.03 mV, VDD) in the partition and 0.372%
+(4.46 mV, VSS; VDD 0.301%) at the top, so 0.457% in all. Static drop scales
 with current, so at 1.25 times full-load power the levels read about 0.11%
 and 0.46%, 0.57% in all against the 2% of the specification. Release 1.1's
 grid, without the TopMetal1 VDD bar, read 0.877% at the top on the same
-workload. The top of that run is not signed off, because the full-load
-goals are open, and the release that carries these figures will give its
-own.
+workload. T28's top is not signed off (antenna and the full-load goals),
+but neither failure bears on the grid.
 
 Routing, antennas and fill
 --------------------------
