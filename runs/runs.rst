@@ -596,3 +596,14 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean, 1 antenna violation
      - 990,336
      - R18 and T28
+   * - T29
+     - ``mcdp_top_eco``: the functional ECO of ``eco/`` on T28's routed top, R18's partitions as released
+     - ``72b2f8b`` (RTL of ``d4b77db`` with ``eco/``)
+     - GDS, whole sign-off run of ``mcdp_top_eco`` with ``--record``: frozen, equiv, rtl, LVS, slack, bench and mutants pass; antenna fails on T28's violation and ``nets_rerouted`` reads 27 against 26; DRC not finished; every own check on its netlist passed
+     - +0.094 (flow)
+     - 0
+     - +0.050 (flow, fast)
+     - none
+     - 0 router, 1 antenna violation (T28's)
+     - 990,419
+     - T29

@@ -11,49 +11,52 @@ partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
 ![mcdp_top routed, run T25: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t25_mcdp_top_floorplan.png)
 
-**Release 1.1 is commit `1f67b96`, and it is signed off.** From a clean
-clone of it into an empty build folder, `make signoff
+**Release 1.2 is commit `d4b77db`, and it is not signed off.** From a
+clean clone of it into an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `mcdp_chan` (run R18, 29
+passed) and **SIGNOFF FAIL for `mcdp_top`** (run T28, 28 passed; failed:
+`antenna` and `goals`; `runs/r18_t28_release.rst`). The top fails on one
+antenna rule, `axi_wstrb[5]` on Metal2 at the hold buffer `hold27118`
+(ratio 234.05 against 200), which the last timing repair's antenna rounds
+did not mend, and on the two full-load goals, which three different
+attempts have missed (`signoff/pending` gives the causes). Every one of the
+project's own checks passed in that run and rejected its bad case, and
+`make handoff` gave `PASS handoff` at both levels, but the top's views are
+those of a layout that sign-off failed.
+
+**Release 1.1 is commit `1f67b96`, and it is the last signed-off release.**
+From a clean clone of it into an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS at both levels** with the
 release bars: run R16 (`mcdp_chan`, 30 passed) and run T25 (`mcdp_top`, 31
-passed). Every one of the project's own checks passed in that run and
-rejected its bad case, and `make handoff` then built every view of both
-levels and read each back (`PASS handoff` at both levels;
-`runs/r16_t25_release.rst`). The build repeats R15 and T24 of commit
-`7156478`, which were recorded with `--record`, to the layout.
+passed), and `make handoff` built every view of both levels and read each
+back (`runs/r16_t25_release.rst`). Its power and IR figures were taken
+from a mix of short alternating bursts that keeps each data bus busy about
+53% of the time, not from full load at line rate as the specification
+defines it; release 1.2's are at full load. A chip integration that needs
+signed-off views today takes release 1.1's.
 
-**Main is not signed off since `a40ce34`.** Full load is now measured as
-the specification defines it: every channel at line rate, with reads and
-writes in long phases and one write in four partial (the plan's Throughput
-section, Full load). Release 1.1's power and IR figures were read from a
-mix of short alternating bursts that keeps each data bus busy about 53% of
-the time. Main since then changes the channel's intake order (`2d7e94a`),
-the top's north supply bar (`1a80d2b`) and adds a last timing repair at the
-top with the clock tree frozen (`f0854f1`). Its whole `make signoff` with
-`--record` (runs R17 and T27, `runs/r17_t27_timing_eco.rst`) gave SIGNOFF
-PASS for `mcdp_chan` and SIGNOFF OPEN for `mcdp_top`, open on the two
-full-load goals alone, with every own check passing:
+**Main** is release 1.2 with three changes, none of them built into a
+release yet:
 
-| figure | plan or limit | R17 and T27 | state |
-|---|---|---|---|
-| full-load data-bus occupancy, lowest channel | 97.3% (goal 95.4%) | 93.2% (72.3% before) | pending, the last reads of each read phase |
-| full-load W and R beats per 1,000 cycles | 865 (goal 848) | 827 (641 before) | pending, same cause |
-| one channel busy, occupancy and beats | 97.3% and 216 (goals 95.4%, 212) | 96.9% and 215 | passes |
-| top setup, slow corner | >= 0 ns | +0.150 ns (T26: -0.013 ns) | passes |
-| top hold, fast corner | >= 0 ns | +0.021 ns (T26: -0.080 ns) | passes |
-| flat timing, setup / hold | >= 0 ns | +0.136 / +0.021 ns | passes |
-| partition setup / hold | >= 0 ns | +0.218 / +0.052 ns | passes |
-| IR drop at full load, partition / top | <= 0.8% each | 0.085% / 0.367% (VSS) | passes |
-| power at full load (sign-off), partition / top | none | 27.076 mW / 149.3 mW | |
-| idle standard-cell power | <= 15% of full load | 11.1% (14.898 of 134.400 mW) | passes |
-| one channel busy, standard-cell power | <= 40% of full load | 35.4% (47.620 mW) | passes |
-| block power at full load (power check, typical) | none | 148.822 mW\*: standard cells 134.188 mW, macros 14.634 mW\*; top's own cells 40.934 mW, four partitions 107.887 mW\* | |
-
-Release 1.1 stays the last signed-off release, and its power and IR
-figures in the targets below are at the earlier, lighter workload. The
-pending rows give each miss's cause. The full-load goals have been missed by
-three different attempts, and a release run applies the release bars,
-under which nothing may be open, so a release of main will not be signed
-off at the top while they stay open.
+- the functional ECO of the register file's apply request (`eco/`,
+  `eco.mk`, `flow/scripts/eco_function.tcl`): a `CTRL` write with `APPLY`
+  on the load edge of a pending apply is no longer lost. `make eco` makes
+  it on a released top's routed database, and `make signoff` builds it as a
+  third level, `mcdp_top_eco`, signs it off with
+  `signoff/mcdp_top_eco.toml` and runs the own checks on its netlist.
+  On release 1.2's top (run T29, `runs/t29_eco_function.rst`) it added 9
+  cells (the scan flop `apply_request_last`, 6 gates and 2 delay cells),
+  removed 5, moved none, left setup and hold as they were (+0.094 ns,
+  +0.050 ns fast) and kept the partitions as released.
+  Its sign-off run passed `frozen`, `equiv`, `rtl`, LVS, `slack`, the
+  bench and mutants; `antenna` fails on T28's own violation, and the
+  `nets_rerouted` goal reads 27 against 26 (both pending); its DRC had not
+  finished when T29 was recorded. Every own check passed on the ECO's
+  netlist, and the released netlist failed the load-edge case, as it must.
+- the timing repair stage stops when an antenna violation remains after
+  its rounds, so a clean build of main now stops there, at the top, until
+  the repair places its diodes where the hold buffer is;
+- run records R18, T28 and T29.
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -96,32 +99,41 @@ Since release 1.0:
 
 ## Targets
 
+Release 1.2's run (R18 and T28, `runs/r18_t28_release.rst`) gave these
+figures. The top failed sign-off in that run (antenna and the full-load
+goals), so its figures describe a layout that is not signed off.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.390 ns; top +0.307 ns | release run R16 and T25 (`1f67b96`) |
-| hold, slow and fast corners | >= 0 ns | partition +0.050 ns (fast); top +0.048 ns (fast) | release run R16 and T25 (`1f67b96`) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.282 ns (slow), hold +0.048 ns (fast), in `func`, `mbist` and `shift` | `make checks` in the release run (T25 with R16) |
-| clock skew at port registers | <= 0.5 ns | partition 0.358 ns (slow); top 0.345 ns on `clk` and 0.295 ns on `cfg_clk` (slow) | release run R16 and T25 (`1f67b96`) |
-| clock slew at typical | <= 150 ps | partition 106.5 ps; top 108.8 ps | release run R16 and T25 (`1f67b96`) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | release run R16 and T25 (`1f67b96`) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release run R16 and T25 (`1f67b96`) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release run R16 and T25 (`1f67b96`) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release run R16 and T25 (`1f67b96`) |
-| idle standard-cell power | <= 15% of full load | 13.4% (14.798 of 110.650 mW) | `make checks` in the release run (T25 with R16) |
-| one channel busy | <= 40% of full load | 39.5% (43.740 mW) | `make checks` in the release run (T25 with R16) |
-| power at full load (typical, activity of the netlist simulation) | none | block 117.641 mW\*: standard cells 110.296 mW (clock 62.554, sequential 32.249, combinational 15.496, leakage 0.050\*), macros 7.346 mW\*; top's own cells 34.097 mW, four partitions 83.549 mW\*; 508 W and R beats per 1,000 cycles | `make checks` in the release run (T25 with R16) |
-| power with one channel busy | none | block 45.186 mW\*: standard cells 43.724 mW (clock 28.105, sequential 11.233, combinational 4.388), macros 1.461 mW\*; top's own cells 19.299 mW, four partitions 25.888 mW\* | `make checks` in the release run (T25 with R16) |
-| power at idle | none | block 14.833 mW\*: standard cells 14.831 mW (clock 12.955, sequential 1.796, combinational 0.080), macros 0.002 mW\*; top's own cells 10.080 mW, four partitions 4.754 mW\* | `make checks` in the release run (T25 with R16) |
-| flops behind clock gates | >= 90% | 98.8% (24,840 of 25,129) | `make checks` in the release run (T25 with R16) |
-| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,908 cycles, 142,944 BIST accesses (the SRAM model shows stuck bits only where its array is replaced; no transition, coupling or decoder faults) | `make checks` in the release run (T25 with R16) |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T25 with R16) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.079% (0.95 mV), top 0.706% (8.48 mV), on VDD; sum 0.786% | release run R16 and T25 (`1f67b96`); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels (top DRC 3,748 s) | release run R16 and T25 (`1f67b96`) |
-| partition utilization | 52% | 52.0% (cells and macros over the core, routed) | `check-floorplan-final` in the release run |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release run R16 and T25 (`1f67b96`) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release run R16 and T25 (`1f67b96`) |
-| partition cells | about 16,500 | 17,882 logic cells and 4,352 flops in synthesis, 25,423 placed with scan, tree and repair | release run R16 and T25 (`1f67b96`) |
-| sign-off power (signoff's workload) | none | partition 17.818 mW, top 100.86 mW | release run R16 and T25 (`1f67b96`) |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.218 ns; top +0.094 ns | release run R18 and T28 (`d4b77db`) |
+| hold, slow and fast corners | >= 0 ns | partition +0.052 ns (fast); top +0.050 ns (fast) | release run R18 and T28 (`d4b77db`) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.069 ns (slow), hold +0.050 ns (fast), in `func`, `mbist` and `shift` | `make checks` in the release run (T28 with R18) |
+| clock skew at port registers | <= 0.5 ns | partition 0.384 ns; top 0.445 ns on `clk` and 0.449 ns on `cfg_clk` (slow) | release run R18 and T28 (`d4b77db`) |
+| clock slew at typical | <= 150 ps | partition 98.0 ps; top 121.8 ps | release run R18 and T28 (`d4b77db`) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | release run R18 and T28 (`d4b77db`) |
+| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 93.2%: missed, `signoff/pending` | bench run `workload`, release run R18 and T28 (`d4b77db`) |
+| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 827: missed, `signoff/pending` | bench run `workload`, release run R18 and T28 (`d4b77db`) |
+| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, release run R18 and T28 (`d4b77db`) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release run R18 and T28 (`d4b77db`) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release run R18 and T28 (`d4b77db`) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release run R18 and T28 (`d4b77db`) |
+| idle standard-cell power | <= 15% of full load | 11.0% (14.798 of 134.400 mW) | `make checks` in the release run (T28 with R18) |
+| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` in the release run (T28 with R18) |
+| power at full load (typical, activity of the netlist simulation) | none | block 148.579 mW\*: standard cells 133.946 mW (clock 66.661, sequential 43.080, combinational 24.204, leakage 0.051\*), macros 14.634 mW\*; top's own cells 40.689 mW, four partitions 107.890 mW\*; 827 W and R beats per 1,000 cycles | `make checks` in the release run (T28 with R18) |
+| power with one channel busy | none | block 51.290 mW\*: standard cells 47.408 mW (clock 27.606, sequential 13.132, combinational 6.674), macros 3.882 mW\*; top's own cells 20.098 mW, four partitions 31.195 mW\* | `make checks` in the release run (T28 with R18) |
+| power at idle | none | block 14.798 mW\*: standard cells 14.796 mW (clock 12.939, sequential 1.792, combinational 0.065), macros 0.002 mW\*; top's own cells 9.913 mW, four partitions 4.885 mW\* | `make checks` in the release run (T28 with R18) |
+| flops behind clock gates | >= 90% | 98.9% (24,892 of 25,181) | `make checks` in the release run (T28 with R18) |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,920 cycles, 142,944 BIST accesses (the SRAM model shows stuck bits only where its array is replaced; no transition, coupling or decoder faults) | `make checks` in the release run (T28 with R18) |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T28 with R18) |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.085% (1.03 mV, VDD), top 0.372% (4.46 mV, VSS; VDD 0.301%); sum 0.457% | release run R18 and T28 (`d4b77db`); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels (the top's release DRC 674 s) | release run R18 and T28 (`d4b77db`) |
+| antenna rules | none broken | partition clean; top: 1 net, `axi_wstrb[5]` on Metal2 at `hold27118/A`, ratio 234.05 against 200 (`signoff/pending`) | release run R18 and T28 (`d4b77db`) |
+| partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` in the release run |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release run R18 and T28 (`d4b77db`) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release run R18 and T28 (`d4b77db`) |
+| partition cells | about 16,500 | 19,953 cells in synthesis (sign-off's `synth_cells`; the top 24,501) | release run R18 and T28 (`d4b77db`) |
+| sign-off power (signoff's workload, full-load window) | none | partition 27.076 mW, top 149.01 mW | release run R18 and T28 (`d4b77db`) |
+| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 93.3% (90%) | release run R18 and T28 (`d4b77db`) |
 
 Figures marked \* include the 16 SRAM macros, whose power comes from their
 Liberty views at the typical corner alone, and are estimates. The three
@@ -145,7 +157,10 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make chan-views` | the partition's abstract and its timing view at each corner |
 | `make ci-place` | the partition through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
-| `make signoff` | both levels to GDS from an empty `build/`, the ECO included, `signoff run --record` on each level, then `make checks checks-cases`; every step runs and the target fails at the end if one failed |
+| `make signoff` | both levels to GDS from an empty `build/`, the ECO rounds included, then the functional ECO of `eco/` on the routed top (`mcdp_top_eco`), `signoff run --record` on each of the three levels, and `make checks checks-cases` on the released levels and `make eco-checks eco-checks-case` on the ECO's; every step runs and the target fails at the end if one failed |
+| `make eco`, `make eco-signoff` | the functional ECO on the routed top of `ECO_START_BUILD` (default `build/`) from the commit `ECO_SOURCE` (default `HEAD`): the patched copy's synthesis, the compare of its registers with the released synthesis, the ECO stage, fill, GDS, final timing and a picture of the changed region under `build/mcdp_top_eco/`; then its sign-off |
+| `make eco-bench`, `make eco-bench-case` | sign-off's bench on the patched RTL, and the unpatched RTL under the patched bench failing run `registers` alone |
+| `make eco-checks`, `make eco-checks-case` | the own checks on the ECO's netlist with the patched bench, and the released netlist failing the bench's load-edge case |
 | `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
 | `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
@@ -223,6 +238,15 @@ Done:
   picosecond, and the tolerance is now 0.005 ns (one SDC a mode had missed
   0.02 ns on 4 of the top's 18);
 
+- full load at line rate in long phases, one channel busy, and sign-off's
+  power and IR on the full-load window at both levels (R17, T26, T27), the
+  top's timing closed on it by a last repair with the clock tree frozen
+  (T27), and release 1.2's release run (R18 and T28: the partition signed
+  off, the top not);
+- the functional ECO of the register file's apply request as a stage on a
+  released routed top, with its own sign-off level and checks (T29 on
+  release 1.2's top);
+
 Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
@@ -240,9 +264,12 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   -0.080 ns of hold. A last repair with the tree frozen closes the top
   (T27), but the rounds that change the tree still time their clock wires
   by estimate;
-- two of the top's margins are thin in T27: clock slew 149.46 ps at the
-  typical corner against 150 ps, and the port skew of `clk` 0.483 ns at the
-  slow corner against 0.5 ns;
+- the top's margins move between builds of one commit: T27, an incremental
+  build of `d4b77db`'s flow, read clock slew 149.46 ps (limit 150) and
+  `clk` port skew 0.483 ns (limit 0.5); release 1.2's clean build reads
+  121.8 ps and 0.445 ns, with setup +0.094 ns against T27's +0.150 ns. The
+  stage stamps leave the thread count out, so a stage made at another count
+  is kept;
 - the request port's and the formatter's new pass limits are seen by
   `ordering` only when removed, not when raised, and no run holds `rready`
   or `bready` low (test plan, Not covered); the source comments of
@@ -253,8 +280,15 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
   to both levels and is not made.
 - A `CTRL` write with `APPLY` on the exact `cfg_clk` edge where a pending
-  apply loads is lost (interface specification, Where requests meet). Until
-  the register file is changed, software waits for `CTRL[1]` to read 0.
+  apply loads is lost in releases 1.1 and 1.2 (interface specification,
+  Registers, DRAM commands and MBIST). The functional ECO on main keeps it
+  pending; until a release carries the ECO, software waits for `CTRL[1]`
+  to read 0. The bench's load-edge case checks neither that `CTRL[1]`
+  reads 1 until the carrying load nor that no extra load follows (test
+  plan).
+- The ECO's router moves released nets aside to reach the new pins, which
+  the ECO's `nets_rerouted` goal does not allow for: 27 against 26 on
+  release 1.2's top (T29, one released net moved; `signoff/pending`).
 - `make -n signoff` does not only print: its recipe is one shell block that
   calls `$(MAKE)`, so make runs the whole block, sign-off runs included.
 
@@ -263,4 +297,6 @@ run of release 1.1 is `runs/r16_t25_release.rst`, that of release 1.0
 `runs/r11_t19_release.rst`, and the runs between them are in
 `runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`. The
 first whole run at full load in long phases is `runs/r17_t26_full_load.rst`,
-and the run that closed the top's timing on it `runs/r17_t27_timing_eco.rst`.
+the run that closed the top's timing on it `runs/r17_t27_timing_eco.rst`,
+the release run of release 1.2 `runs/r18_t28_release.rst`, and the
+functional ECO on release 1.2's top `runs/t29_eco_function.rst`.
