@@ -599,7 +599,7 @@ level and is written by ``signoff run --record``.
    * - T29
      - ``mcdp_top_eco``: the functional ECO of ``eco/`` on T28's routed top, R18's partitions as released
      - ``72b2f8b`` (RTL of ``d4b77db`` with ``eco/``)
-     - GDS, whole sign-off run of ``mcdp_top_eco`` with ``--record``: frozen, equiv, rtl, LVS, slack, bench and mutants pass; antenna fails on T28's violation and ``nets_rerouted`` reads 27 against 26; DRC not finished; every own check on its netlist passed
+     - GDS, whole sign-off run of ``mcdp_top_eco`` with ``--record``: frozen, equiv, rtl, LVS, slack, bench and mutants pass; antenna fails on T28's violation and ``nets_rerouted`` reads 27 against 26; DRC clean (3,868 s); SIGNOFF FAIL on those two and the full-load goals, all pending on main; every own check on its netlist passed
      - +0.094 (flow)
      - 0
      - +0.050 (flow, fast)

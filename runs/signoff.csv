@@ -49,3 +49,29 @@ mcdp_top,setup_slack_ns,0.150438
 mcdp_top,synth_cells,24501
 mcdp_top,timed_endpoints,53550
 mcdp_top,wire_length_um,4.89777e+06
+mcdp_top_eco,bench_full_load_beats_per_kcycle,827
+mcdp_top_eco,bench_full_load_from_ns,70564
+mcdp_top_eco,bench_full_load_occupancy_pct,93.2
+mcdp_top_eco,bench_full_load_to_ns,101764
+mcdp_top_eco,bench_mixed_beats_per_kcycle,661
+mcdp_top_eco,bench_one_channel_beats_per_kcycle,215
+mcdp_top_eco,bench_one_channel_from_ns,70564
+mcdp_top_eco,bench_one_channel_occupancy_pct,96.9
+mcdp_top_eco,bench_one_channel_to_ns,101764
+mcdp_top_eco,bench_read_latency_cycles,11
+mcdp_top_eco,bench_read_stream_beats_per_kcycle,984
+mcdp_top_eco,bench_stream_beats_per_kcycle,979
+mcdp_top_eco,cell_area_um2,990419
+mcdp_top_eco,core_area_um2,9.00588e+06
+mcdp_top_eco,die_area_um2,9.16987e+06
+mcdp_top_eco,die_aspect,3
+mcdp_top_eco,excepted_endpoints,204
+mcdp_top_eco,exceptions,8
+mcdp_top_eco,hold_slack_ns,0.050117
+mcdp_top_eco,multicycles,3
+mcdp_top_eco,period_ns,7.5
+mcdp_top_eco,power_mw,149.008
+mcdp_top_eco,setup_slack_ns,0.09378
+mcdp_top_eco,synth_cells,24579
+mcdp_top_eco,timed_endpoints,53559
+mcdp_top_eco,wire_length_um,4.89713e+06

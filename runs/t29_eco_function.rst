@@ -93,7 +93,7 @@ three removed gates and the two removed hold buffers), and no listed name
 that matched no change. ``equiv`` compared the ECO's netlist with the
 patched RTL's synthesis. ``antenna`` fails on T28's own violation,
 ``axi_wstrb[5]`` at ``hold27118/A``, which the ECO leaves as it was
-(``signoff/pending``). Every other check that had finished passed (design,
+(``signoff/pending``). Every other check passed (design,
 size, structure, crossings, placement, grid, parasitics, electrical,
 corners, coverage, routing, macros, power, exceptions, clocks, constrained,
 sdc, ir, gatesim). The goals: ``cells_added`` 9 (at most 9) and
@@ -102,12 +102,18 @@ frozen check wrote (13 nets changed, 9 new, 5 gone) against 26, since the
 router moved one released net, ``_06806_``, aside (``signoff/pending``);
 the full-load goals stay open as at the top.
 
-``drc`` (the full deck, since this run records rather than applies the
-release bars) had not finished when this record was written, after 58
-minutes; the run's verdict, its ``goals`` and ``record`` checks and its
-``runs/signoff.csv`` rows therefore are not in this commit, and the ECO
-level has no recorded figures yet. T28's release DRC of the same layout
-less the ECO's cells was clean.
+``drc`` ran the full deck (this run records rather than applying the
+release bars) and passed: ``PASS  drc  3 of 3 items passed, 3868 s``. The
+run ended::
+
+    SIGNOFF FAIL mcdp_top_eco (not signed off): 28 passed; failed: antenna, goals; not applicable: lock, rebuilt, faults, record
+
+``goals`` failed on ``nets_rerouted`` (27, at most 26) and the two full-load
+goals. The clone's ``signoff/pending`` had the full-load rows of the ECO
+level but not yet its antenna and ``nets_rerouted`` rows, which were added
+after the run; with them, every check that failed is on the pending list.
+``--record`` wrote the level's 26 figures into ``runs/signoff.csv``, which
+this commit carries.
 
 The project's own checks on the ECO's netlist, with the patched bench
 (``make eco-checks``), all passed::
@@ -132,6 +138,6 @@ patched bench fails ``registers`` at the load edge, as it must::
         write on edge L: CTRL reads REF_EN 1 and no apply pending, ...
     the released netlist failed the bench's load-edge case, as it must
 
-The IR sum of the ECO level (``make eco-check-ir-sum``) reads the ECO's
-sign-off report, which the unfinished run had not written, so it was not
-run.
+The IR sum of the ECO level (``make eco-check-ir-sum``), on the ECO's
+sign-off report and R18's: ``PASS ir_sum: 0.457% of the supply, at most
+1.6%``.

@@ -50,8 +50,8 @@ release yet:
   +0.050 ns fast) and kept the partitions as released.
   Its sign-off run passed `frozen`, `equiv`, `rtl`, LVS, `slack`, the
   bench and mutants; `antenna` fails on T28's own violation, and the
-  `nets_rerouted` goal reads 27 against 26 (both pending); its DRC had not
-  finished when T29 was recorded. Every own check passed on the ECO's
+  `nets_rerouted` goal reads 27 against 26, and the full-load goals stay
+  open as at the top (all pending); DRC is clean. Every own check passed on the ECO's
   netlist, and the released netlist failed the load-edge case, as it must.
 - the timing repair stage stops when an antenna violation remains after
   its rounds, so a clean build of main now stops there, at the top, until
