@@ -35,12 +35,14 @@ designs:
 	python3 scripts/gen_designs.py
 
 # Views of both levels for chip integration, from the final databases that
-# make signoff builds, under HANDOFF_ROOT. Every view is read back, and the
+# make signoff builds, under HANDOFF_ROOT: the partition's, and the top's
+# from the functional ECO's database (TOP_SOURCE, scripts/handoff.mk). Every view is read back, and the
 # target fails at the end if a view can't be written or read, if a readback
 # differs from the other views or sign-off's slack, or if a bad case passes.
 HANDOFF_ROOT ?= $(BUILD_ROOT)/handoff
+TOP_SOURCE ?= mcdp_top_eco
 HANDOFF = $(MAKE) --no-print-directory -f scripts/handoff.mk -j $(JOBS) BUILD_ROOT=$(BUILD_ROOT) \
-	HANDOFF_ROOT=$(HANDOFF_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS)
+	HANDOFF_ROOT=$(HANDOFF_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) TOP_SOURCE=$(TOP_SOURCE)
 
 handoff:
 	$(HANDOFF) LEVEL=mcdp_chan views
@@ -48,7 +50,7 @@ handoff:
 	@status=0; \
 	$(HANDOFF) LEVEL=mcdp_chan readback || status=1; \
 	$(HANDOFF) LEVEL=mcdp_top readback || status=1; \
-	python3 scripts/handoff_manifest.py write $(HANDOFF_ROOT) $(BUILD_ROOT) $(SIGNOFF_REPORTS) mcdp_chan mcdp_top || status=1; \
+	python3 scripts/handoff_manifest.py write $(HANDOFF_ROOT) $(BUILD_ROOT) $(SIGNOFF_REPORTS) mcdp_chan mcdp_top=$(TOP_SOURCE) || status=1; \
 	python3 scripts/handoff_manifest.py verify $(HANDOFF_ROOT) || status=1; \
 	$(HANDOFF) LEVEL=mcdp_chan cases || status=1; \
 	exit $$status

@@ -605,7 +605,12 @@ The SoC takes its views from ``make handoff``, which collects each level
 under ``build/handoff/<level>/``: the GDS, the LEF abstract, Liberty views at
 the slow, typical and fast corners, the netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode (``func``, ``mbist``,
-``shift``) at each corner and a manifest of them all.
+``shift``) at each corner and a manifest of them all. The top's views come
+from the database of the functional ECO (``build/mcdp_top_eco/``), which
+``make signoff`` makes on the routed top and signs off as the level
+``mcdp_top_eco``. They keep the name ``mcdp_top``, and the readback compares
+their slack with that level's sign-off report. ``TOP_SOURCE=mcdp_top`` takes
+the views from the released top without the ECO.
 
 The partition's Liberty views carry the SDC's on-chip variation derates
 (0.95 early, 1.05 late) in their setup, hold, recovery and removal arcs.
@@ -737,7 +742,8 @@ The SoC places ``mcdp_top`` as one hard block, and its GDS already holds
 the four partitions. ``make handoff`` collects the views of both levels from
 the final databases into ``build/handoff/mcdp_top/`` and
 ``build/handoff/mcdp_chan/``, with ``manifest.json`` beside them, which gives
-the size and SHA-256 of every file and the run and commit they come from.
+the size and SHA-256 of every file and the run and commit they come from,
+and for each level the sign-off level and database that gave its views.
 Integration needs the top's views. The partition's are there for timing the
 top from the partitions' own netlists and parasitics. The target reads what
 ``make signoff`` built and never runs the flow, so it stops at once when a

@@ -10,7 +10,13 @@ PYTHON_EXE ?= python3
 
 include flow/common.mk
 
-FINAL = $(BUILD_ROOT)/$(LEVEL)
+# The top's views come from the functional ECO's database, which make
+# signoff builds on the released top and signs off as the level
+# mcdp_top_eco; the views keep the top's name. TOP_SOURCE=mcdp_top takes
+# them from the released top instead.
+TOP_SOURCE ?= mcdp_top_eco
+SOURCE = $(if $(filter mcdp_top,$(LEVEL)),$(TOP_SOURCE),$(LEVEL))
+FINAL = $(BUILD_ROOT)/$(SOURCE)
 OUT = $(HANDOFF_ROOT)/$(LEVEL)
 READBACK = $(HANDOFF_ROOT)/readback/$(LEVEL)
 STAGE = $(HANDOFF_ROOT)/stage/$(LEVEL)
@@ -164,7 +170,7 @@ $(READBACK)/timing_%.txt: $(NETLIST) $(SPEFS) $(SDCS) $(PARTITION_LIBS) scripts/
 SLACK_TOLERANCE = 0.005
 
 $(READBACK)/verdict.txt: $(READBACK_FILES) scripts/handoff_verdict.py FORCE
-	@python3 scripts/handoff_verdict.py $(LEVEL) $(SIGNOFF_REPORTS)/$(LEVEL)/report.json $(FINAL)/6_final.odb $(SLACK_TOLERANCE) \
+	@python3 scripts/handoff_verdict.py $(LEVEL) $(SIGNOFF_REPORTS)/$(SOURCE)/report.json $(FINAL)/6_final.odb $(SLACK_TOLERANCE) \
 		$(READBACK_FILES) > $@ 2>&1 || true
 
 readback: $(READBACK)/verdict.txt

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Write or verify the manifest of the views handed to chip integration.
 
-python3 scripts/handoff_manifest.py write HANDOFF_ROOT BUILD_ROOT SIGNOFF_REPORTS LEVEL...
+python3 scripts/handoff_manifest.py write HANDOFF_ROOT BUILD_ROOT SIGNOFF_REPORTS LEVEL[=SOURCE]...
 python3 scripts/handoff_manifest.py verify HANDOFF_ROOT [MANIFEST]
+
+LEVEL=SOURCE names the sign-off level and build folder whose database gave
+a level's views (mcdp_top=mcdp_top_eco: the top's views from the ECO).
 """
 import hashlib
 import json
@@ -47,7 +50,9 @@ def run_sources(build):
     return {"checked": len(recorded), "differ": differ}
 
 
-def write(root, build_root, reports, levels):
+def write(root, build_root, reports, pairs):
+    levels = [pair.split("=")[0] for pair in pairs]
+    source_of = {pair.split("=")[0]: pair.split("=")[-1] for pair in pairs}
     files = []
     for level in levels:
         for name in sorted(os.listdir(os.path.join(root, level))):
@@ -59,14 +64,16 @@ def write(root, build_root, reports, levels):
         verdict = os.path.join(root, "readback", level, "verdict.txt")
         lines = open(verdict).read().splitlines() if os.path.exists(verdict) else []
         readback[level] = next((line.split()[0] for line in lines if line.endswith(f"handoff {level}")), "not run")
-        report = os.path.join(reports, level, "report.json")
+        source = source_of[level]
+        report = os.path.join(reports, source, "report.json")
         try:
-            signoff[level] = {"report": report, "verdict": json.load(open(report)).get("verdict"), "sha256": sha256(report)}
+            signoff[level] = {"level": source, "report": report, "verdict": json.load(open(report)).get("verdict"),
+                              "sha256": sha256(report)}
         except (OSError, ValueError):
-            signoff[level] = {"report": report, "verdict": None}
-        database = os.path.join(build_root, level, "6_final.odb")
-        databases[level] = {"file": database, "sha256": sha256(database)}
-        sources[level] = run_sources(os.path.join(build_root, level))
+            signoff[level] = {"level": source, "report": report, "verdict": None}
+        database = os.path.join(build_root, source, "6_final.odb")
+        databases[level] = {"level": source, "file": database, "sha256": sha256(database)}
+        sources[level] = run_sources(os.path.join(build_root, source))
 
     manifest = {
         "run": os.path.basename(os.path.normpath(os.path.abspath(build_root))),

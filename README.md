@@ -163,7 +163,7 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make eco-checks`, `make eco-checks-case` | the own checks on the ECO's netlist with the patched bench, and the released netlist failing the bench's load-edge case |
 | `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
-| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
+| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built: the partition's, and for the top the functional ECO's (`mcdp_top_eco`; `TOP_SOURCE=mcdp_top` takes the released top's) |
 | `make model` | the Murphi models of the channel, outside CI |
 | `make picture` | the routed top's floorplan (partitions, SRAM macros, the top's cells by density, pins by interface) as `build/mcdp_top/reports/6_final_floorplan.png`, from `scripts/floorplan_picture.py`; the README's picture is one such file |
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
