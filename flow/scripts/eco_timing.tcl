@@ -143,6 +143,83 @@ while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   incr round
 }
 global_connect
+
+# The rounds place each diode where the global route put the violation,
+# which can be far from the gate that the detailed route left exposed. In
+# run T28 the second ECO round had moved hold27118 on the port net
+# axi_wstrb[5], and the rounds put ten diodes 80 to 95 um north of it, off
+# the Metal2 wire from the port pin. A violation that the rounds leave gets
+# a diode legalised beside each exposed gate pin, and its net is routed
+# again.
+proc violated_pins {file} {
+  set pins {}
+  set net ""
+  set pin ""
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $pins} {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $handle
+  return $pins
+}
+
+check_antennas -report_file $reports/eco_timing_antennas.txt
+set exposed [violated_pins $reports/eco_timing_antennas.txt]
+if {[ant::antenna_violation_count] > 0 && [llength $exposed] == 0} {
+  error "[ant::antenna_violation_count] antenna violations, but no violated pin could be read from $reports/eco_timing_antennas.txt"
+}
+set side_diodes {}
+if {[llength $exposed] > 0} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set diode_nets {}
+  foreach entry $exposed {
+    lassign $entry net_name pin_name
+    set iterm [$block findITerm $pin_name]
+    set net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin_name on $net_name, which the database does not hold"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_timing_diode_[llength $side_diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend side_diodes $diode
+    lappend diode_nets $net
+    puts "timing ECO: diode [$diode getName] beside $pin_name on $net_name"
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $diode_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_timing_diodes.rpt
+  detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  global_connect
+  foreach diode $side_diodes {
+    lassign [$diode getLocation] x y
+    puts "timing ECO: [$diode getName] legalised at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  check_antennas -report_file $reports/eco_timing_antennas.txt
+}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     $net setDoNotTouch 0
@@ -157,7 +234,7 @@ if {[file exists $reports/eco_timing_drc.rpt]} {
 }
 stage_summary 5_5_eco "timing repair with the clock tree frozen (changed nets estimated)" \
   [list "nets rerouted" [llength $touched] "clock nets rerouted" $clock_nets "router violations" $markers \
-    "antenna violations" [ant::antenna_violation_count]]
+    "diodes beside exposed pins" [llength $side_diodes] "antenna violations" [ant::antenna_violation_count]]
 
 save_stage 5_5_eco
 if {$markers > 0} {
@@ -166,9 +243,6 @@ if {$markers > 0} {
 if {$clock_nets > 0} {
   error "the timing repair rerouted $clock_nets clock nets"
 }
-# Release 1.2's build (run T28) left one antenna violation after all
-# rounds: the port net axi_wstrb[5] reaches a new hold buffer 90 um south of
-# where the rounds put their diodes, and sign-off's antenna check failed.
 if {[ant::antenna_violation_count] > 0} {
-  error "[ant::antenna_violation_count] antenna violations remain after the timing repair"
+  error "[ant::antenna_violation_count] antenna violations remain after the timing repair, see $reports/eco_timing_antennas.txt"
 }
