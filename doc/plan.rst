@@ -1009,6 +1009,26 @@ as the RTL bench. Reaching the goal needs reads that pass queued writes
 inside the channel, or a read generator that serves each channel on its own, and either
 is a larger change than this release takes.
 
+A later probe on the RTL bench of ``36a14a1``, in a scratch copy outside the
+repository, traced channel 0 over the window: 3,881 busy cycles, 48
+turnarounds costing 107 idle cycles, and 172 other idle cycles, about 84 of
+them refresh and the rest bank conflicts. Three things add up at each
+change from reads to writes. When the last AR of a phase is accepted the
+top still holds three bursts, 12 reads a channel. The request port turns to
+writes as soon as its read register is empty for a cycle, while the shared
+generator serves another channel, and ten partial writes then pass a
+waiting read. The ninth partial write finds all eight merge entries busy,
+so the intake stops for about 54 cycles until a merged write frees one.
+A read generator for each channel does not help, since every channel
+takes one request in four cycles and the four carry the same traffic in
+step. Of the changes tried there, only 16 merge entries a channel came
+close: 94.3% and 850 beats, with all 12 runs passing, but for about 10,300
+more cells and 2,060 more flops a channel (Yosys, generic cells). Reads
+passing the queued write at the formatter's head, with eight or 16
+entries, gave 91.9% to 94.5%, and one setting that printed 95.4% (3,967
+cycles, 95.36%) failed ``ordering``. Reaching the goal needs a scheduler
+that looks deeper into the channel's queues and knows the banks.
+
 The fixed mix of short bursts (the second part of ``workload``), in which
 reads and writes alternate one for one in bursts of one to four beats,
 kept each data bus busy only about 53% of the time (2,115 to 2,172 of
