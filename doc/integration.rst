@@ -579,7 +579,12 @@ rule in the GDS while ``check_antennas`` passes. The top therefore places an
 ``sg13g2_antennanp`` beside every partition input and beside every gate that
 a partition output drives, before global routing. The repair of both levels
 then adds diodes and jumpers as global routing shows them, and again after
-detailed routing, until ``check_antennas`` is clean.
+detailed routing, until ``check_antennas`` is clean. Those rounds place a
+diode where the global route put the violation, which can lie far from
+the gate that the detailed route left exposed when the rows round it are
+full. The top's last repair (``5_5_eco``) therefore ends by placing a
+diode at each pin that is still exposed, legalising it with every other
+cell locked, and routing that net again (run T30).
 
 Timing is judged on extracted parasitics as sign-off extracts them: IHP's
 nominal OpenRCX rules, the via resistances of the technology LEF, and

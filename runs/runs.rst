@@ -607,3 +607,25 @@ level and is written by ``signoff run --record``.
      - 0 router, 1 antenna violation (T28's)
      - 990,419
      - T29
+   * - T30
+     - ``mcdp_top`` of main from scratch, on R18's partition (its build folder copied)
+     - ``132a95f``
+     - GDS, sign-off run with ``--release``: every check passed but the full-load goals (pending) and an unused antenna pending row; the own checks not run
+     - +0.094 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, DRC clean (release deck), no antenna violation
+     - 990,341
+     - T30 and T31
+   * - T31
+     - ``mcdp_top_eco``: the functional ECO of ``eco/`` on T30's routed top
+     - ``132a95f``
+     - GDS, sign-off run with ``--release``: frozen, equiv, rtl, LVS, DRC, slack, bench and mutants pass; the goals fail on ``nets_rerouted`` 27 against 26 and the full-load goals (pending), the antenna check on an unused pending row; the own checks not run
+     - +0.094 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, DRC clean (release deck), no antenna violation
+     - 990,425
+     - T30 and T31
