@@ -297,7 +297,10 @@ from the ``cfg_clk`` edge after the load edge.
      - ``registers`` with the ECO's bench patch (apply race: ``CTRL``
        with ``APPLY`` and ``REF_EN`` 1 taken one edge before the load
        edge, on it and one edge after it, then a ``REF`` on every channel
-       within 1,200 cycles). It passes on the patched RTL (``make
+       within 1,200 cycles, whose first ``REF`` dates the load that set
+       ``REF_EN`` between the last read of ``CTRL[1]`` at 1 and the first
+       at 0, and a ``REFRESH`` value written after it without an apply,
+       which must not change the refresh interval). It passes on the patched RTL (``make
        eco-bench``) and on the ECO's netlists (``make eco-checks``, check
        ``bench_registers``), and fails at the load edge on the released
        RTL (``make eco-bench-case``) and netlists (``make

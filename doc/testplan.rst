@@ -459,18 +459,36 @@ checks them. They could each be reached from the ports.
        apply race to ``registers``: an MRS held behind a refresh keeps an
        apply pending, a calibration pass finds the load edge from the MRS
        on the DFI, and a ``CTRL`` write with ``APPLY`` and ``REF_EN`` 1 is
-       taken one edge before the load edge, on it and one edge after it;
-       each must end with ``CTRL[1]`` at 0 and a ``REF`` on every channel
-       within 1,200 cycles. The released RTL fails it on the load edge, the
-       patched RTL and the ECO's netlists pass it. Weakness: it does not
-       check that ``CTRL[1]`` reads 1 until the load that carries the
-       request, nor that no extra load follows. A design that clears
-       ``CTRL[1]`` at the first load and loads again within the 1,200
-       cycles, or one that always loads twice, would pass; only ``REF_EN``
-       going from 0 to 1 is tried. A unit bench of the register file and
-       the bridge, outside the repository and not part of any run, swept
-       one and two writes across the load edge and both resets, and found
-       neither on the patched RTL.
+       taken one edge before the load edge, on it and one edge after it,
+       with refresh off and no ``REF`` owed. ``CTRL`` is read back to back
+       from the write's B handshake on. An idle channel issues its first
+       ``REF`` exactly tREFI + 2 cycles after the load that sets
+       ``REF_EN``, so that ``REF`` dates the load on every channel. Each
+       edge must end with ``CTRL[1]`` at 0 and a ``REF`` on every channel
+       within 1,200 cycles; the first ``REF`` must come no later than tREFI
+       after the first read of ``CTRL[1]`` at 0 and no earlier than tREFI +
+       2 after the last read at 1, so ``CTRL[1]`` falls on the edge after
+       that load. A ``REFRESH`` value written without an apply once
+       ``CTRL[1]`` reads 0 must leave the second refresh interval at the
+       applied tREFI. The released RTL fails the case on the load edge and
+       the patched RTL passes it, as do the ECO's netlists of run T31.
+       Three copies of the patched register file, changed by hand outside
+       the repository, fail it and passed the case's earlier form: one
+       clears ``CTRL[1]`` at the first load and loads again two edges
+       later, one loads twice for every request, and one loads again 32
+       edges after every load. Weakness: the reads come every fourth
+       edge, so the edge on which ``CTRL[1]`` falls is checked only where a
+       read lands. An extra load that ``CTRL[1]`` does not show and that
+       comes before the ``REFRESH`` write is taken, five edges after the
+       first read at 0, takes the same register values as the load before
+       it and cannot be seen at the pins. A design that loads a second time
+       two edges after each load, with ``CTRL[1]`` already at 0, would pass,
+       as would one whose extra load comes after the second ``REF``. Only
+       ``REF_EN`` going from 0 to 1 is tried. A unit bench of the register
+       file and the bridge, outside the repository and not part of any
+       run, swept one and two writes across the load edge and both resets,
+       and found neither an early clear of ``CTRL[1]`` nor a load beyond
+       those the requests need on the patched RTL.
    * - a DRAM command issued exactly once per channel under traffic
      - ``cfg_reset`` compares the count between channels, and ``registers``
        counts one per channel without traffic.

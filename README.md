@@ -35,7 +35,7 @@ from a mix of short alternating bursts that keeps each data bus busy about
 defines it; release 1.2's are at full load. A chip integration that needs
 signed-off views today takes release 1.1's.
 
-**Main** is release 1.2 with three changes, none of them built into a
+**Main** is release 1.2 with these changes, none of them built into a
 release yet:
 
 - the functional ECO of the register file's apply request (`eco/`,
@@ -47,16 +47,26 @@ release yet:
   On release 1.2's top (run T29, `runs/t29_eco_function.rst`) it added 9
   cells (the scan flop `apply_request_last`, 6 gates and 2 delay cells),
   removed 5, moved none, left setup and hold as they were (+0.094 ns,
-  +0.050 ns fast) and kept the partitions as released.
-  Its sign-off run passed `frozen`, `equiv`, `rtl`, LVS, `slack`, the
-  bench and mutants; `antenna` fails on T28's own violation, and the
-  `nets_rerouted` goal reads 27 against 26, and the full-load goals stay
-  open as at the top (all pending); DRC is clean. Every own check passed on the ECO's
-  netlist, and the released netlist failed the load-edge case, as it must.
-- the timing repair stage stops when an antenna violation remains after
-  its rounds, so a clean build of main now stops there, at the top, until
-  the repair places its diodes where the hold buffer is;
-- run records R18, T28 and T29.
+  +0.050 ns fast) and kept the partitions as released. Every own check
+  passed on the ECO's netlist, and the released netlist failed the
+  load-edge case, as it must. T31 made the same ECO on main's top (T30).
+  Its sign-off with the release bars passed every check but the goals
+  that stay pending (`nets_rerouted` 27 against 26, where the router moves
+  one released net aside, and the full-load goals) and an unused pending
+  row of the antenna check, since removed.
+- `make handoff` takes the top's views from the ECO's database and
+  compares their slack with the `mcdp_top_eco` sign-off report; on release
+  1.2's build with T29 it gave `PASS handoff` at both levels;
+- the timing repair stage mends an antenna violation that its rounds leave
+  with a diode beside the exposed gate pin. A build of main's top from
+  scratch (T30, `runs/t30_t31_antenna_repair.rst`) repeated T28 up to
+  that stage, mended `axi_wstrb[5]` with one diode, and passed sign-off's
+  antenna check with the release bars; only the full-load goals fail;
+- the ECO's load-edge case also dates the load that sets `REF_EN` from the
+  first `REF` on each channel, so `CTRL[1]` must read 1 until that load
+  and no extra load may change the refresh interval (doc/testplan.rst,
+  with what it still misses);
+- run records R18, T28, T29, T30 and T31.
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -127,7 +137,7 @@ goals), so its figures describe a layout that is not signed off.
 | SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T28 with R18) |
 | static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.085% (1.03 mV, VDD), top 0.372% (4.46 mV, VSS; VDD 0.301%); sum 0.457% | release run R18 and T28 (`d4b77db`); `check-ir-sum` |
 | DRC and LVS | clean | clean at both levels (the top's release DRC 674 s) | release run R18 and T28 (`d4b77db`) |
-| antenna rules | none broken | partition clean; top: 1 net, `axi_wstrb[5]` on Metal2 at `hold27118/A`, ratio 234.05 against 200 (`signoff/pending`) | release run R18 and T28 (`d4b77db`) |
+| antenna rules | none broken | partition clean; top: 1 net in release 1.2, `axi_wstrb[5]` on Metal2 at `hold27118/A`, ratio 234.05 against 200; none on main's top (T30) and its ECO (T31) | release run R18 and T28 (`d4b77db`); T30 and T31 (`132a95f`) |
 | partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` in the release run |
 | partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release run R18 and T28 (`d4b77db`) |
 | top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release run R18 and T28 (`d4b77db`) |
