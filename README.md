@@ -60,8 +60,10 @@ release yet:
 - the timing repair stage mends an antenna violation that its rounds leave
   with a diode beside the exposed gate pin. A build of main's top from
   scratch (T30, `runs/t30_t31_antenna_repair.rst`) repeated T28 up to
-  that stage, mended `axi_wstrb[5]` with one diode, and passed sign-off's
-  antenna check with the release bars; only the full-load goals fail;
+  that stage and mended `axi_wstrb[5]` with one diode. Its sign-off with
+  the release bars found no antenna violation and failed only on the
+  full-load goals and on the antenna pending row that no longer applied,
+  since removed;
 - the ECO's load-edge case also dates the load that sets `REF_EN` from the
   first `REF` on each channel, so `CTRL[1]` must read 1 until that load
   and no extra load may change the refresh interval (doc/testplan.rst,
