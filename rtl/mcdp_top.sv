@@ -454,6 +454,17 @@ module mcdp_top (
     .beat_ahead(read_beat_ahead)
   );
 
+  // another AR waiting at the pins, registered here and again at each port
+  logic         ar_waiting;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ar_waiting <= 1'b0;
+    end else begin
+      ar_waiting <= axi_arvalid;
+    end
+  end
+
   // read beat to its port and the order queue
   assign read_beat_ready = order_ready && read_port_ready[read_beat_channel];
 
@@ -515,6 +526,8 @@ module mcdp_top (
     logic        write_busy;
     logic        write_coming;
     logic        read_coming;
+    logic        read_more;
+    logic        read_stream;
     logic        read_arrive;
     logic        read_push;
     logic [6:0]  read_count;
@@ -542,14 +555,20 @@ module mcdp_top (
     // and the port takes its beats through them. Reads are counted from
     // their push into the order queue to their pop, so the words from the
     // partition always find the gate open. settle gives the ready registers
-    // their first edge after reset.
+    // their first edge after reset. read_more (a read beat for any port) and
+    // read_stream (another AR at the pins) only steer the port's runs
+    // (mcdp_top_req) and open no gate.
     always_ff @(posedge clk or negedge port_rst_n[c]) begin
       if (!port_rst_n[c]) begin
         write_coming <= 1'b0;
         read_coming <= 1'b0;
+        read_more <= 1'b0;
+        read_stream <= 1'b0;
       end else begin
         write_coming <= write_beat_ahead[c];
         read_coming <= read_beat_ahead[c];
+        read_more <= |read_beat_ahead;
+        read_stream <= ar_waiting;
       end
     end
 
@@ -585,6 +604,7 @@ module mcdp_top (
         assert (!rd_valid[c] || (read_count != 7'd0));
         assert (!done_valid || (write_coming == (done_channel == 2'(c))));
         assert (read_coming == (read_beat_valid && (read_beat_channel == 2'(c))));
+        assert (read_more == read_beat_valid);
       end
     end
 
@@ -615,6 +635,8 @@ module mcdp_top (
       .rst_n(port_rst_n[c]),
       .test_mode(test_mode),
       .read_coming(read_coming),
+      .read_more(read_more),
+      .read_stream(read_stream),
       .read_valid(read_arrive),
       .read_ready(read_port_ready[c]),
       .read_burst(read_beat_burst),

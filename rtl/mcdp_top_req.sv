@@ -4,8 +4,11 @@ module mcdp_top_req (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // read beat, and a read beat waiting for this channel
+  // read beat, a read beat waiting for this channel, a read beat waiting
+  // for any channel, and another AR waiting at the pins
   input  logic        read_coming,
+  input  logic        read_more,
+  input  logic        read_stream,
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [21:0] read_burst,
@@ -52,23 +55,30 @@ module mcdp_top_req (
   // channel gets reads and writes in runs and turns its bus round once a
   // run, not at every request. A stream goes on while its next request is
   // on the way (a write's words still in the width converter, a read beat
-  // waiting in the burst generator), and the other side then waits up to
-  // WAIT_LIMIT cycles for it, one gap of a channel at line rate. Once
-  // WRITE_PASSES writes or READ_PASSES reads have gone past a waiting
-  // request of the other side, the port turns, so a long stream cannot hold
-  // the other side. Reads get the shorter bound because a partial write
-  // behind them waits again in the partition, for its merge read and behind
-  // the formatter's queue.
+  // in the burst generator for any channel), and the other side then waits
+  // up to WAIT_LIMIT cycles for it. The generator serves the channels in
+  // turn, one beat a cycle, and stops while another port's holding register
+  // is full, so a channel's next read beat at line rate can be two gaps of
+  // four cycles away. Once WRITE_PASSES writes or READ_PASSES reads have
+  // gone past a waiting request of the other side, the port turns, so a
+  // long stream cannot hold the other side. Reads get the shorter bound
+  // because a partial write behind them waits again in the partition, for
+  // its merge read and behind the formatter's queue. While no other AR
+  // waits at the pins, the reads still ahead are the last ones of a stream,
+  // at most the three bursts that the skid and the generator hold, and up to
+  // TAIL_PASSES of them go first, so that they reach the channel in the
+  // stream's run and not among the merge reads and writes that follow.
   // req_ready comes over the corridor from a partition register, so it only
   // selects the load of the output register and the pop of its source.
   localparam int WRITE_PASSES = 16;
   localparam int READ_PASSES = 4;
-  localparam int WAIT_LIMIT = 4;
+  localparam int TAIL_PASSES = 16;
+  localparam int WAIT_LIMIT = 8;
 
   logic        out_free;
   logic        run_write;
   logic [4:0]  passed;
-  logic [2:0]  waited;
+  logic [3:0]  waited;
   logic        run_valid;
   logic        run_coming;
   logic        other_valid;
@@ -83,11 +93,11 @@ module mcdp_top_req (
 
   assign out_free = !req_valid || req_ready;
   assign run_valid = run_write ? write_valid : hold_valid;
-  assign run_coming = run_write ? write_busy : read_coming;
+  assign run_coming = run_write ? write_busy : (read_coming || read_more);
   assign other_valid = run_write ? hold_valid : write_valid;
-  assign keep_run = (passed != 5'(run_write ? WRITE_PASSES : READ_PASSES));
+  assign keep_run = (passed < 5'(run_write ? WRITE_PASSES : (read_stream ? READ_PASSES : TAIL_PASSES)));
   assign send_run = run_valid && (!other_valid || keep_run);
-  assign wait_run = !run_valid && run_coming && other_valid && keep_run && (waited != 3'(WAIT_LIMIT));
+  assign wait_run = !run_valid && run_coming && other_valid && keep_run && (waited != 4'(WAIT_LIMIT));
   assign send_other = other_valid && !send_run && !wait_run;
   assign pick_write = run_write ? send_run : send_other;
   assign send_read = run_write ? send_other : send_run;
@@ -113,7 +123,7 @@ module mcdp_top_req (
       req_valid <= 1'b0;
       run_write <= 1'b0;
       passed <= 5'd0;
-      waited <= 3'd0;
+      waited <= 4'd0;
     end else begin
       hold_valid <= hold_load || (hold_valid && !(out_load && send_read));
       req_valid <= out_load || (req_valid && !req_ready);
@@ -124,9 +134,9 @@ module mcdp_top_req (
         passed <= passed + 5'd1;
       end
       if (out_load) begin
-        waited <= 3'd0;
+        waited <= 4'd0;
       end else if (out_free && wait_run) begin
-        waited <= waited + 3'd1;
+        waited <= waited + 4'd1;
       end
     end
   end

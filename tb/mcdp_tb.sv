@@ -1312,6 +1312,11 @@ module mcdp_tb;
         if (bus_cycles[c] < lowest) begin
           lowest = bus_cycles[c];
         end
+        // as in the stream runs: a channel that put refresh off inside the
+        // window would show more than its steady occupancy
+        if (commands(c, MON_REF) < 3) begin
+          fail($sformatf("%s: channel %0d issued %0d REF in the window of %0d cycles", name, c, commands(c, MON_REF), LOAD_WINDOW));
+        end
       end
     end
     note($sformatf("%s: %0d W and R beats in %0d cycles; over the whole load AW waited for AWREADY in %0d and AR for ARREADY in %0d cycles",
