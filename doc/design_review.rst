@@ -28,6 +28,12 @@ against the interface specification and the bench, with a unit bench of the
 register file and the bridge outside the repository; the row gives what
 that reading found.
 
+Finding F3 comes from the same full-load measurement, still short of its
+goals after F1's fix. Its fix is an RTL change in the request port at the
+top, which one reviewer read against the interface specification, the plan
+and the bench, with a probe of every port's waits and passes and directed
+cases on a scratch bench. The row gives what that reading found.
+
 The findings C1 to C20 come from a later reading of the revised sections on
 clocks, root gating, clock power and resets, by a reviewer given only the
 requirements and those sections. No run was made for that reading. Each
@@ -490,3 +496,44 @@ last column says plainly when nothing covers the finding, and why.
        ``bench_registers`` of ``make eco-checks``), fails at the load edge
        on the released RTL (``make eco-bench-case``) and netlists (``make
        eco-checks-case``).
+   * - F3
+     - Full load in long phases (``test=workload`` of ``2d7e94a`` and later)
+       keeps the data buses busy 93.2% of the time (827 beats per 1,000
+       cycles) against goals of 95.4% and 848. At each change from reads to
+       writes about 12 reads a channel are still in the AR skid and the
+       read generator. The request port takes an empty holding register as
+       the end of the read stream, turns to the waiting partial writes and
+       lets only four reads pass them, so the last reads reach the channel
+       among the merge reads and writes, with 48 turnarounds a channel in
+       the window instead of 28.
+     - high
+     - RTL change ``ca5aae2`` in the request port at the top (the partition
+       is unchanged): a read run waits for a beat that the generator holds
+       for any channel, up to 16 reads pass a waiting write while no other
+       AR waits at the pins, and a run waits up to eight cycles for its next
+       request. The review, with a probe of each port's waits and passes
+       and five directed cases on a scratch bench, found no deadlock, no
+       unbounded wait and no ordering fault. It found that the 16-read bound
+       holds for any read while AR is idle, so a partial write behind one
+       INCR256 waits for 16 reads at the port (64 cycles) where it waited for
+       none; that the eight-cycle wait gains full load only in write runs,
+       while in read runs it doubles a waiting write's wait per read; that a
+       read can now sit 158 cycles at a port under R and B back-pressure
+       (71 before), stalling the shared generator meanwhile; that
+       ``read_more`` counts beats that will not reach the port; that
+       ``read_more`` has the long D path of ``read_coming``; that the counter
+       widths are not tied to the limits; and that the full-load REF check
+       lets one REF put off pass. The bounds as built are stated in the
+       interface specification and the comments were corrected. A version
+       with a 16-beat test on the bursts ahead and a four-cycle wait in read
+       runs gave the same full load (96.9%, 861 beats) and 717 mixed beats on
+       the reviewer's scratch bench, but it is an RTL change that would start
+       the top's closure again, and it is not made.
+     - ``test=workload`` (96.9% and 861 beats, the top's goals, with at
+       least 3 REF a channel in the window), ``test=one_channel`` (96.9%,
+       215), ``test=ordering`` streams meet (four reads past a waiting
+       partial write while ARs keep coming) and stream beside (a write to
+       a channel beside a read stream to the next one waits out the port's
+       wait limit, not the stream; kills the mutant that stops the wait
+       counter). No run checks the 16-read bound or applies R or B
+       back-pressure (test plan, Not covered).

@@ -206,7 +206,12 @@ so requests from several IDs meet exactly as requests from one ID would.
        runs. A run goes on while its stream does, and a request of the
        other kind that waits lets at most 16 writes or 4 reads go past it,
        so neither a read nor a write waits for the end of a stream of the
-       other kind.
+       other kind. While no further AR waits at the pins, up to 16 reads go
+       past a waiting write, so the last bursts of a read stream reach the
+       channel in one run. This also holds through one long burst from a
+       master that keeps AR idle meanwhile. The port waits up to eight
+       cycles for the next request of its run, so a read can wait behind 16
+       writes with up to eight idle cycles before each.
      - ``ordering``, streams meet (a read behind 48 writes and a partial
        write inside 48 reads, on every channel at four phases)
    * - Two writes to the same bytes

@@ -990,51 +990,56 @@ derivation above. The request port keeps a direction while its stream goes
 on, and turns after 16 writes have passed a waiting read or 4 reads a waiting
 write (interface specification, Where requests meet). The lower bound for
 reads holds a partial write inside a read stream short of the stream's end,
-because it waits again in the formatter.
+because it waits again in the formatter. The port's later change for the
+last reads of a stream follows below.
 
-On the RTL bench of ``2d7e94a`` one channel busy reaches 96.9% and 215
-beats, within its goals. Full load reaches 93.2% and 827 beats, short of its
-goals by 2.2 points and 21 beats, and both stay in ``signoff/pending``. The
-loss that remains comes from the last reads of each read phase. The bench
-starts a write phase once every AR of the read phase is accepted, and the
-read burst generator, which all channels share, hands the accepted reads to
-the channels one beat a cycle. So a channel gets the last few reads of a
-phase after its write phase has begun, and they go as short runs among its
-merge reads and writes, with 48 turnarounds a channel in the window. Those
-reads also meet rows that the merge reads of the same banks have just
-opened. A read queue of four at each request port, tried on the RTL bench
-alone, cut the turnarounds to 37 a channel but lost more cycles to those
-rows, and reached 92.1%. Run T26 on R17 reads the same 93.2% and 827 beats
-as the RTL bench. Reaching the goal needs reads that pass queued writes
-inside the channel, or a read generator that serves each channel on its own, and either
-is a larger change than this release takes.
+On the RTL bench of ``2d7e94a`` one channel busy reached 96.9% and 215
+beats, within its goals, but full load reached only 93.2% and 827 beats. A
+trace of channel 0 over the window (3,881 busy cycles, 48 turnarounds costing
+107 idle cycles) put the loss at each change from reads to writes. When the
+last AR of a read phase is accepted, the AR skid and the read burst
+generator still hold three bursts, 12 reads a channel. The generator serves
+the channels in turn, one beat a cycle, so a port's read holding register is
+empty for three cycles out of four. The port took that as the end of the
+read stream and turned to the partial writes that were waiting, and after
+four reads had passed them it turned again. The last reads then reached the
+channel as short runs among the merge reads and merged writes, and met rows
+that the merge reads had just opened in the same banks. Changes inside the
+partition, tried on the RTL bench alone, did not reach the goal: 16 merge
+entries a channel gave 94.3% and 850 beats for about 10,300 more cells a
+channel, and letting reads pass the queued write at the formatter's head
+gave 91.9% to 94.5%, with the one setting near 95.4% failing ``ordering``.
 
-A later probe on the RTL bench of ``36a14a1``, in a scratch copy outside the
-repository, traced channel 0 over the window: 3,881 busy cycles, 48
-turnarounds costing 107 idle cycles, and 172 other idle cycles, about 84 of
-them refresh and the rest bank conflicts. Three things add up at each
-change from reads to writes. When the last AR of a phase is accepted the
-top still holds three bursts, 12 reads a channel. The request port turns to
-writes as soon as its read register is empty for a cycle, while the shared
-generator serves another channel, and ten partial writes then pass a
-waiting read. The ninth partial write finds all eight merge entries busy,
-so the intake stops for about 54 cycles until a merged write frees one.
-A read generator for each channel does not help, since every channel
-takes one request in four cycles and the four carry the same traffic in
-step. Of the changes tried there, only 16 merge entries a channel came
-close: 94.3% and 850 beats, with all 12 runs passing, but for about 10,300
-more cells and 2,060 more flops a channel (Yosys, generic cells). Reads
-passing the queued write at the formatter's head, with eight or 16
-entries, gave 91.9% to 94.5%, and one setting that printed 95.4% (3,967
-cycles, 95.36%) failed ``ordering``. Reaching the goal needs a scheduler
-that looks deeper into the channel's queues and knows the banks.
+The fix is in the request port at the top (``ca5aae2``, design review F3).
+A read run now goes on while the generator holds a read beat for any
+channel. While no other AR waits at the pins, up to 16 reads go ahead of a
+waiting write, so the last bursts of a read stream, held in the skid and the
+generator, reach the channel in the stream's run. While ARs keep arriving
+the bound stays at four reads, so a partial write inside a long read stream
+is not held longer than before (``ordering``, streams meet, still sees two
+reads of the stream after its merged write). Each run also waits up to
+eight cycles instead of four for its next request. That helps at the end of
+a write phase that meets a refresh, when the last W beats slow down and a
+wait of four let the first reads of the next phase in among them. In read
+runs the longer wait gains nothing on the bench. With this change each channel
+makes 28 turnarounds in the window, the two pairs a phase that eight merge
+entries allow, and full load reaches 96.9% and 861 beats per 1,000 cycles,
+within its goals. One channel busy stays at 96.9% and 215 beats. The loss
+that is left against the derivation is the second group of merge reads and
+merged writes (about 28 idle cycles in the window) and refresh. The window
+also fails a channel that pays fewer than three REF in it, as the stream
+runs do, because a channel that put refresh off inside the window would show
+more than its steady occupancy. One port setting tried on the way (four
+reads past a waiting write, any generator beat counted) printed 95.5% with
+only two REF a channel, and this check fails it.
 
 The fixed mix of short bursts (the second part of ``workload``), in which
 reads and writes alternate one for one in bursts of one to four beats,
 kept each data bus busy only about 53% of the time (2,115 to 2,172 of
 4,000 cycles in the release run of release 1.1) and moved about 508 beats per
-1,000 cycles. With the request port's runs the same mix moves 661 beats on
-the RTL bench of ``2d7e94a`` (``mixed_beats_per_kcycle``), at about 67%. Each channel turns
+1,000 cycles. With the request port's runs the same mix moved 661 beats on
+the RTL bench of ``2d7e94a``, and with the port's longer wait 711 beats on
+that of ``ca5aae2`` (``mixed_beats_per_kcycle``). Each channel turns
 its bus round at nearly every burst, and AR waits for ARREADY in most
 cycles, since requests reach the channels in AXI order and one channel's
 full queue holds the others. That is the block's figure for short

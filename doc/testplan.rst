@@ -105,7 +105,8 @@ Runs
        channel's data-bus occupancy in it as ``full_load_occupancy_pct``,
        and the W and R beats per 1,000 cycles in it as
        ``full_load_beats_per_kcycle``, with each channel's RD, WR, REF,
-       turnarounds and idle cycles. Prints ``FIGURE
+       turnarounds and idle cycles. Fails a channel with fewer than 3 REF
+       in the window. Prints ``FIGURE
        mixed_beats_per_kcycle`` (W and R beats per 1,000 cycles over the last
        3,600 cycles of the mix) and ``FIGURE read_latency_cycles``, the
        largest latency from the first ``dfiN_rddata_valid`` of a burst to the
@@ -201,8 +202,8 @@ Runs
        intervals, then a 4,160-cycle window
      - every response; no ACT, RD, WR or data on channels 1 to 3; DRAM
        contents; prints ``FIGURE one_channel_from_ns``, ``one_channel_to_ns``,
-       ``one_channel_occupancy_pct`` and ``one_channel_beats_per_kcycle`` as
-       ``workload`` does for full load
+       ``one_channel_occupancy_pct`` and ``one_channel_beats_per_kcycle`` and
+       fails on fewer than 3 REF as ``workload`` does for full load
 
 Every run also fails on an ``$error`` of a DRAM channel model (DDR timing,
 bus collisions, refresh starvation, commands before initialization, a cycle
@@ -377,6 +378,15 @@ The review findings and the cases of the second reading are those of
        writes, then a partial write inside a stream of 48 reads of the same
        bursts; at least one command of the stream must follow the lone RD,
        or the merged WR, on the bus, and the DRAM contents are checked
+   * - stream beside
+     - ``ordering``
+     - on each channel, after a lone read, a full write while 48 single
+       reads stream to the next channel. The shared read generator holds a
+       beat of the stream all along, so the port waits for a read of its own
+       only up to its wait limit. At least 16 RD of the stream, more than
+       the other channel can hold queued, must follow the WR on the bus.
+       With the port's wait counter held at 0 the write waits for the
+       stream's end and the case fails with 12
 
 Figures
 -------
@@ -426,10 +436,18 @@ either. No run applies a core reset after a configuration reset alone
 their sum, not by kind, because events that meet in one cycle inside a
 channel are counted without their kind.
 
-The request port's and the formatter's pass limits (16 writes, 4 reads and
-8 bursts) are seen only in part. ``ordering`` (streams meet) fails when a
-limit is removed, but it checks only that one command of the stream
-follows the lone request, so a limit raised (16 to 40, say) would pass. No
+The request port's and the formatter's pass limits (16 writes, 4 reads, 16
+reads at the tail of a read stream and 8 bursts) are seen only in part.
+``ordering`` (streams meet) fails when a limit is removed, but it checks
+only that one command of the stream follows the lone request, so a limit
+raised (16 to 40, say) would pass. Its read streams are single-beat ARs that
+keep arriving, so the tail bound of 16 applies only to the last few reads
+there, and no run checks how long a write waits behind the tail of a stream
+of long bursts. The full-load figures, which are sign-off goals, are what
+show the port's changes of ``ca5aae2`` at work. On the RTL bench full load
+fell to 92.5% without the tail bound and to 91.8% when the port waited only
+for a beat of its own channel, and with a wait of four cycles instead of
+eight it gave 95.9% and 848 beats, at the goal. No
 run holds ``rready`` or ``bready`` low, although the AXI4 master can, so
 the order queue is never full while a read waits at a port.
 

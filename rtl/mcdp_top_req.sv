@@ -56,18 +56,17 @@ module mcdp_top_req (
   // run, not at every request. A stream goes on while its next request is
   // on the way (a write's words still in the width converter, a read beat
   // in the burst generator for any channel), and the other side then waits
-  // up to WAIT_LIMIT cycles for it. The generator serves the channels in
-  // turn, one beat a cycle, and stops while another port's holding register
-  // is full, so a channel's next read beat at line rate can be two gaps of
-  // four cycles away. Once WRITE_PASSES writes or READ_PASSES reads have
-  // gone past a waiting request of the other side, the port turns, so a
-  // long stream cannot hold the other side. Reads get the shorter bound
-  // because a partial write behind them waits again in the partition, for
-  // its merge read and behind the formatter's queue. While no other AR
-  // waits at the pins, the reads still ahead are the last ones of a stream,
-  // at most the three bursts that the skid and the generator hold, and up to
-  // TAIL_PASSES of them go first, so that they reach the channel in the
-  // stream's run and not among the merge reads and writes that follow.
+  // up to WAIT_LIMIT cycles for it. Eight cycles keep the last writes of a
+  // write phase in their run when the W beats slow down behind a refresh.
+  // Once WRITE_PASSES writes or READ_PASSES reads have gone past a waiting
+  // request of the other side, the port turns, so a long stream cannot hold
+  // the other side. Reads get the shorter bound because a partial write
+  // behind them waits again in the partition, for its merge read and behind
+  // the formatter's queue. While no other AR waits at the pins, TAIL_PASSES
+  // reads may go first, so that the last bursts of a read stream, held in
+  // the skid and the generator, reach the channel in the stream's run and
+  // not among the merge reads and writes that follow. A master that leaves
+  // AR idle during one long burst gets that bound for the whole burst.
   // req_ready comes over the corridor from a partition register, so it only
   // selects the load of the output register and the pop of its source.
   localparam int WRITE_PASSES = 16;

@@ -1,9 +1,9 @@
 name,figure,value
-mcdp_chan,bench_full_load_beats_per_kcycle,827
+mcdp_chan,bench_full_load_beats_per_kcycle,861
 mcdp_chan,bench_full_load_from_ns,70564
-mcdp_chan,bench_full_load_occupancy_pct,93.2
+mcdp_chan,bench_full_load_occupancy_pct,96.9
 mcdp_chan,bench_full_load_to_ns,101764
-mcdp_chan,bench_mixed_beats_per_kcycle,661
+mcdp_chan,bench_mixed_beats_per_kcycle,711
 mcdp_chan,bench_one_channel_beats_per_kcycle,215
 mcdp_chan,bench_one_channel_from_ns,70564
 mcdp_chan,bench_one_channel_occupancy_pct,96.9
@@ -18,7 +18,7 @@ mcdp_chan,excepted_endpoints,0
 mcdp_chan,exceptions,6
 mcdp_chan,hold_slack_ns,0.052014
 mcdp_chan,period_ns,7.5
-mcdp_chan,power_mw,27.0762
+mcdp_chan,power_mw,27.7548
 mcdp_chan,setup_slack_ns,0.217714
 mcdp_chan,synth_cells,19953
 mcdp_chan,timed_endpoints,30333

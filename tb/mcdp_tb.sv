@@ -1312,8 +1312,9 @@ module mcdp_tb;
         if (bus_cycles[c] < lowest) begin
           lowest = bus_cycles[c];
         end
-        // as in the stream runs: a channel that put refresh off inside the
-        // window would show more than its steady occupancy
+        // A channel that puts refresh off inside the window shows more than
+        // its steady occupancy. The window spans four intervals, so this
+        // catches two REF put off but not one.
         if (commands(c, MON_REF) < 3) begin
           fail($sformatf("%s: channel %0d issued %0d REF in the window of %0d cycles", name, c, commands(c, MON_REF), LOAD_WINDOW));
         end
@@ -2006,6 +2007,7 @@ module mcdp_tb;
     dram_check(FIRST_BLOCK + 4096, 256);
 
     streams_meet(FIRST_BLOCK + 8192);
+    stream_beside(FIRST_BLOCK + 8192 + 1024);
   endtask
 
   // Streams meeting at one channel. On each channel a read arrives behind
@@ -2088,6 +2090,56 @@ module mcdp_tb;
       end
     end
     dram_check(first_block, 4 * SPAN);
+  endtask
+
+  // A write to a channel whose port last took a read, while single reads
+  // stream to the next channel. The shared generator holds a beat of the
+  // stream all along, so the port waits for reads of its own only up to its
+  // wait limit. The WR must reach the DRAM while the stream goes on, with
+  // more of the stream's RD after it than the other channel can hold queued.
+  task automatic stream_beside(input int first_block);
+    localparam int STREAM = 48;
+    localparam int LATER_READS = 16;
+    int other;
+    int reads_before;
+    int seen;
+    int after;
+    int waited;
+    backdoor_fill(first_block, 4 * (STREAM + 2));
+    for (int c = 0; c < 4; c++) begin
+      other = (c + 1) % 4;
+      reg_poll(REG_STATUS, 32'h0f0, 32'h0f0, 400, "channels idle before a read stream beside");
+      void'(read_one(4'd13, block_addr(first_block + c)));
+      wait_quiet(1000);
+      seen = commands(c, MON_WR);
+      reads_before = u_axi.r_beats;
+      for (int n = 0; n < STREAM; n++) begin
+        void'(read_one(4'(n % 16), block_addr(first_block + 4 * (n + 1) + other)));
+      end
+      waited = 0;
+      while (u_axi.r_beats < reads_before + 8 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      void'(write_full(4'd15, block_addr(first_block + 4 * (STREAM + 1) + c)));
+      after = -1;
+      waited = 0;
+      while (!u_axi.quiet() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+        if (after < 0 && commands(c, MON_WR) > seen) begin
+          after = commands(other, MON_RD);
+        end
+      end
+      wait_quiet(1000);
+      if (after < 0 || commands(other, MON_RD) - after < LATER_READS) begin
+        fail($sformatf("channel %0d: a write waited %0s for a read stream to channel %0d",
+                       c, after < 0 ? "past" : $sformatf("until %0d RD from the end of", commands(other, MON_RD) - after), other));
+      end else begin
+        note($sformatf("channel %0d: %0d RD of the stream to channel %0d after the WR", c, commands(other, MON_RD) - after, other));
+      end
+    end
+    dram_check(first_block, 4 * (STREAM + 2));
   endtask
 
   // a read raced by a write returns the whole burst from before or after it

@@ -68,6 +68,18 @@ release yet:
   first `REF` on each channel, so `CTRL[1]` must read 1 until that load
   and no extra load may change the refresh interval (doc/testplan.rst,
   with what it still misses);
+- the request port at the top keeps the last reads of a read stream in the
+  stream's run (`ca5aae2`, design review F3): a read run goes on while the
+  shared read generator holds a beat for any channel, up to 16 reads pass a
+  waiting write while no other AR waits, and a run waits up to eight
+  cycles for its next request. Sign-off's bench on main reads full load at
+  96.9% occupancy and 861 W and R beats per 1,000 cycles (goals 95.4% and
+  848; release 1.2 read 93.2% and 827), so the full-load pending rows are
+  removed. The partition is unchanged, and the partition's sign-off with
+  `--record` on release 1.2's partition database and main's bench passed
+  (run R19, `runs/r19_t32_request_port.rst`). The full-load window now
+  fails a channel that pays fewer than three REF in it, and `ordering`
+  has a case for a write beside a read stream to another channel;
 - run records R18, T28, T29, T30 and T31.
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
@@ -282,11 +294,18 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   121.8 ps and 0.445 ns, with setup +0.094 ns against T27's +0.150 ns. The
   stage stamps leave the thread count out, so a stage made at another count
   is kept;
-- the request port's and the formatter's new pass limits are seen by
-  `ordering` only when removed, not when raised, and no run holds `rready`
-  or `bready` low (test plan, Not covered); the source comments of
+- the request port's and the formatter's pass limits are seen by
+  `ordering` only when removed, not when raised, the tail bound of 16 reads
+  only through the full-load figures, and no run holds `rready` or
+  `bready` low (test plan, Not covered); the source comments of
   `mcdp_top_req.sv` and `mcdp_dfi.sv` describe `write_busy` and the
   formatter's intake more loosely than the RTL acts;
+- design review F3: the request port's 16-read bound holds for any read
+  while AR is idle (one long burst too), its eight-cycle wait lengthens a
+  write's wait in read runs without a gain there, `read_more` keeps the
+  long D path of `read_coming`, and its counters are not sized from the
+  limits. A version that fixes the first two gave the same full load on a
+  scratch bench and is not made, since it starts the top's closure again;
 - C6 of the design review: every clock gate's test enable is `test_mode`,
   which stays high in scan capture, so no scan pattern can see a fault in a
   gate's enable logic. The fix (test enable from `scan_en`) is an RTL change
