@@ -69,6 +69,12 @@ CTS_SCRIPTS = flow/scripts/clock_align.tcl flow/scripts/port_skew.tcl
 # stops the flow. The clock nets keep no non-default rule: each overflow
 # round that frees one starts global routing's count again.
 GRT_CLOCK_NDR = 0
+# Antennas are left to the router's rounds and the last repair. In run T32
+# the global router's antenna repair put 76 jumpers and 107 diodes into the
+# corridor's crowded centre, and its own reroute then stopped on two gcells
+# over capacity (GRT-0232). Let through, or cut to one round, it left a
+# response net of u_chan3 detoured by millimetres (setup -3.1 ns).
+ANTENNA_ITERATIONS = 0
 SIGNAL_TOP_LAYER = TopMetal1
 MAX_ROUTING_LAYER = TopMetal2
 SUPPLY_PIN_LAYER = TopMetal2
