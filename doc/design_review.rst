@@ -523,14 +523,16 @@ last column says plainly when nothing covers the finding, and why.
        ``read_more`` counts beats that will not reach the port; that
        ``read_more`` has the long D path of ``read_coming``; that the counter
        widths are not tied to the limits; and that the full-load REF check
-       lets one REF put off pass. The bounds as built are stated in the
-       interface specification and the comments were corrected. A version
+       (then at least three) let one REF put off pass. The bounds as built
+       are stated in the interface specification, the comments were
+       corrected, and the REF check asks for four, one an interval of the
+       window. A version
        with a 16-beat test on the bursts ahead and a four-cycle wait in read
        runs gave the same full load (96.9%, 861 beats) and 717 mixed beats on
        the reviewer's scratch bench, but it is an RTL change that would start
        the top's closure again, and it is not made.
      - ``test=workload`` (96.9% and 861 beats, the top's goals, with at
-       least 3 REF a channel in the window), ``test=one_channel`` (96.9%,
+       least 4 REF a channel in the window), ``test=one_channel`` (96.9%,
        215), ``test=ordering`` streams meet (four reads past a waiting
        partial write while ARs keep coming) and stream beside (a write to
        a channel beside a read stream to the next one waits out the port's

@@ -1027,11 +1027,12 @@ entries allow, and full load reaches 96.9% and 861 beats per 1,000 cycles,
 within its goals. One channel busy stays at 96.9% and 215 beats. The loss
 that is left against the derivation is the second group of merge reads and
 merged writes (about 28 idle cycles in the window) and refresh. The window
-also fails a channel that pays fewer than three REF in it, as the stream
-runs do, because a channel that put refresh off inside the window would show
-more than its steady occupancy. One port setting tried on the way (four
-reads past a waiting write, any generator beat counted) printed 95.5% with
-only two REF a channel, and this check fails it.
+spans exactly four refresh intervals, and it now also fails a channel that
+pays fewer than four REF in it, because a channel that put refresh off
+inside the window would show more than its steady occupancy. One port
+setting tried on the way (four reads past a waiting write, any generator
+beat counted) printed 95.5% with only two REF a channel, and this check
+fails it. Release 1.2's port fails it too, on channel 3 with three REF.
 
 The fixed mix of short bursts (the second part of ``workload``), in which
 reads and writes alternate one for one in bursts of one to four beats,

@@ -105,7 +105,7 @@ Runs
        channel's data-bus occupancy in it as ``full_load_occupancy_pct``,
        and the W and R beats per 1,000 cycles in it as
        ``full_load_beats_per_kcycle``, with each channel's RD, WR, REF,
-       turnarounds and idle cycles. Fails a channel with fewer than 3 REF
+       turnarounds and idle cycles. Fails a channel with fewer than 4 REF
        in the window. Prints ``FIGURE
        mixed_beats_per_kcycle`` (W and R beats per 1,000 cycles over the last
        3,600 cycles of the mix) and ``FIGURE read_latency_cycles``, the
@@ -203,7 +203,7 @@ Runs
      - every response; no ACT, RD, WR or data on channels 1 to 3; DRAM
        contents; prints ``FIGURE one_channel_from_ns``, ``one_channel_to_ns``,
        ``one_channel_occupancy_pct`` and ``one_channel_beats_per_kcycle`` and
-       fails on fewer than 3 REF as ``workload`` does for full load
+       fails on fewer than 4 REF as ``workload`` does for full load
 
 Every run also fails on an ``$error`` of a DRAM channel model (DDR timing,
 bus collisions, refresh starvation, commands before initialization, a cycle

@@ -1313,9 +1313,9 @@ module mcdp_tb;
           lowest = bus_cycles[c];
         end
         // A channel that puts refresh off inside the window shows more than
-        // its steady occupancy. The window spans four intervals, so this
-        // catches two REF put off but not one.
-        if (commands(c, MON_REF) < 3) begin
+        // its steady occupancy. The window spans exactly four intervals, so
+        // a channel that keeps up issues at least four REF in it.
+        if (commands(c, MON_REF) < 4) begin
           fail($sformatf("%s: channel %0d issued %0d REF in the window of %0d cycles", name, c, commands(c, MON_REF), LOAD_WINDOW));
         end
       end

@@ -78,7 +78,7 @@ release yet:
   removed. The partition is unchanged, and the partition's sign-off with
   `--record` on release 1.2's partition database and main's bench passed
   (run R19, `runs/r19_t32_request_port.rst`). The full-load window now
-  fails a channel that pays fewer than three REF in it, and `ordering`
+  fails a channel that pays fewer than four REF in it, and `ordering`
   has a case for a write beside a read stream to another channel;
 - run records R18, T28, T29, T30 and T31.
 
