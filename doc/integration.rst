@@ -577,9 +577,13 @@ The partition's abstract has no antenna values, so a wire into one of its
 inputs, or out of one of its outputs to a gate at the top, can break the
 rule in the GDS while ``check_antennas`` passes. The top therefore places an
 ``sg13g2_antennanp`` beside every partition input and beside every gate that
-a partition output drives, before global routing. The repair of both levels
+a partition output drives, before global routing. The partition's repair
 then adds diodes and jumpers as global routing shows them, and again after
-detailed routing, until ``check_antennas`` is clean. Those rounds place a
+detailed routing, until ``check_antennas`` is clean. The top repairs
+antennas only after detailed routing (``ANTENNA_ITERATIONS = 0``): in run
+T32 the global router's repair crowded the corridor's centre until its own
+reroute overflowed, and T33 then left 111 violations to the router's
+rounds, which cleared them in three. Those rounds place a
 diode where the global route put the violation, which can lie far from
 the gate that the detailed route left exposed when the rows round it are
 full. The top's last repair (``5_5_eco``) therefore ends by placing a
@@ -734,7 +738,7 @@ rebuilds nothing. The flow can take the RTL from another root with
    ``3_1`` to ``3_place``      global placement, scan chains, repair and legalizing
    ``4_1_cts``                 clock tree, alignment of partition pins and ``cfg_clk``
    ``4_2_func``, ``4_cts``     repair after the tree, in ``func``, then ``shift``
-   ``5_1_grt``                 global route, repair, antennas
+   ``5_1_grt``                 global route, repair, antennas (partition only)
    ``5_2_route``               detailed route, antennas
    ``5_3_eco``                 repair on extracted parasitics, rerouting what changed
    ``6_final``                 fill, DEF, extraction, timing of every mode, GDS, views

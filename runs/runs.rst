@@ -629,3 +629,36 @@ level and is written by ``signoff run --record``.
      - 0 router, DRC clean (release deck), no antenna violation
      - 990,425
      - T30 and T31
+   * - R19
+     - ``mcdp_chan``: sign-off of R18's database on the bench of the new request port
+     - ``ca5aae2``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 27.755 mW, IR 0.086%
+     - +0.218 (sign-off)
+     - 0
+     - +0.052 (sign-off, fast)
+     - none
+     - 0 router, DRC clean (full deck)
+     - 532,532
+     - R19, T32 and T33
+   * - T32
+     - ``mcdp_top`` with the new request port, on R18's partition (its build folder copied)
+     - ``ca5aae2``
+     - stopped at global route: the antenna repair's reroute overflowed two gcells (GRT-0232)
+     - -0.558 (before repair)
+     - -3.419
+     - -0.469 (before repair)
+     - 0 at the first route, 2 gcells in the antenna repair
+     - 
+     - 977,298 (before repair)
+     - R19, T32 and T33
+   * - T33
+     - ``mcdp_top`` with the new request port, T32's build from the clock tree on, no antenna repair at global route
+     - ``ca5aae2`` with ``ANTENNA_ITERATIONS = 0`` (``7a7799d``)
+     - GDS (flow only, no sign-off): setup, hold and port skew missed
+     - -0.559 (flow, ``cfg_rdlat`` to ``u_chan3``)
+     - -1.362
+     - -0.009 (flow, slow)
+     - none
+     - 0 router, 0 antenna violations after 3 rounds
+     - 1,006,752
+     - R19, T32 and T33

@@ -77,7 +77,14 @@ release yet:
   848; release 1.2 read 93.2% and 827), so the full-load pending rows are
   removed. The partition is unchanged, and the partition's sign-off with
   `--record` on release 1.2's partition database and main's bench passed
-  (run R19, `runs/r19_t32_request_port.rst`). The full-load window now
+  (run R19, `runs/r19_t32_request_port.rst`). **The top with the new port
+  does not close yet.** Its first build (T32) stopped at global route,
+  where the global router's antenna repair overflowed the corridor's
+  centre, so the top now leaves antennas to the router's rounds. The next
+  build (T33) routed cleanly but ends at setup -0.559 ns (the bridge's
+  `cfg_rdlat` and `cfg_wrlat` into `u_chan3` and `u_chan2`), hold
+  -0.009 ns and `clk` port skew 0.781 ns (the AXI4 intake's registers),
+  and neither its sign-off nor the ECO on it was run. The full-load window now
   fails a channel that pays fewer than four REF in it, and `ordering`
   has a case for a write beside a read stream to another channel;
 - run records R18, T28, T29, T30 and T31.
