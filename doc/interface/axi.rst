@@ -82,10 +82,11 @@ reported as errors.
 
 A strobed lane with a single-bit error (data or check bit) is corrected by
 its channel and logged as a corrected write. A strobed lane with an
-uncorrectable error is stored poisoned, logged, and makes the burst's B
-SLVERR. In a partial write each lane follows the poison rule below. Errors
-that the merge finds in the old data are logged as merge events, also in
-lanes that the write replaces whole, but they never change ``BRESP``.
+uncorrectable error is stored poisoned, with its data bytes as received,
+logged, and makes the burst's B SLVERR. In a partial write each lane follows
+the poison rule below. Errors that the merge finds in the old data are logged
+as merge events, also in lanes that the write replaces whole, but they never
+change ``BRESP``.
 
 .. list-table:: Poison rule of a partial write, per lane
    :header-rows: 1
@@ -208,7 +209,8 @@ Flow control and performance
    * - write data beats taken ahead of their address
      - 2
    * - write bursts waiting for their B
-     - 32 bursts, and ``AWREADY`` falls once two more addresses wait
+     - 32 bursts, and ``AWREADY`` falls once the burst in progress and two
+       more addresses wait
    * - read beats between AR and R
      - 64 beats, and ``ARREADY`` falls once the burst in progress and two
        more addresses wait

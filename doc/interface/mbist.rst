@@ -77,8 +77,10 @@ Duration
 ~~~~~~~~
 
 A run takes 2,565 core cycles (19.2 us at 7.5 ns), counted from the cycle in
-which the channel accepts the start to the cycle in which it reports done. The
-register bridge adds its own few cycles on each side.
+which the channel accepts the start to the cycle in which it reports done.
+The channel accepts the start (cycle 0) six core cycles after the port accepts
+the ``MBIST_CTRL`` write, and ``MBIST_STATUS`` holds done from two core cycles
+after cycle 2,565.
 
 .. list-table::
    :header-rows: 1

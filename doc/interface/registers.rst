@@ -12,10 +12,11 @@ those copies, which change only when software applies new settings.
 The slave takes one write and one read at a time. A new write address or
 write data is accepted only after the previous write's B handshake, and a
 new read address only after the previous R handshake. When a write and a read
-wait together they take turns. Address bits [1:0] are ignored. The response
-latency is not fixed. A register of the configuration domain answers within a
-few ``cfg_clk`` cycles, and a register of the core domain takes about two
-cycles more.
+wait together they take turns. Address bits [1:0] are ignored. With no other
+access waiting, a read or write raises ``RVALID`` or ``BVALID`` on the first
+``cfg_clk`` edge after the port accepts the access for a register of the
+configuration domain, and on the third for a register of the core domain. A
+write is accepted with the later of its address and data.
 
 .. list-table:: Access rules
    :header-rows: 1
@@ -505,4 +506,5 @@ Interrupt
 any bit of ``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set.
 ``IRQ_STATUS`` bits are set by the events listed under Fields and cleared by
 writing 1 to them. If an event and a clearing write fall in the same cycle,
-the bit stays set.
+the bit stays set. A write to ``IRQ_ENABLE`` takes effect one ``cfg_clk``
+cycle after the port accepts it.
