@@ -30,17 +30,14 @@ top: chan-views
 	$(FLOW) DESIGN=mcdp_top place final
 
 # Sign-off from a clean checkout: both levels to GDS (the ECO rounds are
-# stages of the flow), then the functional ECO of eco/ on the routed top
-# (eco.mk), the signoff command on each of the three levels with --record,
-# and the project's own checks with their bad cases, on the released top and
-# on the ECO's. Every step runs, and the target fails at the end if any step
-# failed. Steps that need nothing of each other run side by side: the
-# partition's sign-off beside the top's flow; the top's sign-off, its checks
-# and the ECO's flow together; the ECO's sign-off beside its checks (each IR
-# sum, which reads two sign-off reports, after them). The ECO is made of the
-# checkout's committed RTL (ECO_SOURCE=HEAD). SIGNOFF_FLAGS=--release applies the
-# release bars and records nothing, since a release run compares its figures
-# with runs/signoff.csv as committed. The recipe holds $(MAKE), so
+# stages of the flow), the signoff command on each level with --record, and
+# the project's own checks with their bad cases. Every step runs, and the
+# target fails at the end if any step failed. Steps that need nothing of
+# each other run side by side: the partition's sign-off beside the top's
+# flow, and the top's sign-off beside the checks (the IR sum, which reads
+# both sign-off reports, after them). SIGNOFF_FLAGS=--release applies the
+# release bars and records nothing, since a release run compares its
+# figures with runs/signoff.csv as committed. The recipe holds $(MAKE), so
 # 'make -n signoff' runs it, sign-off commands included.
 # BUILD_ROOT must lie inside the checkout (build/ may link elsewhere): a
 # partition run on a folder outside it records no GDS among its inputs, and
@@ -65,25 +62,11 @@ signoff:
 	{ $(SIGNOFF) run signoff/mcdp_top.toml -j $(TOP_JOBS) -D build=$(BUILD_ROOT) -D chan_signoff=$(SIGNOFF_ROOT)/mcdp_chan \
 		--out $(SIGNOFF_ROOT)/mcdp_top $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_top.log 2>&1; \
 		echo $$? > $(SIGNOFF_ROOT)/mcdp_top.rc; } & \
-	{ $(MAKE) --no-print-directory eco ECO_SOURCE=HEAD ECO_START_BUILD=$(BUILD_ROOT) BUILD_ROOT=$(BUILD_ROOT) \
-		> $(SIGNOFF_ROOT)/eco_flow.log 2>&1; echo $$? > $(SIGNOFF_ROOT)/eco_flow.rc; } & \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(filter-out check-ir-sum,$(CHECKS_TARGETS)) checks-cases \
 		BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
 	wait; cat $(SIGNOFF_ROOT)/mcdp_top.log; \
 	[ "$$(cat $(SIGNOFF_ROOT)/mcdp_top.rc)" = 0 ] || status=1; \
-	tail -40 $(SIGNOFF_ROOT)/eco_flow.log; \
-	[ "$$(cat $(SIGNOFF_ROOT)/eco_flow.rc)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory check-ir-sum BUILD_ROOT=$(BUILD_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
-	{ $(SIGNOFF) run signoff/mcdp_top_eco.toml -j $(TOP_JOBS) -D build=$(BUILD_ROOT) -D start=$(BUILD_ROOT) \
-		-D src=$(ECO_SRC) -D chan_signoff=$(SIGNOFF_ROOT)/mcdp_chan \
-		--out $(SIGNOFF_ROOT)/mcdp_top_eco $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > $(SIGNOFF_ROOT)/mcdp_top_eco.log 2>&1; \
-		echo $$? > $(SIGNOFF_ROOT)/mcdp_top_eco.rc; } & \
-	$(MAKE) --no-print-directory -k -j 2 eco-checks eco-checks-case ECO_START_BUILD=$(BUILD_ROOT) BUILD_ROOT=$(BUILD_ROOT) \
-		ECO_SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
-	wait; cat $(SIGNOFF_ROOT)/mcdp_top_eco.log; \
-	[ "$$(cat $(SIGNOFF_ROOT)/mcdp_top_eco.rc)" = 0 ] || status=1; \
-	$(MAKE) --no-print-directory eco-check-ir-sum ECO_START_BUILD=$(BUILD_ROOT) BUILD_ROOT=$(BUILD_ROOT) \
-		ECO_SIGNOFF_REPORTS=$(SIGNOFF_ROOT) || status=1; \
 	exit $$status
 
 # CI: the partition through placement, failing on an unmatched constraint,

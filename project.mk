@@ -35,12 +35,11 @@ designs:
 	python3 scripts/gen_designs.py
 
 # Views of both levels for chip integration, from the final databases that
-# make signoff builds, under HANDOFF_ROOT: the partition's, and the top's
-# from the functional ECO's database (TOP_SOURCE, scripts/handoff.mk). Every view is read back, and the
+# make signoff builds, under HANDOFF_ROOT. Every view is read back, and the
 # target fails at the end if a view can't be written or read, if a readback
 # differs from the other views or sign-off's slack, or if a bad case passes.
 HANDOFF_ROOT ?= $(BUILD_ROOT)/handoff
-TOP_SOURCE ?= mcdp_top_eco
+TOP_SOURCE ?= mcdp_top
 HANDOFF = $(MAKE) --no-print-directory -f scripts/handoff.mk -j $(JOBS) BUILD_ROOT=$(BUILD_ROOT) \
 	HANDOFF_ROOT=$(HANDOFF_ROOT) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) TOP_SOURCE=$(TOP_SOURCE)
 
@@ -58,5 +57,3 @@ handoff:
 # the project's own sign-off scripts
 include scripts/checks.mk
 
-# the functional ECO on a released top
-include eco.mk

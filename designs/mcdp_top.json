@@ -39,6 +39,7 @@
     "rtl/mcdp_width_rd.sv",
     "rtl/mcdp_read_order.sv",
     "rtl/mcdp_bresp.sv",
+    "rtl/mcdp_settings.sv",
     "rtl/mcdp_top.sv"
   ],
   "inc": [],

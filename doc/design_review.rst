@@ -328,12 +328,15 @@ last column says plainly when nothing covers the finding, and why.
        partition's DFI command register can clear late in the cycle, inside
        the PHY's input window.
      - medium
-     - Plan's text: the claim that a reset never clears between two edges is
-       withdrawn and the path is named. Proposed and not built: a timed
-       assertion path with clear arcs, or a synchronous clear of the DFI
-       command bits.
-     - Not covered: no run searches clear arcs, and the bench has no
-       delays.
+     - RTL as built: the region copies of the release are plain registers
+       whose next state holds them low with the synchronizer, and every
+       register that drives a DFI output or an AXI4 or AXI4-Lite ready or
+       valid clears synchronously. Plan's text states it.
+     - The flat timing check (``scripts/flat_timing.tcl``), which enables
+       clear and preset arcs and fails if a path through them reaches one
+       of those pins, with its case in ``tests/cases`` (a command register
+       that clears on its reset's level) failing. ``irq`` and the ports'
+       data and response fields are not covered.
    * - C11
      - The centre's registers spread over the tree, so the per-region
        recovery slack is far below 3.5 ns, and removal has no budget.
@@ -375,9 +378,9 @@ last column says plainly when nothing covers the finding, and why.
      - A shadow apply at idle, or the reload before release, meets a closed
        gate and is lost, and the shadows are unknown at power-up.
      - high
-     - RTL as built: the shadows are in the bridge at the centre, on a gate of
-       the free clock opened by the reload, an apply and reset, with reset
-       values. Plan's text places them.
+     - RTL as built: a copy of the shadows beside each partition, each on a
+       gate of the free clock that the bridge opens for the reload, an apply
+       and reset, with reset values. Plan's text places them.
      - ``test=cfg_reset``, timings applied after over 4,000 idle cycles and
        checked by the DRAM models, and the refresh interval at idle. Every
        run starts on the reset values. The four-state reset check.

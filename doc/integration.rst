@@ -340,7 +340,11 @@ Resets
 
 Each reset pin enters a synchronizer on its own clock, two stages for
 ``rst_n`` and three for ``cfg_rst_n``, so assertion and release both follow
-that clock. Both clocks must run while either reset is low, and a reset must
+that clock. The registers that drive the DFI outputs and the AXI4 and
+AXI4-Lite readies and valids clear synchronously, so those pins change on
+clock edges alone, also when a reset is asserted. The flat timing check
+fails a build in which a path through a clear or preset pin reaches one of
+them. Both clocks must run while either reset is low, and a reset must
 last at least three cycles of its clock. The SDC times ``rst_n`` as an input
 on ``clk`` and ``cfg_rst_n`` as one on ``cfg_clk`` (Port budgets, below),
 since the SoC's reset controller releases each on its own clock. With
@@ -374,7 +378,9 @@ Resets and Where requests meet).
        is dropped, and the registers take their reset values.
    * - DFI
      - DESELECT, ``dfiN_cke``, ``dfiN_wrdata_en`` and ``dfiN_rddata_en``
-       low and ``dfiN_init_start`` high in reset. After the release
+       low and ``dfiN_init_start`` high in reset, from the third ``clk``
+       edge at which ``rst_n`` is sampled low, before which the channel runs
+       on as usual. After the release
        ``dfiN_cke`` rises again once ``dfiN_init_complete`` is seen, the
        first command is a PREA from edge 66, and traffic and refresh go on
        as last applied.

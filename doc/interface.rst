@@ -245,7 +245,9 @@ so requests from several IDs meet exactly as requests from one ID would.
      - The request waits at its ready (AXI4 port, Flow control and
        performance), and no outcome above changes. Because beats reach the
        channels in AW and AR order, a full channel also holds back the
-       requests behind it for other channels.
+       requests behind it for other channels. A write's B can wait for R
+       beats that the master holds back, so a master must not hold
+       ``RREADY`` low while it waits for a B.
      - ``ordering``, O2 (write queue full, every merge entry busy), O1 and
        O3 (channel 0 backed up), S1 repeated with 1 to 7 entries held;
        ``cfg_reset``, timing cases (8 reads in flight)
@@ -353,6 +355,15 @@ from the ``cfg_clk`` edge after the load edge.
      - The event is dropped as with a full log, and the freed entry takes
        events from the next cycle on (Registers, Error log).
      - none
+   * - An error event and a write clearing its counter (``CORR_COUNT``,
+       ``UNCORR_COUNT``) in one cycle
+     - Order free. The counter ends at 0 or 1, and the log keeps the event.
+     - none
+   * - An event that finds the log full and a write of 1 to
+       ``ERRLOG_POP[1]`` in one cycle
+     - Order free. The overflow bit ends set or clear, and the counters see
+       the event.
+     - none
    * - Error events of one cycle, or with the log full
      - As given under Registers, Error log.
      - ``registers`` (order of one source and overflow with 20 events),
@@ -418,10 +429,12 @@ Edges are numbered as under Resets below.
      - A transfer accepted up to the third edge of ``cfg_clk`` at which
        ``cfg_rst_n`` is sampled low, and not answered by then, is dropped
        without a response. A write to a configuration register among them
-       is undone by the reset. A core-domain write that the bridge took up
-       to the second such edge is carried out in the core, although its B
-       is lost. A transfer presented during the reset is taken on the
-       fifth edge at which ``cfg_rst_n`` is sampled high.
+       is undone by the reset. A core-domain write accepted before the
+       first edge at which ``cfg_rst_n`` is sampled low is carried out in
+       the core, although its B may be lost, and one accepted on the first
+       or second such edge is dropped. A transfer presented during the
+       reset is taken on the fifth edge at which ``cfg_rst_n`` is sampled
+       high.
      - ``cfg_reset`` (readies low during the reset, a read presented
        through it taken within 16 cycles of the release). No run cuts an
        accepted transfer.
@@ -437,10 +450,12 @@ Edges are numbered as under Resets below.
 Resets
 ------
 
-Each reset pin passes a synchronizer in its own domain, so that the domain's
-registers are reset and released on its own clock edges. Both clocks must run
-while either reset is asserted, and a reset must last at least three cycles
-of its domain's clock.
+Each reset pin passes a synchronizer in its own domain. Release follows the
+domain's clock edges, and so does assertion at the DFI outputs and at the
+AXI4 and AXI4-Lite readies and valids, whose registers clear synchronously.
+Inside the core a register clears a path delay after the edge on which its
+region's reset falls. Both clocks must run while either reset is asserted,
+and a reset must last at least three cycles of its domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +510,9 @@ time is given, with the same numbering, under DFI, Reset and initialization.
      - event
    * - second edge at which ``rst_n`` is low
      - Every AXI4 ready, ``axi_bvalid`` and ``axi_rvalid`` fall.
+   * - third edge at which ``rst_n`` is low
+     - Every DFI output takes its value in reset (DFI, Reset and
+       initialization).
    * - 1
      - The channels leave reset, with their settings reloaded.
    * - 65

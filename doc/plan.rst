@@ -129,12 +129,15 @@ between a partition's ``dfi_`` pins and the die's ``dfiN_`` pins.
    * - ``wd_``
      - in
      - Four words per write beat, lane 0 first, with valid and ready. Each
-       is ``word[38:0]``, the SEC-DED lane with its address term removed,
-       with the lane's ``strb[3:0]``.
+       is ``word[38:0]`` (``{checks[6:0], data[31:0]}``), the SEC-DED lane
+       with its address term removed, with the lane's ``strb[3:0]``. A
+       beat's words may arrive before its request.
    * - ``rd_``
      - out
      - Four words per read beat, lane 0 first, with valid and ready. Each is
-       ``word[38:0]`` with an ``uncorr`` flag.
+       ``word[38:0]`` (``{checks[6:0], data[31:0]}``) with an ``uncorr``
+       flag, and its checks are XORed with ``7'h7f`` while ``uncorr`` is
+       set.
    * - ``wrsp_``
      - out
      - ``valid`` and ``uncorr``, one per write beat. It leaves once the
@@ -151,15 +154,21 @@ between a partition's ``dfi_`` pins and the die's ``dfiN_`` pins.
    * - ``dcmd_``
      - in, out
      - Software DRAM command (``req``, ``kind``, ``bank``, ``addr``) and its
-       acknowledge ``ack``.
+       acknowledge ``ack``. ``req`` holds its fields until ``ack``, a
+       one-cycle pulse in the cycle in which the command is on the DFI, and
+       must be seen low before the next command.
    * - ``bist_``
      - in, out
      - ``start`` and ``background`` in, ``busy``, ``done``, ``refused``,
-       ``fail`` and ``fail_macro[3:0]`` out.
+       ``fail`` and ``fail_macro[3:0]`` out. ``start`` is a one-cycle pulse,
+       which the channel accepts on the edge after it samples it (cycle 0 in
+       the interface specification, Memory BIST, Duration). ``done`` is a
+       one-cycle pulse, and ``busy`` falls with it.
    * - ``idle``
      - out
      - High while the channel has nothing to do and its root clock gate is
-       closed.
+       closed. It falls one cycle after the partition takes a request or a
+       word.
    * - ``dfi_``
      - in, out
      - The channel's DFI, renamed ``dfiN_`` at the top.
@@ -504,20 +513,23 @@ stays open at idle. The wait after a command (tRFC, tMRD or tRP) is a free
 register that holds back every command but a column command. One command
 goes out per edge, by priority: a column command, the PREA after reset, a
 refresh, a software command, an ACT. A pending software command also holds
-back new ACTs, and its request stays high until the channel acknowledges
-it.
+back new ACTs.
 
-The MBIST start is a one-cycle pulse from the control unit. Each partition
-catches it in a free register and holds it as pending until ``root_enable``
-is 1, and both are terms of ``wake``, so a start at idle opens the gate and
-reaches the engine on its first gated edge. The root gate then stays open
-while the engine runs.
+Each partition catches the MBIST start from the control unit in a free
+register and holds it as pending until ``root_enable`` is 1, and both are
+terms of ``wake``, so a start at idle opens the gate and reaches the engine on
+its first gated edge. The root gate then stays open while the engine runs.
 
-The shadow copies of the DRAM settings are registers of the register
-bridge, in the control unit at the centre, on a gate of the free clock that
-opens for the reload before release, for an apply, and during reset. They
-reset to the default timings with refresh off. The partitions read them at
-their ``cfg_`` ports. The formatter registers a few sums of them on its
+The shadow copies of the DRAM settings are registers of the top, one copy
+beside each partition (``g_chan[c].u_settings``), each on its own gate of
+the free clock. The register bridge opens the four gates together for the
+reload before release, for an apply, and during reset, and every copy loads
+the register file as it stands, so the copies agree on every edge. They
+reset to the default timings with refresh off. Each partition reads its own
+copy at its ``cfg_`` ports. With one copy at the centre, its wires to the
+far partitions ran some 2.5 mm before the partition's own logic, and they
+were the top's worst paths (run T33); beside the partition the long wire
+ends at the copy's input, a cycle from the register file. The formatter registers a few sums of them on its
 gated clock, and its gate is open in the cycle before every ACT and column
 commit, so those sums are current when read.
 
@@ -680,20 +692,33 @@ synchronizer has three stages, and its middle stage warns the bridge one
 cycle before the register file clears. The bridge then cancels a pending
 apply or DRAM command and blocks new transfers first.
 
-Every reset pin in the core is asynchronous, so a register clears a path
-delay after the synchronizer's edge. Release is timed as recovery and
-removal (below). Assertion is not timed by any run, because OpenSTA does not
-search through clear and preset arcs unless told to, and neither the flow
-nor sign-off tells it. That path runs from the core synchronizer through
-each release register's clear and the ``test_mode`` multiplexer to its
-region, and for a partition on through the partition's own reset tree. Where
-the clears land in the cycle has therefore not been checked. It matters at
-the DFI pins, because the formatter's command register clears to DESELECT,
-and bits that change inside the 2.6 ns output budget can show the PHY
-another command on the way (a WR, 0100, passing through RD, 0101). A timed
-assertion path in the project's own timing check, or a synchronous clear of
-the DFI command bits from a registered copy of the reset, is proposed and
-not built (design review, C10).
+The region copies of the core's release (one for the centre, one for each
+port region and one beside each partition) are plain registers. Their next
+state is the bridge's release, cleared while the synchronizer's output or
+the stage ahead of it is low, so a copy falls on the same edge as the
+synchronizer's output and rises on the same edge as before. Each region's
+reset therefore changes on clock edges, and its path to every register is
+timed, as recovery and removal (below) or as setup and hold.
+
+Inside a region every reset pin is asynchronous, so a register clears a
+path delay after its region's reset falls. That is harmless inside, but at
+a pin the PHY or the master would see bits change inside their input window
+(a WR, 0100, passing through RD, 0101, on the DFI). The registers that drive
+the DFI outputs, and the AXI4 and AXI4-Lite readies and valids, therefore
+clear synchronously. A partition's DFI registers take the partition's reset
+as data and clear on the third edge at which ``rst_n`` is sampled low. The
+AXI4 ones clear on the second, as the centre does, because they also see the
+copies' next state, and the AXI4-Lite ones on the third ``cfg_clk`` edge,
+from the warning stage of their synchronizer. The formatter's clock gate
+opens from a register with a synchronous set, on the same edge, so a gated
+DFI register whose gate was closed clears one edge later. Only
+``dfiN_wrdata`` is then not already at its value in reset, and the PHY
+ignores it while ``dfiN_wrdata_en`` is low. The flat timing check enables
+OpenSTA's clear and preset arcs and fails if a path through them reaches any
+of these pins, and it reports the slack from the release copies into each
+channel's DFI registers (design review, C10). ``irq`` and the read data and
+responses of both ports still clear on the level of their reset, while
+their valids are low.
 
 A core reset alone drops all traffic without responses and holds the AXI4
 readies low until each channel's quiet window has passed. The window is
@@ -702,8 +727,8 @@ at the reset is ignored when it returns. Each channel then precharges all
 banks before its first ACT, because the reset may have fallen between an ACT
 and its RD or WR. Before the channels leave reset, the bridge reloads the
 core's shadow copies from the register file, which the core reset did not
-touch. The shadows sit on the free clock at the centre (Root gating), so the
-reload meets no closed gate.
+touch. The shadows sit on the free clock (Root gating), so the reload meets no
+closed gate.
 
 The core's phase toggle clears with the core reset, while its sample on
 ``cfg_clk`` has no reset and keeps sampling. For two cycles after a core

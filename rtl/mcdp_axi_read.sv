@@ -2,6 +2,7 @@
 module mcdp_axi_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_mode,
   input  logic         core_ready,
 
@@ -39,6 +40,7 @@ module mcdp_axi_read (
   ) u_ar_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_next_n(rst_next_n),
     .test_mode(test_mode),
     .enable(core_ready),
     .in_valid(axi_arvalid),

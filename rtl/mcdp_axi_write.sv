@@ -8,6 +8,7 @@ module mcdp_axi_write #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_next_n,
   input  logic                test_mode,
   input  logic                core_ready,
 
@@ -67,6 +68,7 @@ module mcdp_axi_write #(
   ) u_aw_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_next_n(rst_next_n),
     .test_mode(test_mode),
     .enable(core_ready),
     .in_valid(axi_awvalid),
@@ -125,6 +127,7 @@ module mcdp_axi_write #(
   ) u_w_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_next_n(rst_next_n),
     .test_mode(test_mode),
     .enable(core_ready),
     .in_valid(axi_wvalid),

@@ -9,6 +9,7 @@ module mcdp_bresp #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_next_n,
   input  logic                test_mode,
 
   // new burst, and a burst waiting in front of the table
@@ -222,7 +223,6 @@ module mcdp_bresp #(
       tail <= '0;
       error <= '0;
       finished <= '0;
-      axi_bvalid <= 1'b0;
     end else begin
       if (alloc) begin
         tail <= tail + 1'b1;
@@ -232,6 +232,15 @@ module mcdp_bresp #(
       end
       error <= error_next;
       finished <= finished_next;
+    end
+  end
+
+  // BVALID clears on the edge after which rst_n is low, never between
+  // edges. The table's gate is open while it is set.
+  always_ff @(posedge table_clk) begin
+    if (!rst_n || !rst_next_n) begin
+      axi_bvalid <= 1'b0;
+    end else begin
       axi_bvalid <= respond || (axi_bvalid && !axi_bready);
     end
   end

@@ -41,36 +41,11 @@ module mcdp_bridge (
   output logic        apply_done,
   output logic [3:0]  core_events,
 
-  // settings in the register file
+  // apply request of the register file
   input  logic        apply_pending,
-  input  logic        set_ref_en,
-  input  logic [3:0]  set_trcd,
-  input  logic [3:0]  set_trp,
-  input  logic [4:0]  set_tras,
-  input  logic [4:0]  set_trc,
-  input  logic [3:0]  set_trrd,
-  input  logic [3:0]  set_twr,
-  input  logic [3:0]  set_twtr,
-  input  logic [5:0]  set_trfc,
-  input  logic [3:0]  set_tmrd,
-  input  logic [3:0]  set_wrlat,
-  input  logic [3:0]  set_rdlat,
-  input  logic [15:0] set_trefi,
 
-  // shadow copies
-  output logic        cfg_ref_en,
-  output logic [3:0]  cfg_trcd,
-  output logic [3:0]  cfg_trp,
-  output logic [4:0]  cfg_tras,
-  output logic [4:0]  cfg_trc,
-  output logic [3:0]  cfg_trrd,
-  output logic [3:0]  cfg_twr,
-  output logic [3:0]  cfg_twtr,
-  output logic [5:0]  cfg_trfc,
-  output logic [3:0]  cfg_tmrd,
-  output logic [3:0]  cfg_wrlat,
-  output logic [3:0]  cfg_rdlat,
-  output logic [15:0] cfg_trefi,
+  // load of the shadow copies of the settings
+  output logic        shadow_enable,
 
   // channel status
   input  logic [3:0]  chan_idle,
@@ -210,51 +185,10 @@ module mcdp_bridge (
   // register file has seen it and dropped apply_pending.
   logic apply_load;
   logic shadow_load;
-  logic shadow_enable;
-  logic shadow_clk;
 
   assign apply_load = late_half & apply_pending & (&chan_idle) & cfg_warn_n & !apply_done & core_ready;
   assign shadow_load = reload_load | apply_load;
   assign shadow_enable = shadow_load | !rst_n;
-
-  mcdp_clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(shadow_enable),
-    .test_enable(test_mode),
-    .gated_clk(shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_ref_en <= 1'b0;
-      cfg_trcd <= DEFAULT_TRCD;
-      cfg_trp <= DEFAULT_TRP;
-      cfg_tras <= DEFAULT_TRAS;
-      cfg_trc <= DEFAULT_TRC;
-      cfg_trrd <= DEFAULT_TRRD;
-      cfg_twr <= DEFAULT_TWR;
-      cfg_twtr <= DEFAULT_TWTR;
-      cfg_trfc <= DEFAULT_TRFC;
-      cfg_tmrd <= DEFAULT_TMRD;
-      cfg_wrlat <= DEFAULT_WRLAT;
-      cfg_rdlat <= DEFAULT_RDLAT;
-      cfg_trefi <= DEFAULT_TREFI;
-    end else begin
-      cfg_ref_en <= set_ref_en;
-      cfg_trcd <= set_trcd;
-      cfg_trp <= set_trp;
-      cfg_tras <= set_tras;
-      cfg_trc <= set_trc;
-      cfg_trrd <= set_trrd;
-      cfg_twr <= set_twr;
-      cfg_twtr <= set_twtr;
-      cfg_trfc <= set_trfc;
-      cfg_tmrd <= set_tmrd;
-      cfg_wrlat <= set_wrlat;
-      cfg_rdlat <= set_rdlat;
-      cfg_trefi <= set_trefi;
-    end
-  end
 
   // register access
   // cfg_warn_n blocks an access whose request the register file launched in

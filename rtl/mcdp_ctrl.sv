@@ -1,6 +1,6 @@
 // Control unit of the top: reset synchronizers, the AXI4-Lite register file on
-// cfg_clk, the register bridge with the core's shadow copies of the settings,
-// the DRAM command and MBIST registers and the error log.
+// cfg_clk, the register bridge, which loads the core's shadow copies of the
+// settings, the DRAM command and MBIST registers and the error log.
 module mcdp_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,20 +34,9 @@ module mcdp_ctrl (
   input  logic        axil_rready,
   output logic        irq,
 
-  // shadow copies of the settings
-  output logic [3:0]  cfg_trcd,
-  output logic [3:0]  cfg_trp,
-  output logic [4:0]  cfg_tras,
-  output logic [4:0]  cfg_trc,
-  output logic [3:0]  cfg_trrd,
-  output logic [3:0]  cfg_twr,
-  output logic [3:0]  cfg_twtr,
-  output logic [5:0]  cfg_trfc,
-  output logic [3:0]  cfg_tmrd,
-  output logic [3:0]  cfg_wrlat,
-  output logic [3:0]  cfg_rdlat,
-  output logic [15:0] cfg_trefi,
-  output logic        cfg_ref_en,
+  // settings for the shadow copies beside the partitions, and their load
+  output logic        settings_load,
+  output logic [64:0] settings,
 
   // DRAM commands
   output logic [3:0]  dcmd_req,
@@ -82,6 +71,7 @@ module mcdp_ctrl (
 );
 
   // reset synchronizers
+  logic bridge_release_next;
   logic core_warn_n;
   logic cfg_warn_n;
   logic cfg_sync_n;
@@ -140,6 +130,7 @@ module mcdp_ctrl (
   mcdp_regs u_regs (
     .clk(cfg_clk),
     .rst_n(cfg_sync_n),
+    .rst_next_n(cfg_warn_n),
     .test_mode(test_mode),
     .axil_awaddr(axil_awaddr),
     .axil_awvalid(axil_awvalid),
@@ -217,7 +208,7 @@ module mcdp_ctrl (
     .core_warn_n(core_warn_n),
     .cfg_warn_n(cfg_warn_n),
     .cfg_rst_n(cfg_sync_n),
-    .release_next(release_next),
+    .release_next(bridge_release_next),
     .core_ready(core_ready),
     .core_phase(core_phase),
     .core_phase_seen(core_phase_seen),
@@ -234,32 +225,7 @@ module mcdp_ctrl (
     .apply_done(apply_done),
     .core_events(core_events),
     .apply_pending(apply_pending),
-    .set_ref_en(set_ref_en),
-    .set_trcd(set_trcd),
-    .set_trp(set_trp),
-    .set_tras(set_tras),
-    .set_trc(set_trc),
-    .set_trrd(set_trrd),
-    .set_twr(set_twr),
-    .set_twtr(set_twtr),
-    .set_trfc(set_trfc),
-    .set_tmrd(set_tmrd),
-    .set_wrlat(set_wrlat),
-    .set_rdlat(set_rdlat),
-    .set_trefi(set_trefi),
-    .cfg_ref_en(cfg_ref_en),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
+    .shadow_enable(settings_load),
     .chan_idle(chan_idle),
     .init_complete(init_complete),
     .dcmd_write(dcmd_write),
@@ -281,23 +247,29 @@ module mcdp_ctrl (
     .lost_event(lost_event)
   );
 
+  assign settings = {set_ref_en, set_trcd, set_trp, set_tras, set_trc, set_trrd, set_twr, set_twtr, set_trfc,
+                     set_tmrd, set_wrlat, set_rdlat, set_trefi};
+
+  // Next state of every region's release copy. The copies have no clear pin
+  // and fall on the edge on which the synchronizer's output falls, because
+  // its warning was low before that edge, so a reset's assertion reaches the
+  // regions on clock edges and its path is timed. While the output is still
+  // low they stay low, as a clear would hold them.
+  assign release_next = core_sync_n & core_warn_n & bridge_release_next;
+
   // release of the core reset
   // A single release register for the whole die missed recovery at the slow
   // corner (runs T4 and T5), so every region of the core leaves reset from
   // its own copy of the bridge's released. A copy takes the same next state
-  // on the same edge and clears with released, so the release edge stays
-  // where it was and each recovery path stays within its region. This copy
+  // on the same edge, so the release edge stays where it was and each
+  // recovery path stays within its region. This copy
   // releases the centre: the registers below and the top's shared units.
   // keep stops synthesis from merging the copies, whose inputs are the same.
   logic release_centre;
 
   (* keep *)
-  always_ff @(posedge clk or negedge core_sync_n) begin
-    if (!core_sync_n) begin
-      release_centre <= 1'b0;
-    end else begin
-      release_centre <= release_next;
-    end
+  always_ff @(posedge clk) begin
+    release_centre <= release_next;
   end
 
   assign core_rst_n = test_mode ? core_sync_n : release_centre;

@@ -189,15 +189,17 @@ module mcdp_dfi (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Every register that drives a DFI pin clears synchronously, on the first
+  // edge that samples rst_n low, so that a reset's assertion changes the pins
+  // only on clock edges. rst_n is a register of the top that changes on edges
+  // alone, and its path to these inputs is timed.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dfi_init_start <= 1'b1;
       dfi_cke <= 1'b0;
-    end else begin
-      if (init_complete_in) begin
-        dfi_init_start <= 1'b0;
-        dfi_cke <= 1'b1;
-      end
+    end else if (init_complete_in) begin
+      dfi_init_start <= 1'b0;
+      dfi_cke <= 1'b1;
     end
   end
 
@@ -630,29 +632,36 @@ module mcdp_dfi (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       command <= CMD_DESELECT;
-      dcmd_ack <= 1'b0;
     end else begin
       command <= command_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcmd_ack <= 1'b0;
+    end else begin
       dcmd_ack <= dcmd_go;
     end
   end
 
   // Address and bank hold through a deselect, so they load only with a
-  // command. The enable is the command decode itself, because a software
-  // command can go out in the cycle its request arrives.
+  // command, or with the reset that clears them. The enable is the command
+  // decode itself, because a software command can go out in the cycle its
+  // request arrives.
   logic address_clk;
 
   mcdp_clock_gate u_address_gate (
     .clk(clk),
-    .enable(command_next != CMD_DESELECT),
+    .enable((command_next != CMD_DESELECT) || !rst_n),
     .test_enable(test_mode),
     .gated_clk(address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
+  always_ff @(posedge address_clk) begin
     if (!rst_n) begin
       dfi_address <= 13'd0;
       dfi_bank <= 2'd0;
@@ -680,14 +689,13 @@ module mcdp_dfi (
   assign gate_wake = intake_wake || cmd_valid || mw_valid || busy || waits_busy || refresh_active;
 
   // The enable is launched from a register placed beside the gate, because
-  // the gate sits near the clock root. It resets open, so that the registers
-  // without a reset see clock edges while the reset lasts.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_enable <= 1'b1;
-    end else begin
-      gate_enable <= gate_wake;
-    end
+  // the gate sits near the clock root. It opens on the first edge that
+  // samples rst_n low, so that the registers without a reset and the DFI
+  // registers see clock edges while the reset lasts. It is set synchronously,
+  // so the gate's enable changes only on clock edges, also when a reset is
+  // asserted.
+  always_ff @(posedge clk) begin
+    gate_enable <= !rst_n || gate_wake;
   end
 
   // checks, from the first reset on

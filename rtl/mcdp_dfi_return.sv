@@ -43,13 +43,20 @@ module mcdp_dfi_return (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_due <= '0;
-      dfi_rddata_en <= 1'b0;
     end else if (issue) begin
       enable_due <= (enable_due >> 1) | (issue_mask >> 1);
-      dfi_rddata_en <= enable_due[0] || issue_mask[0];
     end else begin
       enable_due <= enable_due >> 1;
-      dfi_rddata_en <= enable_due[0];
+    end
+  end
+
+  // The pin's register clears synchronously, on the first edge that samples
+  // rst_n low, so a reset's assertion changes it only on clock edges.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      dfi_rddata_en <= 1'b0;
+    end else begin
+      dfi_rddata_en <= enable_due[0] || (issue && issue_mask[0]);
     end
   end
 

@@ -170,20 +170,29 @@ module mcdp_dfi_wdata (
     end
   end
 
-  // DFI write data and release of the source
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DFI write data. The pins' registers clear synchronously, on the first
+  // edge that samples rst_n low, so a reset's assertion changes them only on
+  // clock edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dfi_wrdata <= 48'd0;
       dfi_wrdata_en <= 1'b0;
-      wq_free_en <= 1'b0;
-      wq_free_slot <= 6'd0;
-      me_sent_en <= 1'b0;
-      me_sent_entry <= 5'd0;
     end else begin
       dfi_wrdata_en <= flight_valid[1];
       if (flight_valid[1]) begin
         dfi_wrdata <= flight_merge[1] ? me_rd_data : wq_rd_data;
       end
+    end
+  end
+
+  // release of the source
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wq_free_en <= 1'b0;
+      wq_free_slot <= 6'd0;
+      me_sent_en <= 1'b0;
+      me_sent_entry <= 5'd0;
+    end else begin
       wq_free_en <= flight_valid[1] && flight_last[1] && !flight_merge[1];
       me_sent_en <= flight_valid[1] && flight_last[1] && flight_merge[1];
       if (flight_valid[1] && flight_last[1]) begin

@@ -9,6 +9,7 @@ module mcdp_read_order #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         test_mode,
 
   // one entry per read beat request, and a request waiting for its port
@@ -199,7 +200,6 @@ module mcdp_read_order #(
       push_ready <= 1'b0;
       queued <= 1'b0;
       skid_valid <= 1'b0;
-      axi_rvalid <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -210,6 +210,14 @@ module mcdp_read_order #(
       push_ready <= count_next != (POINTER_BITS + 1)'(ENTRIES);
       queued <= count_next != '0;
       skid_valid <= skid_valid ? !out_free : skid_load;
+    end
+  end
+
+  // RVALID clears on the edge after which rst_n is low, never between edges
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
+      axi_rvalid <= 1'b0;
+    end else begin
       axi_rvalid <= out_load || (axi_rvalid && !out_free);
     end
   end

@@ -5,6 +5,7 @@
 module mcdp_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
   input  logic        test_mode,
 
   // AXI4-Lite
@@ -122,13 +123,22 @@ module mcdp_regs (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_arready <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
+    end
+  end
+
+  // The port's readies and valids clear synchronously, on the edge after
+  // which rst_n is low (rst_next_n is rst_n's value after the next edge), so
+  // a reset's assertion changes the pins only on clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
+      axil_awready <= 1'b0;
+      axil_wready <= 1'b0;
+      axil_arready <= 1'b0;
+    end else begin
       axil_awready <= !aw_full_next;
       axil_wready <= !w_full_next;
       axil_arready <= !ar_full_next;
@@ -292,15 +302,19 @@ module mcdp_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      axil_bvalid <= 1'b0;
       axil_bresp <= RESP_OKAY;
-    end else begin
-      if (write_done) begin
-        axil_bvalid <= 1'b1;
-        axil_bresp <= op_error ? RESP_SLVERR : RESP_OKAY;
-      end else if (b_done) begin
-        axil_bvalid <= 1'b0;
-      end
+    end else if (write_done) begin
+      axil_bresp <= op_error ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
+      axil_bvalid <= 1'b0;
+    end else if (write_done) begin
+      axil_bvalid <= 1'b1;
+    end else if (b_done) begin
+      axil_bvalid <= 1'b0;
     end
   end
 
@@ -328,8 +342,8 @@ module mcdp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
       axil_rvalid <= 1'b0;
     end else begin
       if (read_done) begin
@@ -508,16 +522,21 @@ module mcdp_regs (
 
   // apply request
   // A second APPLY in the cycle that the bridge reports the load keeps the
-  // request pending, so it is carried out again.
+  // request pending, so it is carried out again. A request taken on the
+  // load edge itself is not in that load either, and apply_done arrives one
+  // edge later. apply_request_last keeps such a request pending through it.
   logic apply_request;
+  logic apply_request_last;
 
   assign apply_request = local_write & sel_ctrl & w_strb[0] & w_data[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_pending <= 1'b0;
+      apply_request_last <= 1'b0;
     end else begin
-      apply_pending <= (apply_pending & !apply_done) | apply_request;
+      apply_pending <= (apply_pending & !(apply_done & !apply_request_last)) | apply_request;
+      apply_request_last <= apply_request;
     end
   end
 
@@ -533,6 +552,20 @@ module mcdp_regs (
     end else begin
       irq_status <= (irq_status & ~irq_clear) | core_events;
       irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // checks from the first reset on, as in the bridge
+  // A request taken on the edge before apply_done is still pending after it.
+  logic checking = 1'b0;
+  logic done_after_request;
+
+  always_ff @(posedge clk) begin
+    done_after_request <= apply_done & apply_request_last;
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!done_after_request || apply_pending);
     end
   end
 

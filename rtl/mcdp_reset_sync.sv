@@ -1,7 +1,6 @@
-// Reset synchronizer whose assertion and release both follow the clock, so
-// that a reset never clears a register between two edges of a domain that
-// samples it. warn_n falls one cycle before rst_out_n. In test mode the pin
-// drives the domain directly.
+// Reset synchronizer whose output falls and rises on clock edges. warn_n
+// falls one cycle before rst_out_n. In test mode the pin drives the domain
+// directly.
 module mcdp_reset_sync #(
   parameter int STAGES = 2
 ) (

@@ -142,20 +142,25 @@ module mcdp_top (
   logic         core_rst_n;
   logic         core_sync_n;
   logic         release_next;
+  logic         core_rst_next_n;
   logic         core_ready;
-  logic [3:0]   cfg_trcd;
-  logic [3:0]   cfg_trp;
-  logic [4:0]   cfg_tras;
-  logic [4:0]   cfg_trc;
-  logic [3:0]   cfg_trrd;
-  logic [3:0]   cfg_twr;
-  logic [3:0]   cfg_twtr;
-  logic [5:0]   cfg_trfc;
-  logic [3:0]   cfg_tmrd;
-  logic [3:0]   cfg_wrlat;
-  logic [3:0]   cfg_rdlat;
-  logic [15:0]  cfg_trefi;
-  logic         cfg_ref_en;
+  logic         settings_load;
+  logic [64:0]  settings;
+
+  // each partition's shadow copy of the settings, by field
+  logic chan_ref_en [4];
+  logic [3:0] chan_trcd [4];
+  logic [3:0] chan_trp [4];
+  logic [4:0] chan_tras [4];
+  logic [4:0] chan_trc [4];
+  logic [3:0] chan_trrd [4];
+  logic [3:0] chan_twr [4];
+  logic [3:0] chan_twtr [4];
+  logic [5:0] chan_trfc [4];
+  logic [3:0] chan_tmrd [4];
+  logic [3:0] chan_wrlat [4];
+  logic [3:0] chan_rdlat [4];
+  logic [15:0] chan_trefi [4];
   logic [3:0]   dcmd_req;
   logic [2:0]   dcmd_kind;
   logic [1:0]   dcmd_bank;
@@ -209,6 +214,8 @@ module mcdp_top (
     .core_rst_n(core_rst_n),
     .core_sync_n(core_sync_n),
     .release_next(release_next),
+    .settings_load(settings_load),
+    .settings(settings),
     .core_ready(core_ready),
     .axil_awaddr(axil_awaddr),
     .axil_awvalid(axil_awvalid),
@@ -228,19 +235,6 @@ module mcdp_top (
     .axil_rvalid(axil_rvalid),
     .axil_rready(axil_rready),
     .irq(irq),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
-    .cfg_ref_en(cfg_ref_en),
     .dcmd_req(dcmd_req),
     .dcmd_kind(dcmd_kind),
     .dcmd_bank(dcmd_bank),
@@ -265,6 +259,10 @@ module mcdp_top (
     .fold_err_addr(fold_err_addr),
     .fold_err_syndrome(fold_err_syndrome)
   );
+
+  // The AXI4 readies and valids clear synchronously, on the edge on which
+  // the centre's reset falls, and need its value after the next edge.
+  assign core_rst_next_n = test_mode ? core_sync_n : release_next;
 
   // Every partition output is registered again here, because the corridor
   // wire from the farthest partition takes about a quarter of the cycle.
@@ -351,6 +349,7 @@ module mcdp_top (
   ) u_axi_write (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_next_n(core_rst_next_n),
     .test_mode(test_mode),
     .core_ready(core_ready),
     .axi_awid(axi_awid),
@@ -398,6 +397,7 @@ module mcdp_top (
   ) u_bresp (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_next_n(core_rst_next_n),
     .test_mode(test_mode),
     .alloc_waiting(alloc_waiting),
     .alloc_valid(alloc_valid),
@@ -435,6 +435,7 @@ module mcdp_top (
   mcdp_axi_read u_axi_read (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_next_n(core_rst_next_n),
     .test_mode(test_mode),
     .core_ready(core_ready),
     .axi_arid(axi_arid),
@@ -480,6 +481,7 @@ module mcdp_top (
   ) u_read_order (
     .clk(clk),
     .rst_n(core_rst_n),
+    .rst_next_n(core_rst_next_n),
     .test_mode(test_mode),
     .push_waiting(read_beat_valid),
     .push_valid(read_beat_valid && read_port_ready[read_beat_channel]),
@@ -538,12 +540,8 @@ module mcdp_top (
 
     // port reset, from this region's own copy of the release
     (* keep *)
-    always_ff @(posedge clk or negedge core_sync_n) begin
-      if (!core_sync_n) begin
-        release_port <= 1'b0;
-      end else begin
-        release_port <= release_next;
-      end
+    always_ff @(posedge clk) begin
+      release_port <= release_next;
     end
 
     assign port_rst_n[c] = test_mode ? core_sync_n : release_port;
@@ -679,15 +677,27 @@ module mcdp_top (
     logic release_chan;
 
     (* keep *)
-    always_ff @(posedge clk or negedge core_sync_n) begin
-      if (!core_sync_n) begin
-        release_chan <= 1'b0;
-      end else begin
-        release_chan <= release_next;
-      end
+    always_ff @(posedge clk) begin
+      release_chan <= release_next;
     end
 
     assign chan_rst_n[c] = test_mode ? core_sync_n : release_chan;
+
+    // The settings' shadow copy of this partition sits beside it, so that
+    // the long wire from the register file ends at a register and not in
+    // the partition's logic.
+    logic [64:0] settings_copy;
+
+    mcdp_settings u_settings (
+      .clk(clk),
+      .rst_n(core_sync_n),
+      .test_mode(test_mode),
+      .load(settings_load),
+      .next(settings),
+      .value(settings_copy)
+    );
+
+    assign {chan_ref_en[c], chan_trcd[c], chan_trp[c], chan_tras[c], chan_trc[c], chan_trrd[c], chan_twr[c], chan_twtr[c], chan_trfc[c], chan_tmrd[c], chan_wrlat[c], chan_rdlat[c], chan_trefi[c]} = settings_copy;
   end
 
   // Checks, from the first core reset on and through every reset. Each
@@ -735,19 +745,19 @@ module mcdp_top (
     .err_addr(chan_err_addr[0 +: 24]),
     .err_syndrome(chan_err_syndrome[0 +: 16]),
     .err_lost(chan_err_lost[0]),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
-    .cfg_ref_en(cfg_ref_en),
+    .cfg_trcd(chan_trcd[0]),
+    .cfg_trp(chan_trp[0]),
+    .cfg_tras(chan_tras[0]),
+    .cfg_trc(chan_trc[0]),
+    .cfg_trrd(chan_trrd[0]),
+    .cfg_twr(chan_twr[0]),
+    .cfg_twtr(chan_twtr[0]),
+    .cfg_trfc(chan_trfc[0]),
+    .cfg_tmrd(chan_tmrd[0]),
+    .cfg_wrlat(chan_wrlat[0]),
+    .cfg_rdlat(chan_rdlat[0]),
+    .cfg_trefi(chan_trefi[0]),
+    .cfg_ref_en(chan_ref_en[0]),
     .dcmd_req(dcmd_req[0]),
     .dcmd_kind(dcmd_kind),
     .dcmd_bank(dcmd_bank),
@@ -805,19 +815,19 @@ module mcdp_top (
     .err_addr(chan_err_addr[24 +: 24]),
     .err_syndrome(chan_err_syndrome[16 +: 16]),
     .err_lost(chan_err_lost[1]),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
-    .cfg_ref_en(cfg_ref_en),
+    .cfg_trcd(chan_trcd[1]),
+    .cfg_trp(chan_trp[1]),
+    .cfg_tras(chan_tras[1]),
+    .cfg_trc(chan_trc[1]),
+    .cfg_trrd(chan_trrd[1]),
+    .cfg_twr(chan_twr[1]),
+    .cfg_twtr(chan_twtr[1]),
+    .cfg_trfc(chan_trfc[1]),
+    .cfg_tmrd(chan_tmrd[1]),
+    .cfg_wrlat(chan_wrlat[1]),
+    .cfg_rdlat(chan_rdlat[1]),
+    .cfg_trefi(chan_trefi[1]),
+    .cfg_ref_en(chan_ref_en[1]),
     .dcmd_req(dcmd_req[1]),
     .dcmd_kind(dcmd_kind),
     .dcmd_bank(dcmd_bank),
@@ -875,19 +885,19 @@ module mcdp_top (
     .err_addr(chan_err_addr[48 +: 24]),
     .err_syndrome(chan_err_syndrome[32 +: 16]),
     .err_lost(chan_err_lost[2]),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
-    .cfg_ref_en(cfg_ref_en),
+    .cfg_trcd(chan_trcd[2]),
+    .cfg_trp(chan_trp[2]),
+    .cfg_tras(chan_tras[2]),
+    .cfg_trc(chan_trc[2]),
+    .cfg_trrd(chan_trrd[2]),
+    .cfg_twr(chan_twr[2]),
+    .cfg_twtr(chan_twtr[2]),
+    .cfg_trfc(chan_trfc[2]),
+    .cfg_tmrd(chan_tmrd[2]),
+    .cfg_wrlat(chan_wrlat[2]),
+    .cfg_rdlat(chan_rdlat[2]),
+    .cfg_trefi(chan_trefi[2]),
+    .cfg_ref_en(chan_ref_en[2]),
     .dcmd_req(dcmd_req[2]),
     .dcmd_kind(dcmd_kind),
     .dcmd_bank(dcmd_bank),
@@ -945,19 +955,19 @@ module mcdp_top (
     .err_addr(chan_err_addr[72 +: 24]),
     .err_syndrome(chan_err_syndrome[48 +: 16]),
     .err_lost(chan_err_lost[3]),
-    .cfg_trcd(cfg_trcd),
-    .cfg_trp(cfg_trp),
-    .cfg_tras(cfg_tras),
-    .cfg_trc(cfg_trc),
-    .cfg_trrd(cfg_trrd),
-    .cfg_twr(cfg_twr),
-    .cfg_twtr(cfg_twtr),
-    .cfg_trfc(cfg_trfc),
-    .cfg_tmrd(cfg_tmrd),
-    .cfg_wrlat(cfg_wrlat),
-    .cfg_rdlat(cfg_rdlat),
-    .cfg_trefi(cfg_trefi),
-    .cfg_ref_en(cfg_ref_en),
+    .cfg_trcd(chan_trcd[3]),
+    .cfg_trp(chan_trp[3]),
+    .cfg_tras(chan_tras[3]),
+    .cfg_trc(chan_trc[3]),
+    .cfg_trrd(chan_trrd[3]),
+    .cfg_twr(chan_twr[3]),
+    .cfg_twtr(chan_twtr[3]),
+    .cfg_trfc(chan_trfc[3]),
+    .cfg_tmrd(chan_tmrd[3]),
+    .cfg_wrlat(chan_wrlat[3]),
+    .cfg_rdlat(chan_rdlat[3]),
+    .cfg_trefi(chan_trefi[3]),
+    .cfg_ref_en(chan_ref_en[3]),
     .dcmd_req(dcmd_req[3]),
     .dcmd_kind(dcmd_kind),
     .dcmd_bank(dcmd_bank),

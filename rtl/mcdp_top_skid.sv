@@ -4,6 +4,7 @@ module mcdp_top_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_next_n,
   input  logic             test_mode,
   input  logic             enable,
 
@@ -46,10 +47,18 @@ module mcdp_top_skid #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       out_valid <= out_load || (out_valid && !out_free);
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // The ready drives a pin, so it clears synchronously, on the edge after
+  // which rst_n is low (rst_next_n gives rst_n's value after the next edge).
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= enable && !skid_valid_next;
     end
   end

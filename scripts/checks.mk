@@ -48,7 +48,7 @@ SIM_TIMEOUT ?= 1800
 
 .PHONY: checks checks-cases check-view-derate check-view-derate-case check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist \
-	check-flat-timing-case check-scan-shift-case check-xcheck-case check-power-case check-gate-share-case \
+	check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case check-gate-share-case \
 	check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
 	check-floorplan-final check-floorplan-final-case check-floorplan-top check-floorplan-top-case
 
@@ -58,7 +58,7 @@ CHECKS_TARGETS = check-flat-timing check-scan-shift check-xcheck check-power che
 checks: $(CHECKS_TARGETS)
 
 # every bad input of tests/cases must fail its check
-checks-cases: check-flat-timing-case check-scan-shift-case check-xcheck-case check-power-case \
+checks-cases: check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case \
 	check-gate-share-case check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
 	check-floorplan-final-case check-floorplan-top-case
 
@@ -116,6 +116,17 @@ check-flat-timing-case: $(CHAN_NETLIST) $(TOP_NETLIST)
 		$(STA) scripts/flat_timing.tcl > $(CHECKS)/cases/flat_timing.log 2>&1 || true
 	@grep '^FAIL flat_timing: func_slow: setup -' $(CHECKS)/cases/flat_timing.log
 	@echo "the 3 ns setup uncertainty of tests/cases failed flat timing, as it must"
+
+# A command register that clears on the level of the partition's reset, fed
+# by a release register that clears on the synchronizer's output. It needs
+# no build, so CI runs it too.
+check-flat-timing-reset-case:
+	@mkdir -p $(CHECKS)/cases
+	@MODE=func CORNER=slow LIBERTY="$(LIBERTY_slow)" CHAN_NETLIST=tests/cases/reset_assertion_chan.v \
+		TOP_NETLIST=tests/cases/reset_assertion_top.v CHAN_SPEF= TOP_SPEF= SDC=tests/cases/reset_assertion.sdc \
+		$(STA) scripts/flat_timing.tcl > $(CHECKS)/cases/flat_timing_reset.log 2>&1 || true
+	@grep '^FAIL flat_timing: func_slow: reset assertion reaches dfi0_cs_n' $(CHECKS)/cases/flat_timing_reset.log
+	@echo "the clearing command register of tests/cases failed flat timing, as it must"
 
 # 2. scan shift through every chain
 $(CHECKS)/scan_shift/mcdp_chan/scan_shift: $(CHECKS)/cells.v $(CHAN_NETLIST) scripts/scan_shift_chan.sv scripts/scan_shift_tb.sv

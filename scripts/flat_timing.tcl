@@ -106,7 +106,57 @@ foreach pin [get_pins -quiet -hierarchical -filter "direction == output" {*relea
   }
 }
 
+# Reset assertion. The interface promises that a reset changes the DFI pins
+# and the AXI4 and AXI4-Lite readies and valids on clock edges alone, so the
+# registers that drive them clear synchronously. A register that clears on
+# the level of a reset instead puts a path through its clear pin onto the
+# pin, which OpenSTA leaves out unless its preset and clear arcs are enabled.
+# The figure per DFI channel is the slack from the release registers into the
+# registers that drive its pins, which is the assertion's own timed path.
+set edge_pins {}
+set edge_names {}
+foreach port [get_ports -quiet {dfi* axi_*ready axi_*valid axil_*ready axil_*valid}] {
+  if {[get_property $port direction] eq "output"} {
+    lappend edge_pins $port
+    lappend edge_names [get_full_name $port]
+  }
+}
+set release_cells [get_cells -of_objects [get_pins -quiet -hierarchical -filter "direction == output" {*release_*/Q}]]
+if {![llength $edge_pins] || ![llength $release_cells]} {
+  fail "$label: no DFI or AXI4 output pins ([llength $edge_pins]) or no release registers ([llength $release_cells])"
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+  set drivers [get_fanin -to [get_ports dfi${channel}_*] -startpoints_only -only_cells -flat]
+  set paths [find_timing_paths -from $release_cells -to $drivers -path_delay max]
+  if {![llength $paths]} {
+    fail "$label: no timed path from a release register to the registers of dfi${channel}"
+  }
+  puts [format "FIGURE flat_reset_assertion_dfi%d_ns_%s %.3f" $channel $label [get_property [lindex $paths 0] slack]]
+}
+
+set sta_preset_clear_arcs_enabled 1
+set clear_pins [get_pins -quiet -hierarchical -filter "direction == input" {*/RESET_B *SET_B}]
+set through_clear {}
+if {[llength $clear_pins]} {
+  foreach path [find_timing_paths -through $clear_pins -to [all_outputs] -path_delay max \
+                  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[lsearch -exact $edge_names $end] >= 0} {
+      lappend through_clear [format "%s (%.3f ns, from %s)" $end [get_property $path slack] \
+                               [get_full_name [get_property $path startpoint]]]
+    }
+  }
+}
+set sta_preset_clear_arcs_enabled 0
+puts [format "FIGURE flat_reset_clear_pins_%s %d" $label [llength $through_clear]]
+
 set failed 0
+if {[llength $through_clear]} {
+  foreach line $through_clear {
+    puts "FAIL flat_timing: $label: reset assertion reaches $line through a clear or preset pin"
+  }
+  set failed 1
+}
 if {$setup < 0 || $hold < 0} {
   puts [format "FAIL flat_timing: %s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
   set failed 1

@@ -43,6 +43,7 @@ TOP = [
     "rtl/mcdp_width_rd.sv",
     "rtl/mcdp_read_order.sv",
     "rtl/mcdp_bresp.sv",
+    "rtl/mcdp_settings.sv",
     "rtl/mcdp_top.sv",
 ]
 BENCH = [

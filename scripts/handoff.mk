@@ -10,11 +10,10 @@ PYTHON_EXE ?= python3
 
 include flow/common.mk
 
-# The top's views come from the functional ECO's database, which make
-# signoff builds on the released top and signs off as the level
-# mcdp_top_eco; the views keep the top's name. TOP_SOURCE=mcdp_top takes
-# them from the released top instead.
-TOP_SOURCE ?= mcdp_top_eco
+# The top's views come from the routed top. TOP_SOURCE names another build
+# folder of the top, such as a functional ECO's, whose views keep the top's
+# name.
+TOP_SOURCE ?= mcdp_top
 SOURCE = $(if $(filter mcdp_top,$(LEVEL)),$(TOP_SOURCE),$(LEVEL))
 FINAL = $(BUILD_ROOT)/$(SOURCE)
 OUT = $(HANDOFF_ROOT)/$(LEVEL)

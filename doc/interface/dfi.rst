@@ -37,14 +37,16 @@ Signals
        seen, then high
    * - ``dfiN_wrdata[47:0]``, ``dfiN_wrdata_en``
      - out
-     - write data, one word per cycle while ``dfiN_wrdata_en`` is high
+     - write data, one word per cycle while ``dfiN_wrdata_en`` is high,
+       each the stored word, ``{check1, check0, data[31:0]}``
    * - ``dfiN_rddata_en``
      - out
      - high for the four cycles in which the PHY is to capture a read burst
    * - ``dfiN_rddata[47:0]``, ``dfiN_rddata_valid``
      - in
      - read data from the PHY, one word per cycle in which
-       ``dfiN_rddata_valid`` is high
+       ``dfiN_rddata_valid`` is high, each the stored word,
+       ``{check1, check0, data[31:0]}``
    * - ``dfiN_init_start``
      - out
      - high from reset until ``dfiN_init_complete`` has been seen
@@ -163,8 +165,9 @@ A WR in cycle ``t`` is followed by ``dfiN_wrdata_en`` high in cycles
 must return the four words of each burst in order, one per cycle with
 ``dfiN_rddata_valid`` high, each at most 8 cycles after the cycle in which its
 ``dfiN_rddata_en`` was high. The words need not be in consecutive cycles, and
-bursts return in the order of their RD commands. A word that arrives while no
-read is outstanding is dropped.
+bursts return in the order of their RD commands. A word that arrives while
+the channel holds no read is dropped. Any other word that no
+``dfiN_rddata_en`` asked for is forbidden.
 
 The table shows a short sequence with the defaults and a PHY that returns data
 3 cycles after ``dfiN_rddata_en``. Three reads go to banks 2, 3 and 0, the
@@ -237,7 +240,8 @@ eight are owed. The longest time between two REF commands is eight intervals
 plus the drain of the open banks, well within nine. Every REF is issued with
 all banks precharged (tRP and tRC met) and is followed by tRFC without any
 other command. With ``REF_EN`` off, the channel issues no REF of its own. A
-REF written by software through ``DCMD`` does not change the count.
+REF written by software through ``DCMD`` does not change the count. A changed
+tREFI takes effect from the next due refresh.
 
 A reset returns the count to eight owed refreshes, because a reset may have
 cut short a run of postponed refreshes and the channel cannot know how many.
@@ -263,7 +267,10 @@ command.
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the core domain is in reset the DFI outputs hold these values:
+While the core domain is in reset the DFI outputs hold these values. They
+take them on the third edge at which ``rst_n`` is sampled low, and change only
+on clock edges. ``dfiN_wrdata`` takes its value one edge later if the channel
+was idle.
 
 .. list-table::
    :header-rows: 1
