@@ -49,3 +49,10 @@ SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
 # over 0.8 ns of output slew on a path within the ECO's margin gets a
 # buffer beside it, as at the top.
 ECO_DRIVER_SLEW = 0.3 0.8
+
+# A second round repairs on the first round's extraction, as at the top.
+# Run R20's one round read +0.117 ns on its estimates for the nets it
+# changed, and the final extraction -0.165 ns (cfg_ref_en into
+# u_dfi.gate_enable, whose next state now also takes the reset) and
+# -0.082 ns (u_dfi.u_return.ret_data[7] into u_merge.stage_fix[0]).
+ECO_ROUNDS = 2
