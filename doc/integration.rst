@@ -350,6 +350,8 @@ on ``clk`` and ``cfg_rst_n`` as one on ``cfg_clk`` (Port budgets, below),
 since the SoC's reset controller releases each on its own clock. With
 ``test_mode`` high the pins drive the domains' resets directly, past the
 synchronizers, so that scan test resets each domain straight from its pin.
+The registers that clear synchronously (the DFI outputs, the readies and
+valids) then still need a clock edge while the pin is low.
 
 Each reset alone does this at the ports. The edges and the outcome for
 transfers in flight are given in the interface specification (sections

@@ -1,5 +1,5 @@
-// Core side of the register bridge, the only logic with paths between cfg_clk
-// and clk. A core toggle sampled on cfg_clk tells us which core cycle ends on
+// Core side of the register bridge, which holds every path between cfg_clk and
+// clk but the settings' path into their shadow copies. A core toggle sampled on cfg_clk tells us which core cycle ends on
 // a cfg_clk edge (the late half). Register accesses and applies are taken only
 // in the late half, and every signal back to the register file changes only at
 // its end, so each side sees each event once. After reset we load the shadow
