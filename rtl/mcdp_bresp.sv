@@ -48,16 +48,14 @@ module mcdp_bresp #(
   // and its write status all belong to a burst still in the table, because
   // the burst completes only once every queue has popped its tags.
   // alloc_valid waits on the burst generator's ready, which depends on the
-  // channel readies, so the gate opens on alloc_waiting instead. It also
-  // opens in reset, so that axi_bvalid, which clears on its edges, is known
-  // after a reset from power-up.
+  // channel readies, so the gate opens on alloc_waiting instead.
   logic [TAG_BITS:0]   head;
   logic [TAG_BITS:0]   tail;
   logic                table_clk;
 
   mcdp_clock_gate u_table_gate (
     .clk(clk),
-    .enable(alloc_waiting || (head != tail) || axi_bvalid || !rst_n),
+    .enable(alloc_waiting || (head != tail) || axi_bvalid),
     .test_enable(test_mode),
     .gated_clk(table_clk)
   );
