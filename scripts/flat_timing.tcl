@@ -112,7 +112,9 @@ foreach pin [get_pins -quiet -hierarchical -filter "direction == output" {*relea
 # the level of a reset instead puts a path through its clear pin onto the
 # pin, which OpenSTA leaves out unless its preset and clear arcs are enabled.
 # The figure per DFI channel is the slack from the release registers into the
-# registers that drive its pins, which is the assertion's own timed path.
+# registers that drive its pins, which is the assertion's own timed path. In
+# shift the reset pins drive the regions past the release registers, so there
+# is no such path to report.
 set edge_pins {}
 set edge_names {}
 foreach port [get_ports -quiet {dfi* axi_*ready axi_*valid axil_*ready axil_*valid}] {
@@ -125,7 +127,7 @@ set release_cells [get_cells -of_objects [get_pins -quiet -hierarchical -filter 
 if {![llength $edge_pins] || ![llength $release_cells]} {
   fail "$label: no DFI or AXI4 output pins ([llength $edge_pins]) or no release registers ([llength $release_cells])"
 }
-for {set channel 0} {$channel < 4} {incr channel} {
+for {set channel 0} {$channel < 4 && $mode ne "shift"} {incr channel} {
   set drivers [get_fanin -to [get_ports dfi${channel}_*] -startpoints_only -only_cells -flat]
   set paths [find_timing_paths -from $release_cells -to $drivers -path_delay max]
   if {![llength $paths]} {
