@@ -23,7 +23,8 @@ formatter. The row gives what that reading found.
 Finding F2 is the known fault of the interface specification's table of
 requests and outcomes (Registers, DRAM commands and MBIST), shown by a
 failing run: the load-edge case of ``registers`` on the released RTL. Its
-fix is a functional ECO on the routed top (``eco/``), whose patch was read
+fix was first made as a functional ECO on the routed top (``eco/``) and is
+now in the RTL. The ECO's patch was read
 against the interface specification and the bench, with a unit bench of the
 register file and the bridge outside the repository; the row gives what
 that reading found.
@@ -483,8 +484,8 @@ last column says plainly when nothing covers the finding, and why.
        REF_EN 1 and no apply pending, but channel 0 issued no REF in 1200
        cycles`` (channels 0 to 3 alike).
      - high
-     - Functional ECO, ``eco/regs_apply_request.patch``: the register
-       ``apply_request_last`` keeps a request taken on the load edge
+     - RTL as built (the functional ECO's ``eco/regs_apply_request.patch``,
+       taken into ``mcdp_regs``): the register ``apply_request_last`` keeps a request taken on the load edge
        pending through the ``apply_done`` of that load, with an assertion
        that it does; ``make eco`` copies the patched cones into the routed
        top. The reading with the unit bench found loads at L and L+2 for a
@@ -494,11 +495,11 @@ last column says plainly when nothing covers the finding, and why.
        It noted that the bench case checks neither that ``CTRL[1]`` reads
        1 until the carrying load nor that no extra load follows (the test
        plan lists this), and that the assertion has no message.
-     - ``registers`` with ``eco/bench_apply_race.patch``: passes on the
-       patched RTL (``make eco-bench``) and the ECO's netlists (check
-       ``bench_registers`` of ``make eco-checks``), fails at the load edge
-       on the released RTL (``make eco-bench-case``) and netlists (``make
-       eco-checks-case``).
+     - ``registers``: passes on main's RTL and in sign-off's gate-level
+       runs of T34, and fails at the load edge on release 1.2's RTL (``make
+       eco-bench-case`` at ``b156113``). At ``b156113`` it also passed on
+       the ECO's netlists (``make eco-checks``) and failed on the released
+       ones (``make eco-checks-case``).
    * - F3
      - Full load in long phases (``test=workload`` of ``2d7e94a`` and later)
        keeps the data buses busy 93.2% of the time (827 beats per 1,000

@@ -24,9 +24,9 @@ IR figures are at a lighter workload than full load.
 Both releases carry the register file's load-edge fault (interface
 specification, Registers, DRAM commands and MBIST): a ``CTRL`` write with
 ``APPLY`` taken on the edge where a pending apply loads is lost, so software
-must wait for ``CTRL[1]`` to read 0 before it writes ``CTRL`` again. A
-functional ECO on the routed top (``make eco``, run T29) removes the fault;
-no release carries it yet.
+must wait for ``CTRL[1]`` to read 0 before it writes ``CTRL`` again. Main's
+RTL removes the fault (``apply_request_last`` in the register file); no
+release carries it yet.
 
 Outline
 -------
@@ -245,15 +245,16 @@ every other rising edge of ``clk`` on a rising edge of ``cfg_clk``. The SDC
 creates both at their pins with those edges coincident (``cfg_clk`` with the
 waveform 0 to 7.5 ns), so the SoC must deliver them in phase at the pins.
 Any skew that the SoC adds between the two pins comes straight off the
-paths between the clocks, a late ``cfg_clk`` off their hold slack and an
-early one off their setup slack. The allowed skew is the smaller of the two
-slacks on paths between the clocks. The flat timing check reports them
-(commit ``eebf5f5`` on the release build, T25 on R16): from ``cfg_clk`` to
-``clk`` +1.038 ns setup at the slow corner and +0.064 ns hold at the fast
-corner, and from ``clk`` to ``cfg_clk`` +3.217 ns setup and +0.292 ns hold.
-The hold slack already takes off the SDC's 0.05 ns hold uncertainty. So
-``cfg_clk`` may reach its pin at most 0.06 ns before ``clk`` and at most
-1.0 ns after it. The register bridge finds for itself which ``clk`` edge
+paths between the clocks. A late ``cfg_clk`` takes off the setup slack of
+the paths from ``cfg_clk`` to ``clk`` and the hold slack of the paths from
+``clk`` to ``cfg_clk``, and an early one the hold slack from ``cfg_clk`` to
+``clk`` and the setup slack from ``clk`` to ``cfg_clk``. The flat timing
+check reports all four on the build whose views are handed off (T34 with
+R20): from ``cfg_clk`` to ``clk`` +0.442 ns setup at the slow corner and
++0.057 ns hold at the fast corner, and from ``clk`` to ``cfg_clk``
++3.750 ns setup and +0.187 ns hold. The hold slacks already take off the
+SDC's 0.05 ns hold uncertainty. So ``cfg_clk`` may reach its pin at most
+0.06 ns before ``clk`` and at most 0.19 ns after it. The register bridge finds for itself which ``clk`` edge
 is also a ``cfg_clk`` edge, so either parity of ``cfg_clk`` against the
 release of the core reset works (run ``registers``, case B4). In scan shift both pins
 take 40 ns. The SDC drives both clock pins with an ``sg13g2_buf_8``.
@@ -352,6 +353,14 @@ since the SoC's reset controller releases each on its own clock. With
 synchronizers, so that scan test resets each domain straight from its pin.
 The registers that clear synchronously (the DFI outputs, the readies and
 valids) then still need a clock edge while the pin is low.
+
+In a four-state simulation of the netlist from power-up, ``axi_bvalid``
+stays unknown through the reset and after it, since its register clears on
+the edges of a clock gate that ``axi_bvalid`` itself opens. In silicon
+either power-up value reads 0 from the second edge at which ``rst_n`` is
+sampled low, as the other valids do. A SoC simulation of
+the netlist has to start that register at a known value (``u_bresp``'s
+``axi_bvalid``), and the project's four-state reset check fails on it.
 
 Each reset alone does this at the ports. The edges and the outcome for
 transfers in flight are given in the interface specification (sections
@@ -622,12 +631,8 @@ The SoC takes its views from ``make handoff``, which collects each level
 under ``build/handoff/<level>/``: the GDS, the LEF abstract, Liberty views at
 the slow, typical and fast corners, the netlist with and without supply
 pins, the SPEF of each corner, the SDC of each mode (``func``, ``mbist``,
-``shift``) at each corner and a manifest of them all. The top's views come
-from the database of the functional ECO (``build/mcdp_top_eco/``), which
-``make signoff`` makes on the routed top and signs off as the level
-``mcdp_top_eco``. They keep the name ``mcdp_top``, and the readback compares
-their slack with that level's sign-off report. ``TOP_SOURCE=mcdp_top`` takes
-the views from the released top without the ECO.
+``shift``) at each corner and a manifest of them all. The readback compares
+each timing view's slack with the level's sign-off report.
 
 The partition's Liberty views carry the SDC's on-chip variation derates
 (0.95 early, 1.05 late) in their setup, hold, recovery and removal arcs.

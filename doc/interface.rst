@@ -296,22 +296,17 @@ from the ``cfg_clk`` edge after the load edge.
        pending for a second load (the register ``apply_request_last``
        carries it past the ``apply_done`` of the first), so its
        ``REF_EN`` reaches the core's copies, and ``CTRL[1]`` reads 1 until
-       it has. This is the functional ECO of ``eco/`` on the routed top.
-       The RTL under ``rtl/`` and the databases that ``make top`` builds
-       from it are the released design without the ECO, in which a write
-       taken on the load edge is lost: ``CTRL[0]`` takes its ``REF_EN``,
-       the copies keep the old one, and ``CTRL[1]`` clears.
-     - ``registers`` with the ECO's bench patch (apply race: ``CTRL``
-       with ``APPLY`` and ``REF_EN`` 1 taken one edge before the load
-       edge, on it and one edge after it, then a ``REF`` on every channel
-       within 1,200 cycles, whose first ``REF`` dates the load that set
-       ``REF_EN`` between the last read of ``CTRL[1]`` at 1 and the first
-       at 0, and a ``REFRESH`` value written after it without an apply,
-       which must not change the refresh interval). It passes on the patched RTL (``make
-       eco-bench``) and on the ECO's netlists (``make eco-checks``, check
-       ``bench_registers``), and fails at the load edge on the released
-       RTL (``make eco-bench-case``) and netlists (``make
-       eco-checks-case``).
+       it has. Releases 1.1 and 1.2 lose such a write: ``CTRL[0]`` takes
+       its ``REF_EN``, the copies keep the old one, and ``CTRL[1]``
+       clears.
+     - ``registers`` (apply race: ``CTRL`` with ``APPLY`` and ``REF_EN`` 1
+       taken one edge before the load edge, on it and one edge after it,
+       then a ``REF`` on every channel within 1,200 cycles, whose first
+       ``REF`` dates the load that set ``REF_EN`` between the last read of
+       ``CTRL[1]`` at 1 and the first at 0, and a ``REFRESH`` value written
+       after it without an apply, which must not change the refresh
+       interval). It fails at the load edge on release 1.2's RTL (``make
+       eco-bench-case`` at ``b156113``).
    * - DRAM command written during traffic
      - Each selected channel issues it once between two bursts, and no
        burst is lost or reordered, as given under DFI, Software commands.

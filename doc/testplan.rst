@@ -473,8 +473,7 @@ checks them. They could each be reached from the ports.
      - The bench applies only with ``CTRL[1]`` at 0. ``cfg_reset`` leaves an
        apply pending and cancels it by the reset.
    * - a ``CTRL`` write with ``APPLY`` on the load edge of a pending apply
-     - The ECO's bench patch (``eco/bench_apply_race.patch``) adds the
-       apply race to ``registers``: an MRS held behind a refresh keeps an
+     - ``registers`` has the apply race: an MRS held behind a refresh keeps an
        apply pending, a calibration pass finds the load edge from the MRS
        on the DFI, and a ``CTRL`` write with ``APPLY`` and ``REF_EN`` 1 is
        taken one edge before the load edge, on it and one edge after it,
@@ -553,6 +552,10 @@ contents.
        write only after the write latency, recovery and precharge of the
        one before, which is as long as a committed write keeps its slot.
        Slots are taken lowest first, so slot 15 is the highest in use
+   * - a read enable latency of 0
+     - every run keeps ``rdlat`` at 2 or more, so the read enable's term
+       for a RD whose enable starts at once is never taken (a mutant that
+       holds ``issue`` high there survives)
    * - the formatter's read tracker full
      - with the longest latencies (read enable 15, PHY 8 cycles a word) 8
        reads are in flight for one cycle before the oldest completes, and

@@ -662,3 +662,36 @@ level and is written by ``signoff run --record``.
      - 0 router, 0 antenna violations after 3 rounds
      - 1,006,752
      - R19, T32 and T33
+   * - R20
+     - ``mcdp_chan`` with the DFI registers cleared synchronously, from an empty build folder
+     - ``10a197c``, second ECO round of ``4cf0060``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 27.268 mW, IR 0.063%
+     - +0.101 (sign-off)
+     - 0
+     - +0.022 (sign-off, fast)
+     - none
+     - 0 router, DRC clean (full deck)
+     - 530,075
+     - R20, T34 and T35
+   * - T34
+     - ``mcdp_top`` with the reset edges and the settings beside the partitions, on R20
+     - ``4cf0060``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 150.0 mW, IR 0.387%
+     - +0.323 (flow)
+     - 0
+     - +0.035 (flow, fast)
+     - none
+     - 0 router, 0 antenna violations after 3 rounds
+     - 982,033
+     - R20, T34 and T35
+   * - T35
+     - ``mcdp_top`` as T34 with the response table's gate open in reset, on R20
+     - ``8be310d``
+     - stopped in the last timing repair: setup missed on the register file's read path
+     - -0.730 (second ECO round)
+     - -2.610
+     - +0.061 (second ECO round, slow)
+     - none
+     - 0 router
+     - 980,143
+     - R20, T34 and T35

@@ -11,23 +11,23 @@ mcdp_chan,bench_one_channel_to_ns,101764
 mcdp_chan,bench_read_latency_cycles,11
 mcdp_chan,bench_read_stream_beats_per_kcycle,984
 mcdp_chan,bench_stream_beats_per_kcycle,979
-mcdp_chan,cell_area_um2,532532
+mcdp_chan,cell_area_um2,530075
 mcdp_chan,core_area_um2,1.6069e+06
 mcdp_chan,die_area_um2,1.62418e+06
 mcdp_chan,excepted_endpoints,0
 mcdp_chan,exceptions,6
-mcdp_chan,hold_slack_ns,0.052014
+mcdp_chan,hold_slack_ns,0.022264
 mcdp_chan,period_ns,7.5
-mcdp_chan,power_mw,27.7548
-mcdp_chan,setup_slack_ns,0.217714
-mcdp_chan,synth_cells,19953
-mcdp_chan,timed_endpoints,30333
-mcdp_chan,wire_length_um,1.71289e+06
-mcdp_top,bench_full_load_beats_per_kcycle,827
+mcdp_chan,power_mw,27.2681
+mcdp_chan,setup_slack_ns,0.101389
+mcdp_chan,synth_cells,20048
+mcdp_chan,timed_endpoints,30117
+mcdp_chan,wire_length_um,1.69753e+06
+mcdp_top,bench_full_load_beats_per_kcycle,861
 mcdp_top,bench_full_load_from_ns,70564
-mcdp_top,bench_full_load_occupancy_pct,93.2
+mcdp_top,bench_full_load_occupancy_pct,96.9
 mcdp_top,bench_full_load_to_ns,101764
-mcdp_top,bench_mixed_beats_per_kcycle,661
+mcdp_top,bench_mixed_beats_per_kcycle,711
 mcdp_top,bench_one_channel_beats_per_kcycle,215
 mcdp_top,bench_one_channel_from_ns,70564
 mcdp_top,bench_one_channel_occupancy_pct,96.9
@@ -35,20 +35,20 @@ mcdp_top,bench_one_channel_to_ns,101764
 mcdp_top,bench_read_latency_cycles,11
 mcdp_top,bench_read_stream_beats_per_kcycle,984
 mcdp_top,bench_stream_beats_per_kcycle,979
-mcdp_top,cell_area_um2,996563
+mcdp_top,cell_area_um2,982033
 mcdp_top,core_area_um2,9.00588e+06
 mcdp_top,die_area_um2,9.16987e+06
 mcdp_top,die_aspect,3
-mcdp_top,excepted_endpoints,200
+mcdp_top,excepted_endpoints,204
 mcdp_top,exceptions,8
-mcdp_top,hold_slack_ns,0.020813
+mcdp_top,hold_slack_ns,0.035305
 mcdp_top,multicycles,3
 mcdp_top,period_ns,7.5
-mcdp_top,power_mw,149.251
-mcdp_top,setup_slack_ns,0.150438
-mcdp_top,synth_cells,24501
-mcdp_top,timed_endpoints,53550
-mcdp_top,wire_length_um,4.89777e+06
+mcdp_top,power_mw,149.999
+mcdp_top,setup_slack_ns,0.313043
+mcdp_top,synth_cells,24956
+mcdp_top,timed_endpoints,55394
+mcdp_top,wire_length_um,4.61357e+06
 mcdp_top_eco,bench_full_load_beats_per_kcycle,827
 mcdp_top_eco,bench_full_load_from_ns,70564
 mcdp_top_eco,bench_full_load_occupancy_pct,93.2

@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T25: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t25_mcdp_top_floorplan.png)
+![mcdp_top routed, run T34: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t34_mcdp_top_floorplan.png)
 
 **Release 1.2 is commit `d4b77db`, and it is not signed off.** From a
 clean clone of it into an empty build folder, `make signoff
@@ -35,59 +35,48 @@ from a mix of short alternating bursts that keeps each data bus busy about
 defines it; release 1.2's are at full load. A chip integration that needs
 signed-off views today takes release 1.1's.
 
-**Main** is release 1.2 with these changes, none of them built into a
-release yet:
+**Main** is release 1.2 with the changes below, none of them built into a
+release yet. Both levels of main were built from an empty build folder and
+signed off with `--record`, which is not a release run: SIGNOFF PASS for
+`mcdp_chan` (R20, 29 passed) and SIGNOFF PASS for `mcdp_top` (T34, 30
+passed, built from `4cf0060`, whose RTL main keeps). Every own check passes
+and rejects its bad case, except the four-state reset check on the top,
+which fails on `axi_bvalid` (Open, below).
 
-- the functional ECO of the register file's apply request (`eco/`,
-  `eco.mk`, `flow/scripts/eco_function.tcl`): a `CTRL` write with `APPLY`
-  on the load edge of a pending apply is no longer lost. `make eco` makes
-  it on a released top's routed database, and `make signoff` builds it as a
-  third level, `mcdp_top_eco`, signs it off with
-  `signoff/mcdp_top_eco.toml` and runs the own checks on its netlist.
-  On release 1.2's top (run T29, `runs/t29_eco_function.rst`) it added 9
-  cells (the scan flop `apply_request_last`, 6 gates and 2 delay cells),
-  removed 5, moved none, left setup and hold as they were (+0.094 ns,
-  +0.050 ns fast) and kept the partitions as released. Every own check
-  passed on the ECO's netlist, and the released netlist failed the
-  load-edge case, as it must. T31 made the same ECO on main's top (T30).
-  Its sign-off with the release bars passed every check but the goals
-  that stay pending (`nets_rerouted` 27 against 26, where the router moves
-  one released net aside, and the full-load goals) and an unused pending
-  row of the antenna check, since removed.
-- `make handoff` takes the top's views from the ECO's database and
-  compares their slack with the `mcdp_top_eco` sign-off report; on release
-  1.2's build with T29 it gave `PASS handoff` at both levels;
-- the timing repair stage mends an antenna violation that its rounds leave
-  with a diode beside the exposed gate pin. A build of main's top from
-  scratch (T30, `runs/t30_t31_antenna_repair.rst`) repeated T28 up to
-  that stage and mended `axi_wstrb[5]` with one diode. Its sign-off with
-  the release bars found no antenna violation and failed only on the
-  full-load goals and on the antenna pending row that no longer applied,
-  since removed;
-- the ECO's load-edge case also dates the load that sets `REF_EN` from the
-  first `REF` on each channel, so `CTRL[1]` must read 1 until that load
-  and no extra load may change the refresh interval (doc/testplan.rst,
-  with what it still misses);
-- the request port at the top keeps the last reads of a read stream in the
-  stream's run (`ca5aae2`, design review F3): a read run goes on while the
-  shared read generator holds a beat for any channel, up to 16 reads pass a
-  waiting write while no other AR waits, and a run waits up to eight
-  cycles for its next request. Sign-off's bench on main reads full load at
-  96.9% occupancy and 861 W and R beats per 1,000 cycles (goals 95.4% and
-  848; release 1.2 read 93.2% and 827), so the full-load pending rows are
-  removed. The partition is unchanged, and the partition's sign-off with
-  `--record` on release 1.2's partition database and main's bench passed
-  (run R19, `runs/r19_t32_request_port.rst`). **The top with the new port
-  does not close yet.** Its first build (T32) stopped at global route,
-  where the global router's antenna repair overflowed the corridor's
-  centre, so the top now leaves antennas to the router's rounds. The next
-  build (T33) routed cleanly but ends at setup -0.559 ns (the bridge's
-  `cfg_rdlat` and `cfg_wrlat` into `u_chan3` and `u_chan2`), hold
-  -0.009 ns and `clk` port skew 0.781 ns (the AXI4 intake's registers),
-  and neither its sign-off nor the ECO on it was run. The full-load window now
-  fails a channel that pays fewer than four REF in it, and `ordering`
-  has a case for a write beside a read stream to another channel;
-- run records R18, T28, T29, T30 and T31.
+- A core reset's assertion changes the DFI outputs and the AXI4 and
+  AXI4-Lite readies and valids on clock edges alone. Their registers clear
+  synchronously, and the region copies of the core's release are plain
+  registers whose next state holds them low with the synchronizer, so each
+  region's reset changes on clock edges and its path is timed (design
+  review C10). The DFI outputs take their values in reset on the third edge
+  at which `rst_n` is sampled low, one edge later than before, and the AXI4
+  ones on the second, as before. The flat timing check enables OpenSTA's
+  clear and preset arcs and fails if a path through them reaches one of
+  these pins. On the synthesized netlists of release 1.2's RTL it fails on
+  294 pins (every DFI output and the ten readies and valids), and its case
+  in `tests/cases/` fails in CI. `irq` and the ports' data and response
+  fields still clear on their reset's level, while the valids are low.
+- A `CTRL` write with `APPLY` taken on the load edge of a pending apply
+  stays pending (`apply_request_last` in `mcdp_regs`), in the RTL, with the
+  bench's load-edge case in run `registers`. This was the functional ECO of
+  `eco/`, which `make signoff`, `make handoff` and CI no longer build: its
+  scripts (`eco/`, `eco.mk`, `flow/eco_function.mk`,
+  `flow/scripts/eco_function.tcl`, `signoff/mcdp_top_eco.toml`) run at
+  commit `b156113` on a routed top of that commit's flow (runs T29 and T31).
+- The shadow copies of the settings sit beside each partition, one copy a
+  partition, loaded on the same edges as the single copy at the centre was.
+  The wires from that copy into `u_chan3` and `u_chan2` were T33's worst
+  paths (-0.559 ns).
+- The request port at the top keeps the last reads of a read stream in the
+  stream's run (`ca5aae2`, design review F3), which brings sign-off's bench
+  to 96.9% occupancy and 861 W and R beats per 1,000 cycles at full load
+  (goals 95.4% and 848; release 1.2 read 93.2% and 827). One channel stays
+  at 96.9% and 215, and the mixed traffic rises from 661 to 711 beats.
+- The top leaves antennas to the router's rounds and the last repair
+  (`ANTENNA_ITERATIONS = 0`), and the partition takes a second ECO round on
+  the first round's extraction, as the top does.
+- Run records R19, R20 and T32 to T35 (`runs/r19_t32_request_port.rst`,
+  `runs/r20_t34_reset_edges.rst`).
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -130,41 +119,42 @@ Since release 1.0:
 
 ## Targets
 
-Release 1.2's run (R18 and T28, `runs/r18_t28_release.rst`) gave these
-figures. The top failed sign-off in that run (antenna and the full-load
-goals), so its figures describe a layout that is not signed off.
+Main's build (R20 and T34, `runs/r20_t34_reset_edges.rst`) gave these
+figures. It is not a release run. Release 1.2's are in
+`runs/r18_t28_release.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.218 ns; top +0.094 ns | release run R18 and T28 (`d4b77db`) |
-| hold, slow and fast corners | >= 0 ns | partition +0.052 ns (fast); top +0.050 ns (fast) | release run R18 and T28 (`d4b77db`) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.069 ns (slow), hold +0.050 ns (fast), in `func`, `mbist` and `shift` | `make checks` in the release run (T28 with R18) |
-| clock skew at port registers | <= 0.5 ns | partition 0.384 ns; top 0.445 ns on `clk` and 0.449 ns on `cfg_clk` (slow) | release run R18 and T28 (`d4b77db`) |
-| clock slew at typical | <= 150 ps | partition 98.0 ps; top 121.8 ps | release run R18 and T28 (`d4b77db`) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | release run R18 and T28 (`d4b77db`) |
-| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 93.2%: missed, `signoff/pending` | bench run `workload`, release run R18 and T28 (`d4b77db`) |
-| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 827: missed, `signoff/pending` | bench run `workload`, release run R18 and T28 (`d4b77db`) |
-| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, release run R18 and T28 (`d4b77db`) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, release run R18 and T28 (`d4b77db`) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, release run R18 and T28 (`d4b77db`) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, release run R18 and T28 (`d4b77db`) |
-| idle standard-cell power | <= 15% of full load | 11.0% (14.798 of 134.400 mW) | `make checks` in the release run (T28 with R18) |
-| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` in the release run (T28 with R18) |
-| power at full load (typical, activity of the netlist simulation) | none | block 148.579 mW\*: standard cells 133.946 mW (clock 66.661, sequential 43.080, combinational 24.204, leakage 0.051\*), macros 14.634 mW\*; top's own cells 40.689 mW, four partitions 107.890 mW\*; 827 W and R beats per 1,000 cycles | `make checks` in the release run (T28 with R18) |
-| power with one channel busy | none | block 51.290 mW\*: standard cells 47.408 mW (clock 27.606, sequential 13.132, combinational 6.674), macros 3.882 mW\*; top's own cells 20.098 mW, four partitions 31.195 mW\* | `make checks` in the release run (T28 with R18) |
-| power at idle | none | block 14.798 mW\*: standard cells 14.796 mW (clock 12.939, sequential 1.792, combinational 0.065), macros 0.002 mW\*; top's own cells 9.913 mW, four partitions 4.885 mW\* | `make checks` in the release run (T28 with R18) |
-| flops behind clock gates | >= 90% | 98.9% (24,892 of 25,181) | `make checks` in the release run (T28 with R18) |
-| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,920 cycles, 142,944 BIST accesses (the SRAM model shows stuck bits only where its array is replaced; no transition, coupling or decoder faults) | `make checks` in the release run (T28 with R18) |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` in the release run (T28 with R18) |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.085% (1.03 mV, VDD), top 0.372% (4.46 mV, VSS; VDD 0.301%); sum 0.457% | release run R18 and T28 (`d4b77db`); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels (the top's release DRC 674 s) | release run R18 and T28 (`d4b77db`) |
-| antenna rules | none broken | partition clean; top: 1 net in release 1.2, `axi_wstrb[5]` on Metal2 at `hold27118/A`, ratio 234.05 against 200; none on main's top (T30) and its ECO (T31) | release run R18 and T28 (`d4b77db`); T30 and T31 (`132a95f`) |
-| partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` in the release run |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | release run R18 and T28 (`d4b77db`) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | release run R18 and T28 (`d4b77db`) |
-| partition cells | about 16,500 | 19,953 cells in synthesis (sign-off's `synth_cells`; the top 24,501) | release run R18 and T28 (`d4b77db`) |
-| sign-off power (signoff's workload, full-load window) | none | partition 27.076 mW, top 149.01 mW | release run R18 and T28 (`d4b77db`) |
-| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 93.3% (90%) | release run R18 and T28 (`d4b77db`) |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.101 ns; top +0.313 ns | sign-off of R20 and T34 (main) |
+| hold, slow and fast corners | >= 0 ns | partition +0.022 ns (fast); top +0.035 ns (fast) | sign-off of R20 and T34 (main) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.101 ns (slow), hold +0.022 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output or an AXI4 or AXI4-Lite ready or valid | `make checks` on R20 and T34 |
+| clock skew at port registers | <= 0.5 ns | partition 0.447 ns; top 0.383 ns on `clk` and 0.315 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.759 ns against 1.2 ns) | sign-off of R20 and T34 (main) |
+| clock slew at typical | <= 150 ps | partition 86.0 ps; top 114.7 ps | sign-off of R20 and T34 (main) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R20 and T34 (main) |
+| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R20 and T34 (main) |
+| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R20 and T34 (main) |
+| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R20 and T34 (main) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R20 and T34 (main) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R20 and T34 (main) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R20 and T34 (main) |
+| idle standard-cell power | <= 15% of full load | 11.3% (15.098 of 133.500 mW) | `make checks` on R20 and T34 |
+| one channel busy | <= 40% of full load | 35.0% (46.720 mW) | `make checks` on R20 and T34 |
+| power at full load (typical, activity of the netlist simulation) | none | block 149.040 mW\*: standard cells 133.500 mW (clock 65.543, sequential 43.944, combinational 24.013, leakage 0.050\*), macros 15.540 mW\*; top's own cells 40.916 mW, four partitions 108.123 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R20 and T34 |
+| power with one channel busy | none | block 50.562 mW\*: standard cells 46.680 mW (clock 27.468, sequential 13.106, combinational 6.109), macros 3.882 mW\*; top's own cells 19.966 mW, four partitions 30.599 mW\* | `make checks` on R20 and T34 |
+| power at idle | none | block 15.079 mW\*: standard cells 15.077 mW (clock 13.116, sequential 1.892, combinational 0.069), macros 0.002 mW\*; top's own cells 10.212 mW, four partitions 4.867 mW\* | `make checks` on R20 and T34 |
+| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R20 and T34 |
+| four-state reset | every control output known after reset | partition 20 of 20; **top 42 of 43: `axi_bvalid` unknown (Open, below)** | `make checks` on R20 and T34 |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R20 and T34 |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R20 and T34 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.757 mV), top 0.387% (4.645 mV); sum 0.450% | sign-off of R20 and T34 (main); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels | sign-off of R20 and T34 (main) |
+| antenna rules | none broken | clean at both levels | sign-off of R20 and T34 (main) |
+| partition utilization | 52% | 52.1% (cells and macros over the core, routed) | `check-floorplan-final` on R20 |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R20 and T34 (main) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R20 and T34 (main) |
+| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 24,956) | sign-off of R20 and T34 (main) |
+| sign-off power (signoff's workload, full-load window) | none | partition 27.268 mW, top 150.0 mW | sign-off of R20 and T34 (main) |
+| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R20 and T34 (main) |
 
 Figures marked \* include the 16 SRAM macros, whose power comes from their
 Liberty views at the typical corner alone, and are estimates. The three
@@ -188,19 +178,18 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make chan-views` | the partition's abstract and its timing view at each corner |
 | `make ci-place` | the partition through placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | the placed partition against the floorplan and scan targets |
-| `make signoff` | both levels to GDS from an empty `build/`, the ECO rounds included, then the functional ECO of `eco/` on the routed top (`mcdp_top_eco`), `signoff run --record` on each of the three levels, and `make checks checks-cases` on the released levels and `make eco-checks eco-checks-case` on the ECO's; every step runs and the target fails at the end if one failed |
-| `make eco`, `make eco-signoff` | the functional ECO on the routed top of `ECO_START_BUILD` (default `build/`) from the commit `ECO_SOURCE` (default `HEAD`): the patched copy's synthesis, the compare of its registers with the released synthesis, the ECO stage, fill, GDS, final timing and a picture of the changed region under `build/mcdp_top_eco/`; then its sign-off |
-| `make eco-bench`, `make eco-bench-case` | sign-off's bench on the patched RTL, and the unpatched RTL under the patched bench failing run `registers` alone |
-| `make eco-checks`, `make eco-checks-case` | the own checks on the ECO's netlist with the patched bench, and the released netlist failing the bench's load-edge case |
+| `make signoff` | both levels to GDS from an empty `build/`, the ECO rounds included, `signoff run --record` on each level, and `make checks checks-cases`; every step runs and the target fails at the end if one failed |
 | `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
-| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built: the partition's, and for the top the functional ECO's (`mcdp_top_eco`; `TOP_SOURCE=mcdp_top` takes the released top's) |
+| `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
 | `make model` | the Murphi models of the channel, outside CI |
 | `make picture` | the routed top's floorplan (partitions, SRAM macros, the top's cells by density, pins by interface) as `build/mcdp_top/reports/6_final_floorplan.png`, from `scripts/floorplan_picture.py`; the README's picture is one such file |
 | `make codes`, `make designs` | regenerate `rtl/mcdp_code_pkg.sv` with `doc/codes.rst`, and `designs/*.json` |
 
 CI (`.ci/run`) checks that the generated files match their generators, runs
-`make test` and the view derate check with its bad case, takes the partition through placement, synthesizes the top, runs
+`make test`, the flat timing check's reset case (`make
+check-flat-timing-reset-case`, which needs no build) and the view derate
+check with its bad case, takes the partition through placement, synthesizes the top, runs
 `signoff run --early` on both levels and finishes with `make
 check-floorplan`. The partition's timing views come from its routed database,
 which CI does not build, so the top's early check in CI cannot trace paths
@@ -276,7 +265,14 @@ Done:
   off, the top not);
 - the functional ECO of the register file's apply request as a stage on a
   released routed top, with its own sign-off level and checks (T29 on
-  release 1.2's top);
+  release 1.2's top), and the fix itself taken into the RTL since;
+- the full-load goals met on sign-off's bench by the request port's change
+  (R19);
+- a core reset's assertion changing the DFI outputs and the AXI4 and
+  AXI4-Lite readies and valids on clock edges alone, with the flat timing
+  check failing any path through a clear or preset pin to them, and the
+  settings' shadow copies beside the partitions: both levels built again
+  and signed off with `--record` (R20 and T34);
 
 Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
@@ -300,7 +296,9 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   `clk` port skew 0.483 ns (limit 0.5); release 1.2's clean build reads
   121.8 ps and 0.445 ns, with setup +0.094 ns against T27's +0.150 ns. The
   stage stamps leave the thread count out, so a stage made at another count
-  is kept;
+  is kept. One more term in a gate enable (T35 against T34) moved the
+  register file's read path from meeting setup to -0.730 ns after both ECO
+  rounds, so the top's closure is fragile to small netlist changes;
 - the request port's and the formatter's pass limits are seen by
   `ordering` only when removed, not when raised, the tail bound of 16 reads
   only through the full-load figures, and no run holds `rready` or
@@ -319,14 +317,17 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   to both levels and is not made.
 - A `CTRL` write with `APPLY` on the exact `cfg_clk` edge where a pending
   apply loads is lost in releases 1.1 and 1.2 (interface specification,
-  Registers, DRAM commands and MBIST). The functional ECO on main keeps it
-  pending; until a release carries the ECO, software waits for `CTRL[1]`
-  to read 0. The bench's load-edge case checks neither that `CTRL[1]`
-  reads 1 until the carrying load nor that no extra load follows (test
-  plan).
-- The ECO's router moves released nets aside to reach the new pins, which
-  the ECO's `nets_rerouted` goal does not allow for: 27 against 26 on
-  release 1.2's top (T29, one released net moved; `signoff/pending`).
+  Registers, DRAM commands and MBIST). Main's RTL keeps it pending; until a
+  release carries it, software waits for `CTRL[1]` to read 0.
+- **The four-state reset check fails on main's top (T34) on `axi_bvalid`
+  alone**, which stays unknown from power-up. It now clears on the edges of
+  the response table's gate, and that gate's enable includes `axi_bvalid`
+  itself, so an unknown value keeps its own clock unknown. In silicon either
+  power-up value ends at 0 on the second edge at which `rst_n` is sampled
+  low, but the check can't show it, and a SoC's netlist simulation has to
+  start that register at a known value (integration notes, Resets). The fix, opening the gate in reset, was built as T35 and
+  missed setup by 0.730 ns on the register file's read path, for a reason
+  not traced, so main keeps T34's RTL (`runs/r20_t34_reset_edges.rst`).
 - `make -n signoff` does not only print: its recipe is one shell block that
   calls `$(MAKE)`, so make runs the whole block, sign-off runs included.
 
@@ -336,5 +337,8 @@ run of release 1.1 is `runs/r16_t25_release.rst`, that of release 1.0
 `runs/r14_t20_repeatable.rst` and `runs/r15_t24_clean_signoff.rst`. The
 first whole run at full load in long phases is `runs/r17_t26_full_load.rst`,
 the run that closed the top's timing on it `runs/r17_t27_timing_eco.rst`,
-the release run of release 1.2 `runs/r18_t28_release.rst`, and the
-functional ECO on release 1.2's top `runs/t29_eco_function.rst`.
+the release run of release 1.2 `runs/r18_t28_release.rst`, the
+functional ECO on release 1.2's top `runs/t29_eco_function.rst`, the
+request port's change `runs/r19_t32_request_port.rst`, and main's build with
+the reset edges and the settings beside the partitions
+`runs/r20_t34_reset_edges.rst`.
