@@ -243,7 +243,8 @@ four-state check's miss.
 Not run
 -------
 
-No release run. ``make handoff``'s views of both levels were written from
-R20 and T34, and the partition's were read back (``PASS handoff
-mcdp_chan``). The top's readback was running when this record was written
-(below, if it ended).
+No release run. The steps of ``make handoff`` were run one by one on R20
+and T34 (views, then each level's readback, the manifest and its check, the
+bad cases): ``PASS handoff`` at both levels, with every readback within
+0.005 ns of sign-off's slack (the top's worst: setup +0.313 ns slow, hold
++0.035 ns fast), and each bad case failing as it must.
