@@ -331,13 +331,16 @@ last column says plainly when nothing covers the finding, and why.
      - medium
      - RTL as built: the region copies of the release are plain registers
        whose next state holds them low with the synchronizer, and every
-       register that drives a DFI output or an AXI4 or AXI4-Lite ready or
-       valid clears synchronously. Plan's text states it.
+       register that drives a DFI output, an AXI4 or AXI4-Lite ready or
+       valid, or ``irq`` clears synchronously. A clock gate in front of such
+       a register is open while the clear condition holds. Plan's text
+       states it.
      - The flat timing check (``scripts/flat_timing.tcl``), which enables
        clear and preset arcs and fails if a path through them reaches one
        of those pins, with its case in ``tests/cases`` (a command register
-       that clears on its reset's level) failing. ``irq`` and the ports'
-       data and response fields are not covered.
+       and an interrupt register that clear on their reset's level)
+       failing, and the four-state reset check on the top's netlist. The
+       ports' data and response fields are not covered.
    * - C11
      - The centre's registers spread over the tree, so the per-region
        recovery slack is far below 3.5 ns, and removal has no budget.

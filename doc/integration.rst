@@ -341,26 +341,20 @@ Resets
 
 Each reset pin enters a synchronizer on its own clock, two stages for
 ``rst_n`` and three for ``cfg_rst_n``, so assertion and release both follow
-that clock. The registers that drive the DFI outputs and the AXI4 and
-AXI4-Lite readies and valids clear synchronously, so those pins change on
-clock edges alone, also when a reset is asserted. The flat timing check
-fails a build in which a path through a clear or preset pin reaches one of
-them. Both clocks must run while either reset is low, and a reset must
+that clock. The registers that drive the DFI outputs, the AXI4 and
+AXI4-Lite readies and valids and ``irq`` clear synchronously, so those pins
+change on clock edges alone, also when a reset is asserted. A clock gate in
+front of such a register is open while the reset or its next state is low,
+so the clear lands whatever value the register powers up with, also in a
+four-state simulation of the netlist. The flat timing check fails a build
+in which a path through a clear or preset pin reaches one of these pins. Both clocks must run while either reset is low, and a reset must
 last at least three cycles of its clock. The SDC times ``rst_n`` as an input
 on ``clk`` and ``cfg_rst_n`` as one on ``cfg_clk`` (Port budgets, below),
 since the SoC's reset controller releases each on its own clock. With
 ``test_mode`` high the pins drive the domains' resets directly, past the
 synchronizers, so that scan test resets each domain straight from its pin.
 The registers that clear synchronously (the DFI outputs, the readies and
-valids) then still need a clock edge while the pin is low.
-
-In a four-state simulation of the netlist from power-up, ``axi_bvalid``
-stays unknown through the reset and after it, since its register clears on
-the edges of a clock gate that ``axi_bvalid`` itself opens. In silicon
-either power-up value reads 0 from the second edge at which ``rst_n`` is
-sampled low, as the other valids do. A SoC simulation of
-the netlist has to start that register at a known value (``u_bresp``'s
-``axi_bvalid``), and the project's four-state reset check fails on it.
+valids, ``irq``) then still need a clock edge while the pin is low.
 
 Each reset alone does this at the ports. The edges and the outcome for
 transfers in flight are given in the interface specification (sections

@@ -446,8 +446,9 @@ Resets
 ------
 
 Each reset pin passes a synchronizer in its own domain. Release follows the
-domain's clock edges, and so does assertion at the DFI outputs and at the
-AXI4 and AXI4-Lite readies and valids, whose registers clear synchronously.
+domain's clock edges, and so does assertion at the DFI outputs, at the
+AXI4 and AXI4-Lite readies and valids and at ``irq``, whose registers clear
+synchronously.
 Inside the core a register clears a path delay after the edge on which its
 region's reset falls. Both clocks must run while either reset is asserted,
 and a reset must last at least three cycles of its domain's clock.

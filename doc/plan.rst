@@ -704,21 +704,24 @@ Inside a region every reset pin is asynchronous, so a register clears a
 path delay after its region's reset falls. That is harmless inside, but at
 a pin the PHY or the master would see bits change inside their input window
 (a WR, 0100, passing through RD, 0101, on the DFI). The registers that drive
-the DFI outputs, and the AXI4 and AXI4-Lite readies and valids, therefore
-clear synchronously. A partition's DFI registers take the partition's reset
+the DFI outputs, the AXI4 and AXI4-Lite readies and valids, and ``irq``
+therefore clear synchronously. A partition's DFI registers take the partition's reset
 as data and clear on the third edge at which ``rst_n`` is sampled low. The
 AXI4 ones clear on the second, as the centre does, because they also see the
-copies' next state, and the AXI4-Lite ones on the third ``cfg_clk`` edge,
-from the warning stage of their synchronizer. The formatter's clock gate
-opens from a register with a synchronous set, on the same edge, so a gated
-DFI register whose gate was closed clears one edge later. Only
+copies' next state, and the AXI4-Lite ones and ``irq`` on the third
+``cfg_clk`` edge, from the warning stage of their synchronizer. The
+formatter's clock gate opens from a register with a synchronous set, on the
+same edge, so a gated DFI register whose gate was closed clears one edge
+later. The response table's gate, in front of ``axi_bvalid``, is open while
+the clear condition holds, so that the clear does not wait on a gate that
+only ``axi_bvalid`` itself would open. Only
 ``dfiN_wrdata`` is then not already at its value in reset, and the PHY
 ignores it while ``dfiN_wrdata_en`` is low. The flat timing check enables
 OpenSTA's clear and preset arcs and fails if a path through them reaches any
 of these pins, and it reports the slack from the release copies into each
-channel's DFI registers (design review, C10). ``irq`` and the read data and
-responses of both ports still clear on the level of their reset, while
-their valids are low.
+channel's DFI registers (design review, C10). The read data and responses
+of both ports still clear on the level of their reset, while their valids
+are low.
 
 A core reset alone drops all traffic without responses and holds the AXI4
 readies low until each channel's quiet window has passed. The window is

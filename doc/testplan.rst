@@ -430,8 +430,9 @@ finds a fault is not exercised. The error counters are not driven to their
 saturation at ``0xFFFF``. Scan is held low, and ``test_mode`` is low once
 the first reset has reached the design, so scan capture and the clock gates'
 test enable in it (design review, C6) are never exercised. The bench has no
-delays. Where a reset's assertion reaches the DFI and AXI4 pins is timed by
-the flat timing check instead (C10), and inside the core it is not checked. No run applies a core reset after a configuration reset alone
+delays. Where a reset's assertion reaches the DFI pins, the AXI4 and
+AXI4-Lite readies and valids and ``irq`` is timed by the flat timing check
+instead (C10), and inside the core it is not checked. No run applies a core reset after a configuration reset alone
 (C15). The merge run checks the counters by
 their sum, not by kind, because events that meet in one cycle inside a
 channel are counted without their kind.

@@ -48,14 +48,16 @@ module mcdp_bresp #(
   // and its write status all belong to a burst still in the table, because
   // the burst completes only once every queue has popped its tags.
   // alloc_valid waits on the burst generator's ready, which depends on the
-  // channel readies, so the gate opens on alloc_waiting instead.
+  // channel readies, so the gate opens on alloc_waiting instead. The gate
+  // is also open while rst_n or its next state is low, so that BVALID's
+  // synchronous clear lands whatever value BVALID powers up with.
   logic [TAG_BITS:0]   head;
   logic [TAG_BITS:0]   tail;
   logic                table_clk;
 
   mcdp_clock_gate u_table_gate (
     .clk(clk),
-    .enable(alloc_waiting || (head != tail) || axi_bvalid),
+    .enable(alloc_waiting || (head != tail) || axi_bvalid || !rst_n || !rst_next_n),
     .test_enable(test_mode),
     .gated_clk(table_clk)
   );
@@ -236,7 +238,8 @@ module mcdp_bresp #(
   end
 
   // BVALID clears on the edge after which rst_n is low, never between
-  // edges. The table's gate is open while it is set.
+  // edges. The table's gate is open while it is set and while the clear
+  // condition holds.
   always_ff @(posedge table_clk) begin
     if (!rst_n || !rst_next_n) begin
       axi_bvalid <= 1'b0;

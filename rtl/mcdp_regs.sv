@@ -548,9 +548,18 @@ module mcdp_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 4'd0;
-      irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | core_events;
+    end
+  end
+
+  // The pin clears synchronously, on the edge after which rst_n is low, as
+  // the port's readies and valids do, so a reset's assertion changes it only
+  // on clock edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_next_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(irq_status & irq_enable);
     end
   end

@@ -126,7 +126,8 @@ check-flat-timing-reset-case:
 		TOP_NETLIST=tests/cases/reset_assertion_top.v CHAN_SPEF= TOP_SPEF= SDC=tests/cases/reset_assertion.sdc \
 		$(STA) scripts/flat_timing.tcl > $(CHECKS)/cases/flat_timing_reset.log 2>&1 || true
 	@grep '^FAIL flat_timing: func_slow: reset assertion reaches dfi0_cs_n' $(CHECKS)/cases/flat_timing_reset.log
-	@echo "the clearing command register of tests/cases failed flat timing, as it must"
+	@grep '^FAIL flat_timing: func_slow: reset assertion reaches irq' $(CHECKS)/cases/flat_timing_reset.log
+	@echo "the clearing command and interrupt registers of tests/cases failed flat timing, as they must"
 
 # 2. scan shift through every chain
 $(CHECKS)/scan_shift/mcdp_chan/scan_shift: $(CHECKS)/cells.v $(CHAN_NETLIST) scripts/scan_shift_chan.sv scripts/scan_shift_tb.sv

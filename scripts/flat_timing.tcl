@@ -106,9 +106,9 @@ foreach pin [get_pins -quiet -hierarchical -filter "direction == output" {*relea
   }
 }
 
-# Reset assertion. The interface promises that a reset changes the DFI pins
-# and the AXI4 and AXI4-Lite readies and valids on clock edges alone, so the
-# registers that drive them clear synchronously. A register that clears on
+# Reset assertion. The interface promises that a reset changes the DFI pins,
+# the AXI4 and AXI4-Lite readies and valids and irq on clock edges alone, so
+# the registers that drive them clear synchronously. A register that clears on
 # the level of a reset instead puts a path through its clear pin onto the
 # pin, which OpenSTA leaves out unless its preset and clear arcs are enabled.
 # The figure per DFI channel is the slack from the release registers into the
@@ -117,7 +117,7 @@ foreach pin [get_pins -quiet -hierarchical -filter "direction == output" {*relea
 # is no such path to report.
 set edge_pins {}
 set edge_names {}
-foreach port [get_ports -quiet {dfi* axi_*ready axi_*valid axil_*ready axil_*valid}] {
+foreach port [get_ports -quiet {dfi* axi_*ready axi_*valid axil_*ready axil_*valid irq}] {
   if {[get_property $port direction] eq "output"} {
     lappend edge_pins $port
     lappend edge_names [get_full_name $port]
