@@ -499,8 +499,8 @@ last column says plainly when nothing covers the finding, and why.
        1 until the carrying load nor that no extra load follows (the test
        plan lists this), and that the assertion has no message.
      - ``registers``: passes on main's RTL and in sign-off's gate-level
-       runs of T34, and fails at the load edge on release 1.2's RTL (``make
-       eco-bench-case`` at ``b156113``). At ``b156113`` it also passed on
+       runs of T34 and T36, and fails at the load edge on release 1.2's
+       RTL (``make eco-bench-case`` at ``b156113``). At ``b156113`` it also passed on
        the ECO's netlists (``make eco-checks``) and failed on the released
        ones (``make eco-checks-case``).
    * - F3

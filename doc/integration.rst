@@ -249,12 +249,12 @@ paths between the clocks. A late ``cfg_clk`` takes off the setup slack of
 the paths from ``cfg_clk`` to ``clk`` and the hold slack of the paths from
 ``clk`` to ``cfg_clk``, and an early one the hold slack from ``cfg_clk`` to
 ``clk`` and the setup slack from ``clk`` to ``cfg_clk``. The flat timing
-check reports all four on the build whose views are handed off (T34 with
-R20): from ``cfg_clk`` to ``clk`` +0.442 ns setup at the slow corner and
-+0.057 ns hold at the fast corner, and from ``clk`` to ``cfg_clk``
-+3.750 ns setup and +0.187 ns hold. The hold slacks already take off the
+check reports all four on the build whose views are handed off (T36 with
+R20): from ``cfg_clk`` to ``clk`` +0.688 ns setup at the slow corner and
++0.104 ns hold at the fast corner, and from ``clk`` to ``cfg_clk``
++2.481 ns setup and +0.214 ns hold. The hold slacks already take off the
 SDC's 0.05 ns hold uncertainty. So ``cfg_clk`` may reach its pin at most
-0.06 ns before ``clk`` and at most 0.19 ns after it. The register bridge finds for itself which ``clk`` edge
+0.10 ns before ``clk`` and at most 0.21 ns after it. The register bridge finds for itself which ``clk`` edge
 is also a ``cfg_clk`` edge, so either parity of ``cfg_clk`` against the
 release of the core reset works (run ``registers``, case B4). In scan shift both pins
 take 40 ns. The SDC drives both clock pins with an ``sg13g2_buf_8``.

@@ -695,3 +695,14 @@ level and is written by ``signoff run --record``.
      - 0 router
      - 980,143
      - R20, T34 and T35
+   * - T36
+     - ``mcdp_top`` with the response table's gate open in reset and ``irq`` cleared synchronously, on R20 (signed off again with ``--record`` at ``bc107ac``)
+     - ``bc107ac``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 150.6 mW, IR 0.369%
+     - +0.195 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 984,085
+     - R20 and T36

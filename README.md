@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T34: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t34_mcdp_top_floorplan.png)
+![mcdp_top routed, run T36: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t36_mcdp_top_floorplan.png)
 
 **Release 1.2 is commit `d4b77db`, and it is not signed off.** From a
 clean clone of it into an empty build folder, `make signoff
@@ -36,25 +36,30 @@ defines it; release 1.2's are at full load. A chip integration that needs
 signed-off views today takes release 1.1's.
 
 **Main** is release 1.2 with the changes below, none of them built into a
-release yet. Both levels of main were built from an empty build folder and
-signed off with `--record`, which is not a release run: SIGNOFF PASS for
-`mcdp_chan` (R20, 29 passed) and SIGNOFF PASS for `mcdp_top` (T34, 30
-passed, built from `4cf0060`, whose RTL main keeps). Every own check passes
-and rejects its bad case, except the four-state reset check on the top,
-which fails on `axi_bvalid` (Open, below).
+release yet. Both levels of main were signed off with `--record`, which is
+not a release run: SIGNOFF PASS for `mcdp_chan` (R20, built from an empty
+build folder, 29 passed, signed off again at `bc107ac`) and SIGNOFF PASS for
+`mcdp_top` (T36, built from `bc107ac` on T34's build folder, 30 passed).
+Every own check passes on R20 and T36 and rejects its bad case, and
+`signoff/pending` is empty.
 
-- A core reset's assertion changes the DFI outputs and the AXI4 and
-  AXI4-Lite readies and valids on clock edges alone. Their registers clear
-  synchronously, and the region copies of the core's release are plain
-  registers whose next state holds them low with the synchronizer, so each
-  region's reset changes on clock edges and its path is timed (design
-  review C10). The DFI outputs take their values in reset on the third edge
-  at which `rst_n` is sampled low, one edge later than before, and the AXI4
-  ones on the second, as before. The flat timing check enables OpenSTA's
+- A reset's assertion changes the DFI outputs, the AXI4 and AXI4-Lite
+  readies and valids and `irq` on clock edges alone. Their registers clear
+  synchronously, a clock gate in front of one is open while the clear
+  condition holds (the response table's gate, for `axi_bvalid`), and the
+  region copies of the core's release are plain registers whose next state
+  holds them low with the synchronizer, so each region's reset changes on
+  clock edges and its path is timed (design review C10). The DFI outputs
+  take their values in reset on the third edge at which `rst_n` is sampled
+  low, one edge later than before, and the AXI4 ones on the second, as
+  before; `irq` and the AXI4-Lite ones on the third `cfg_clk` edge at
+  which `cfg_rst_n` is sampled low. The flat timing check enables OpenSTA's
   clear and preset arcs and fails if a path through them reaches one of
-  these pins. On the synthesized netlists of release 1.2's RTL it fails on
-  294 pins (every DFI output and the ten readies and valids), and its case
-  in `tests/cases/` fails in CI. `irq` and the ports' data and response
+  these pins. On the synthesized netlists of release 1.2's
+  RTL it fails on 294 pins (every DFI output and the ten readies and
+  valids), on T34 on `irq`, and its case in `tests/cases/` fails in CI. The
+  four-state reset check gave 42 of 43 control outputs known on T34
+  (`axi_bvalid` unknown) and 43 of 43 on T36. The ports' data and response
   fields still clear on their reset's level, while the valids are low.
 - A `CTRL` write with `APPLY` taken on the load edge of a pending apply
   stays pending (`apply_request_last` in `mcdp_regs`), in the RTL, with the
@@ -75,8 +80,8 @@ which fails on `axi_bvalid` (Open, below).
 - The top leaves antennas to the router's rounds and the last repair
   (`ANTENNA_ITERATIONS = 0`), and the partition takes a second ECO round on
   the first round's extraction, as the top does.
-- Run records R19, R20 and T32 to T35 (`runs/r19_t32_request_port.rst`,
-  `runs/r20_t34_reset_edges.rst`).
+- Run records R19, R20 and T32 to T36 (`runs/r19_t32_request_port.rst`,
+  `runs/r20_t34_reset_edges.rst`, `runs/r20_t36_reset_pins.rst`).
 
 A build repeats exactly on this host at a fixed `THREADS`, but not across
 hosts. A clean build of `21d7a36` (the flow of release 1.1) on a second
@@ -119,42 +124,42 @@ Since release 1.0:
 
 ## Targets
 
-Main's build (R20 and T34, `runs/r20_t34_reset_edges.rst`) gave these
-figures. It is not a release run. Release 1.2's are in
-`runs/r18_t28_release.rst`.
+Main's build (R20 and T36, `runs/r20_t34_reset_edges.rst` and
+`runs/r20_t36_reset_pins.rst`) gave these figures. It is not a release run.
+Release 1.2's are in `runs/r18_t28_release.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.101 ns; top +0.313 ns | sign-off of R20 and T34 (main) |
-| hold, slow and fast corners | >= 0 ns | partition +0.022 ns (fast); top +0.035 ns (fast) | sign-off of R20 and T34 (main) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.101 ns (slow), hold +0.022 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output or an AXI4 or AXI4-Lite ready or valid | `make checks` on R20 and T34 |
-| clock skew at port registers | <= 0.5 ns | partition 0.447 ns; top 0.383 ns on `clk` and 0.315 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.759 ns against 1.2 ns) | sign-off of R20 and T34 (main) |
-| clock slew at typical | <= 150 ps | partition 86.0 ps; top 114.7 ps | sign-off of R20 and T34 (main) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R20 and T34 (main) |
-| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R20 and T34 (main) |
-| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R20 and T34 (main) |
-| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R20 and T34 (main) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R20 and T34 (main) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R20 and T34 (main) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R20 and T34 (main) |
-| idle standard-cell power | <= 15% of full load | 11.3% (15.098 of 133.500 mW) | `make checks` on R20 and T34 |
-| one channel busy | <= 40% of full load | 35.0% (46.720 mW) | `make checks` on R20 and T34 |
-| power at full load (typical, activity of the netlist simulation) | none | block 149.040 mW\*: standard cells 133.500 mW (clock 65.543, sequential 43.944, combinational 24.013, leakage 0.050\*), macros 15.540 mW\*; top's own cells 40.916 mW, four partitions 108.123 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R20 and T34 |
-| power with one channel busy | none | block 50.562 mW\*: standard cells 46.680 mW (clock 27.468, sequential 13.106, combinational 6.109), macros 3.882 mW\*; top's own cells 19.966 mW, four partitions 30.599 mW\* | `make checks` on R20 and T34 |
-| power at idle | none | block 15.079 mW\*: standard cells 15.077 mW (clock 13.116, sequential 1.892, combinational 0.069), macros 0.002 mW\*; top's own cells 10.212 mW, four partitions 4.867 mW\* | `make checks` on R20 and T34 |
-| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R20 and T34 |
-| four-state reset | every control output known after reset | partition 20 of 20; **top 42 of 43: `axi_bvalid` unknown (Open, below)** | `make checks` on R20 and T34 |
-| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R20 and T34 |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R20 and T34 |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.757 mV), top 0.387% (4.645 mV); sum 0.450% | sign-off of R20 and T34 (main); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels | sign-off of R20 and T34 (main) |
-| antenna rules | none broken | clean at both levels | sign-off of R20 and T34 (main) |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.101 ns; top +0.195 ns | sign-off of R20 and T36 (main) |
+| hold, slow and fast corners | >= 0 ns | partition +0.022 ns (fast); top +0.050 ns (fast) | sign-off of R20 and T36 (main) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.101 ns (slow), hold +0.022 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output, an AXI4 or AXI4-Lite ready or valid, or `irq` | `make checks` on R20 and T36 |
+| clock skew at port registers | <= 0.5 ns | partition 0.447 ns; top 0.331 ns on `clk` and 0.134 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.520 ns against 1.2 ns) | sign-off of R20 and T36 (main) |
+| clock slew at typical | <= 150 ps | partition 86.0 ps; top 122.3 ps | sign-off of R20 and T36 (main) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R20 and T36 (main) |
+| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R20 and T36 (main) |
+| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R20 and T36 (main) |
+| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R20 and T36 (main) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R20 and T36 (main) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R20 and T36 (main) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R20 and T36 (main) |
+| idle standard-cell power | <= 15% of full load | 11.4% (15.298 of 134.500 mW) | `make checks` on R20 and T36 |
+| one channel busy | <= 40% of full load | 35.0% (47.120 mW) | `make checks` on R20 and T36 |
+| power at full load (typical, activity of the netlist simulation) | none | block 149.639 mW\*: standard cells 134.099 mW (clock 65.936, sequential 43.995, combinational 24.167, leakage 0.050\*), macros 15.540 mW\*; top's own cells 41.510 mW, four partitions 108.128 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R20 and T36 |
+| power with one channel busy | none | block 51.042 mW\*: standard cells 47.160 mW (clock 27.872, sequential 13.118, combinational 6.173), macros 3.882 mW\*; top's own cells 20.445 mW, four partitions 30.600 mW\* | `make checks` on R20 and T36 |
+| power at idle | none | block 15.289 mW\*: standard cells 15.287 mW (clock 13.322, sequential 1.897, combinational 0.068), macros 0.002 mW\*; top's own cells 10.422 mW, four partitions 4.867 mW\* | `make checks` on R20 and T36 |
+| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R20 and T36 |
+| four-state reset | every control output known after reset | partition 20 of 20; top 43 of 43 | `make checks` on R20 and T36 |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R20 and T36 |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R20 and T36 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.063% (0.757 mV), top 0.369% (4.428 mV); sum 0.432% | sign-off of R20 and T36 (main); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels | sign-off of R20 and T36 (main) |
+| antenna rules | none broken | clean at both levels | sign-off of R20 and T36 (main) |
 | partition utilization | 52% | 52.1% (cells and macros over the core, routed) | `check-floorplan-final` on R20 |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R20 and T34 (main) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R20 and T34 (main) |
-| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 24,956) | sign-off of R20 and T34 (main) |
-| sign-off power (signoff's workload, full-load window) | none | partition 27.268 mW, top 150.0 mW | sign-off of R20 and T34 (main) |
-| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R20 and T34 (main) |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R20 and T36 (main) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R20 and T36 (main) |
+| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 25,007) | sign-off of R20 and T36 (main) |
+| sign-off power (signoff's workload, full-load window) | none | partition 27.268 mW, top 150.6 mW | sign-off of R20 and T36 (main) |
+| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R20 and T36 (main) |
 
 Figures marked \* include the 16 SRAM macros, whose power comes from their
 Liberty views at the typical corner alone, and are estimates. The three
@@ -273,6 +278,11 @@ Done:
   check failing any path through a clear or preset pin to them, and the
   settings' shadow copies beside the partitions: both levels built again
   and signed off with `--record` (R20 and T34);
+- `axi_bvalid` known after reset in a four-state netlist simulation (the
+  response table's gate open while the clear condition holds) and `irq`
+  cleared on clock edges, the flat timing check failing a clear path to
+  `irq` too: the top built again and both levels signed off with
+  `--record` (R20 and T36);
 
 Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
@@ -298,7 +308,10 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   stage stamps leave the thread count out, so a stage made at another count
   is kept. One more term in a gate enable (T35 against T34) moved the
   register file's read path from meeting setup to -0.730 ns after both ECO
-  rounds, so the top's closure is fragile to small netlist changes;
+  rounds; T36, with that term and one more, closed with that path at
+  +2.559 ns, so the miss came from where global placement put the read
+  logic in that build, and the top's closure is fragile to small netlist
+  changes;
 - the request port's and the formatter's pass limits are seen by
   `ordering` only when removed, not when raised, the tail bound of 16 reads
   only through the full-load figures, and no run holds `rready` or
@@ -319,15 +332,6 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   apply loads is lost in releases 1.1 and 1.2 (interface specification,
   Registers, DRAM commands and MBIST). Main's RTL keeps it pending; until a
   release carries it, software waits for `CTRL[1]` to read 0.
-- **The four-state reset check fails on main's top (T34) on `axi_bvalid`
-  alone**, which stays unknown from power-up. It now clears on the edges of
-  the response table's gate, and that gate's enable includes `axi_bvalid`
-  itself, so an unknown value keeps its own clock unknown. In silicon either
-  power-up value ends at 0 on the second edge at which `rst_n` is sampled
-  low, but the check can't show it, and a SoC's netlist simulation has to
-  start that register at a known value (integration notes, Resets). The fix, opening the gate in reset, was built as T35 and
-  missed setup by 0.730 ns on the register file's read path, for a reason
-  not traced, so main keeps T34's RTL (`runs/r20_t34_reset_edges.rst`).
 - `make -n signoff` does not only print: its recipe is one shell block that
   calls `$(MAKE)`, so make runs the whole block, sign-off runs included.
 
@@ -339,6 +343,8 @@ first whole run at full load in long phases is `runs/r17_t26_full_load.rst`,
 the run that closed the top's timing on it `runs/r17_t27_timing_eco.rst`,
 the release run of release 1.2 `runs/r18_t28_release.rst`, the
 functional ECO on release 1.2's top `runs/t29_eco_function.rst`, the
-request port's change `runs/r19_t32_request_port.rst`, and main's build with
+request port's change `runs/r19_t32_request_port.rst`, main's build with
 the reset edges and the settings beside the partitions
-`runs/r20_t34_reset_edges.rst`.
+`runs/r20_t34_reset_edges.rst`, and the top built again with `axi_bvalid`'s
+gate open in reset and `irq` cleared on clock edges
+`runs/r20_t36_reset_pins.rst`.
