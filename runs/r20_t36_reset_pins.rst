@@ -45,11 +45,12 @@ through both ECO rounds (-0.730 ns). T36 has that term and ``!rst_next_n``
 besides, and the miss did not return. T36's worst path into the register
 file's read data at the end is +2.559 ns (``u_ctrl.u_regs.w_full`` to
 ``axil_rdata[6]``, slow, with the final extraction), and no ``cfg_clk``
-path is among the worst at any stage. So T35's miss came from where global
-placement put the register file's read logic in that one build (in T36
-``ar_full`` sits at x = 3,375 um and ``op_busy`` at 2,565 um, along the
-corridor), not from the gate term; what moved it in T35 was not traced
-further, since T35's database is gone.
+path is among the worst at any stage. The gate term does not by itself
+cost the read path its margin, then; T35's miss came with where that
+build's global placement put the register file's read logic, which spreads
+along the corridor (in T36 ``ar_full`` sits at x = 3,375 um and ``op_busy``
+at 2,565 um). What moved it in T35 was not traced further, since T35's
+database is gone.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,17 @@ The project's own checks
 Every bad case of ``make checks-cases`` failed as it must (12 cases), the
 flat timing check's reset case now on ``irq`` as well as on the DFI.
 
+Hand-off
+--------
+
+``make handoff`` on R20 and T36 (``JOBS=6``): ``PASS handoff`` at both
+levels, the manifest of 38 files verified, and each hand-off bad case
+failing as it must. Every one of the top's 18 timing readbacks gave
+sign-off's slack within 0.001 ns (setup +0.195 ns slow, hold +0.050 ns
+fast).
+
 Not run
 -------
 
-No release run.
+No release run. CI's script ran on a clean clone of ``03b83d2`` with an
+empty HOME and passed.

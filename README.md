@@ -309,9 +309,9 @@ Open (besides the rows of `signoff/pending`, which give each miss of main with i
   is kept. One more term in a gate enable (T35 against T34) moved the
   register file's read path from meeting setup to -0.730 ns after both ECO
   rounds; T36, with that term and one more, closed with that path at
-  +2.559 ns, so the miss came from where global placement put the read
-  logic in that build, and the top's closure is fragile to small netlist
-  changes;
+  +2.559 ns, so the term alone does not cost the margin, and the top's
+  closure is fragile to where placement puts that read logic after small
+  netlist changes;
 - the request port's and the formatter's pass limits are seen by
   `ordering` only when removed, not when raised, the tail bound of 16 reads
   only through the full-load figures, and no run holds `rready` or
