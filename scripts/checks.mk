@@ -50,17 +50,18 @@ SIM_TIMEOUT ?= 1800
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist \
 	check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case check-gate-share-case \
 	check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
-	check-floorplan-final check-floorplan-final-case check-floorplan-top check-floorplan-top-case
+	check-floorplan-final check-floorplan-final-case check-floorplan-top check-floorplan-top-case \
+	check-antenna-gds check-antenna-gds-chan check-antenna-gds-top check-antenna-gds-case
 
 CHECKS_TARGETS = check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist check-floorplan-final \
-	check-floorplan-top
+	check-floorplan-top check-antenna-gds
 checks: $(CHECKS_TARGETS)
 
 # every bad input of tests/cases must fail its check
 checks-cases: check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case \
 	check-gate-share-case check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
-	check-floorplan-final-case check-floorplan-top-case
+	check-floorplan-final-case check-floorplan-top-case check-antenna-gds-case
 
 # netlists as the databases hold them; a missing database stops the check
 define write_netlist
@@ -350,5 +351,38 @@ check-floorplan-top-case:
 		--settings tests/cases/floorplan_partitions_mirrored.mk > $(CHECKS)/cases/floorplan_top.log 2>&1 || { cat $(CHECKS)/cases/floorplan_top.log; exit 1; }
 	@grep '^FAIL macros: u_chan2 R0, must be MY' $(CHECKS)/cases/floorplan_top.log
 	@echo "the mirrored partition setting of tests/cases failed the top, as it must"
+
+# 12. antenna rules on each level's GDS, with the metal and gates inside its
+# blocks, each diode or driver counted only from the metal that joins it
+ANTENNA_THREADS ?= 4
+CHAN_GDS ?= $(BUILD_ROOT)/mcdp_chan/6_final.gds
+TOP_GDS ?= $(BUILD_ROOT)/mcdp_top/6_final.gds
+
+check-antenna-gds: check-antenna-gds-chan check-antenna-gds-top
+
+check-antenna-gds-chan:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/antenna_gds.py $(CHAN_GDS) mcdp_chan $(CHECKS)/antenna_gds/mcdp_chan --threads $(ANTENNA_THREADS) \
+		> $(CHECKS)/antenna_gds_chan.lines 2>&1 || true
+	$(call verdict,antenna_gds_chan,$(CHECKS)/antenna_gds_chan.lines)
+
+check-antenna-gds-top:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/antenna_gds.py $(TOP_GDS) mcdp_top $(CHECKS)/antenna_gds/mcdp_top --threads $(ANTENNA_THREADS) \
+		> $(CHECKS)/antenna_gds_top.lines 2>&1 || true
+	$(call verdict,antenna_gds_top,$(CHECKS)/antenna_gds_top.lines)
+
+# a diode joined only through Metal3 must fail on Metal2, and one joined by
+# Via1 must pass
+check-antenna-gds-case:
+	@mkdir -p $(CHECKS)/cases/antenna_gds
+	@python3 tests/cases/antenna_case.py $(CHECKS)/cases/antenna_gds
+	@! python3 scripts/antenna_gds.py $(CHECKS)/cases/antenna_gds/antenna_late_diode.gds antenna_late_diode \
+		$(CHECKS)/cases/antenna_gds/late > $(CHECKS)/cases/antenna_gds_late.log 2>&1 || { cat $(CHECKS)/cases/antenna_gds_late.log; exit 1; }
+	@grep -A1 '^FAIL Ant.b_Metal2: 1 gates' $(CHECKS)/cases/antenna_gds_late.log
+	@python3 scripts/antenna_gds.py $(CHECKS)/cases/antenna_gds/antenna_joined_diode.gds antenna_joined_diode \
+		$(CHECKS)/cases/antenna_gds/joined > $(CHECKS)/cases/antenna_gds_joined.log 2>&1 || { cat $(CHECKS)/cases/antenna_gds_joined.log; exit 1; }
+	@grep '^PASS antenna_gds' $(CHECKS)/cases/antenna_gds_joined.log
+	@echo "the late-joined diode of tests/cases failed the antenna check, and the joined one passed, as they must"
 
 FORCE:
