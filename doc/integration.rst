@@ -584,13 +584,22 @@ level. The top's clock nets keep no non-default rule (``GRT_CLOCK_NDR``),
 because each overflow round that frees one starts global routing's count
 again.
 
-The partition's abstract has no antenna values, so a wire into one of its
-inputs, or out of one of its outputs to a gate at the top, can break the
-rule in the GDS while ``check_antennas`` passes. The top therefore places an
-``sg13g2_antennanp`` beside every partition input and beside every gate that
-a partition output drives, before global routing. The partition's repair
-then adds diodes and jumpers as global routing shows them, and again after
-detailed routing, until ``check_antennas`` is clean. The top repairs
+Neither level's ``check_antennas`` sees across a block's edge. An SRAM's
+LEF states only its own wire, which takes up to 41% of the limit, and
+OpenROAD's abstract of the partition states nothing, so a wire on one side
+and a gate on the other can break the rule in the GDS while both levels
+pass. Each level therefore places an ``sg13g2_antennanp`` before global
+routing beside every input of its SRAMs and partitions, beside every gate
+that one of them drives, and beside every gate that one of its own input
+ports drives. Nets driven by a tie are left out, since the tie's drain sits
+on them. The repairs after global routing and each ECO round add a diode
+wherever a new buffer has taken such a pin off the net of its diode, or the
+nearest diode lies more than 100 um away (``EDGE_DIODE_REACH``). The
+partition's gates are thus protected whatever route the top takes to its
+pins, and in the same way every gate behind an input of ``mcdp_top`` has its
+own diode, so the SoC's wires into the block need none on the block's side.
+The partition's repair then adds diodes and jumpers as global routing shows them, and
+again after detailed routing, until ``check_antennas`` is clean. The top repairs
 antennas only after detailed routing (``ANTENNA_ITERATIONS = 0``): in run
 T32 the global router's repair crowded the corridor's centre until its own
 reroute overflowed, and T33 then left 111 violations to the router's
@@ -600,6 +609,13 @@ the gate that the detailed route left exposed when the rows round it are
 full. The top's last repair (``5_5_eco``) therefore ends by placing a
 diode at each pin that is still exposed, legalising it with every other
 cell locked, and routing that net again (run T30).
+
+Sign-off's antenna check is ``check_antennas`` too, so it sees no more than
+the flow does. Each level's GDS, with its SRAMs and partitions, is checked
+by ``make check-antenna-gds``, which runs the kit's antenna deck as a copy
+that counts a diode or a driver only from the metal that joins it to the
+gate. The kit's deck as installed counts every diode on a net from Metal1
+up, so it passes a gate whose diode only a higher metal joins.
 
 Timing is judged on extracted parasitics as sign-off extracts them: IHP's
 nominal OpenRCX rules, the via resistances of the technology LEF, and
@@ -745,7 +761,7 @@ rebuilds nothing. The flow can take the RTL from another root with
    ``3_1`` to ``3_place``      global placement, scan chains, repair and legalizing
    ``4_1_cts``                 clock tree, alignment of partition pins and ``cfg_clk``
    ``4_2_func``, ``4_cts``     repair after the tree, in ``func``, then ``shift``
-   ``5_1_grt``                 global route, repair, antennas (partition only)
+   ``5_1_grt``                 edge diodes, global route, repair, antennas (partition only)
    ``5_2_route``               detailed route, antennas
    ``5_3_eco``                 repair on extracted parasitics, rerouting what changed
    ``6_final``                 fill, DEF, extraction, timing of every mode, GDS, views

@@ -456,6 +456,12 @@ Among the project's own checks, the power check's comparison of the top's
 and the partitions' groups with the block's own figures (within 0.1%) has
 no bad input in tests/cases, so it has not been seen to fail.
 
+The GDS antenna check (``make check-antenna-gds``) names a failing gate by
+its place alone, since the GDS holds no net names. Its case in tests/cases
+is one gate on a Metal2 wire with one diode, joined through Metal3 (must
+fail) or by Via1 (must pass). It has no case of a gate inside an SRAM or a
+partition, nor of a failure on a via rule.
+
 These outcomes of :doc:`interface` (Where requests meet) have no run that
 checks them. They could each be reached from the ports.
 

@@ -109,4 +109,8 @@ ROUTE_ALLOW_VIOLATIONS = 0
 ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 15
+# An edge pin keeps a diode of its net that lies this close (um) through
+# the repairs. Beside the partition's SRAMs they were legalised up to
+# 68 um from their pins.
+EDGE_DIODE_REACH = 100
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -38,7 +38,7 @@ FLOW_EXPORTS = DESIGN BUILD REPORTS THREADS PLATFORM_DIR SRAM_DIR \
   PLACE_GROUPS PLACE_ROUTABILITY REGION_DENSITY REGION_SEED SCAN_CHAINS PLACE_DENSITY SETUP_MARGIN MAX_WIRE_LENGTH ELECTRICAL_MARGIN TIE_CLUSTER_SIZE TIE_CLUSTER_SPAN \
   CLOCK_SPINE_STEP DELAY_CHAIN_CELL CTS_EXTRA_ARGS CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE MAX_DISPLACEMENT \
   CTS_SETUP_MARGIN GRT_SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_ALIGN CLOCK_ALIGN_CELL \
-  LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS \
+  LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN EDGE_DIODE_REACH FILL_CELLS \
   ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS ECO_REPAIRED ECO_LAST ECO_REPAIR ECO_PORT_SKEW CTS_PORT_SKEW ECO_CLOCK_FANOUT ECO_CLOCK_SLEW ECO_DRIVER_SLEW SIGNAL_TOP_LAYER RCX_RULES GRT_ITERATIONS GRT_CLOCK_NDR GRT_ALLOW_CONGESTION ROUTE_ALLOW_VIOLATIONS \
   PIN_TABLE
 export $(FLOW_EXPORTS) FLOW_EXPORTS
@@ -137,7 +137,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_2_func.odb $(SDC_FILES) flow/scripts/cts_repair.t
 	$(call stage,cts_shift,MODE=shift $(OPENROAD_GUI) flow/scripts/cts_repair.tcl)
 
 # routing
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(SDC_FILES) flow/scripts/global_route.tcl $(LOAD) FORCE
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(SDC_FILES) flow/scripts/global_route.tcl flow/scripts/diodes.tcl $(LOAD) FORCE
 	$(call stage,global_route,$(OPENROAD_GUI) flow/scripts/global_route.tcl)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(LOAD) FORCE
@@ -147,21 +147,21 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(LOA
 $(BUILD)/5_2_route_slow.spef: $(BUILD)/5_2_route.odb flow/scripts/extract.tcl $(LOAD) FORCE
 	$(call stage,extract,$(OPENROAD_RUN) flow/scripts/extract.tcl)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/diodes.tcl $(LOAD) FORCE
 	$(call stage,eco,$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # a second round on the first round's extraction, where the level asks for it
 $(BUILD)/5_3_eco_slow.spef: $(BUILD)/5_3_eco.odb flow/scripts/extract.tcl $(LOAD) FORCE
 	$(call stage,extract_eco,EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/scripts/extract.tcl)
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl $(LOAD) FORCE
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_slow.spef $(SDC_FILES) flow/scripts/eco.tcl flow/scripts/port_skew.tcl flow/scripts/diodes.tcl $(LOAD) FORCE
 	$(call stage,eco_2,ECO_ROUND=2 $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # the last repair, with the clock tree frozen, where the level asks for it
 $(BUILD)/5_4_eco_slow.spef: $(BUILD)/5_4_eco.odb flow/scripts/extract.tcl $(LOAD) FORCE
 	$(call stage,extract_eco_2,EXTRACT_STAGE=5_4_eco $(OPENROAD_RUN) flow/scripts/extract.tcl)
 
-$(BUILD)/5_5_eco.odb: $(BUILD)/$(ECO_REPAIRED).odb $(BUILD)/$(ECO_REPAIRED)_slow.spef $(SDC_FILES) flow/scripts/eco_timing.tcl $(LOAD) FORCE
+$(BUILD)/5_5_eco.odb: $(BUILD)/$(ECO_REPAIRED).odb $(BUILD)/$(ECO_REPAIRED)_slow.spef $(SDC_FILES) flow/scripts/eco_timing.tcl flow/scripts/diodes.tcl $(LOAD) FORCE
 	$(call stage,eco_timing,$(OPENROAD_RUN) flow/scripts/eco_timing.tcl)
 
 # fill, the final database and its DEF, then the GDS

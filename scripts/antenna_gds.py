@@ -79,10 +79,12 @@ def main():
     parser.add_argument("--listed", type=int, default=20, help="items printed for each rule")
     args = parser.parse_args()
 
+    # KLayout takes a relative report path from the layout's folder
     os.makedirs(args.out, exist_ok=True)
-    deck = os.path.join(args.out, "strict_antenna.drc")
-    report = os.path.join(args.out, "antenna.lyrdb")
-    log = os.path.join(args.out, "antenna.log")
+    out = os.path.abspath(args.out)
+    deck = os.path.join(out, "strict_antenna.drc")
+    report = os.path.join(out, "antenna.lyrdb")
+    log = os.path.join(out, "antenna.log")
     for stale in (report, log):
         if os.path.exists(stale):
             os.remove(stale)
@@ -95,7 +97,7 @@ def main():
         print(f"FAIL antenna_gds: the strict deck could not be written: {error}")
         return 1
 
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.topcell}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.topcell}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", "run_mode=deep"]
     try:
         with open(log, "w") as handle:

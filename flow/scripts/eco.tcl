@@ -13,6 +13,7 @@ load_stage $source {slow fast}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/port_skew.tcl
+source flow/scripts/diodes.tcl
 
 # Placement estimates for the nets that repair makes or changes, the
 # extracted parasitics for every other one.
@@ -248,7 +249,12 @@ if {$::env(ECO_REPAIR) && ([sta::worst_slack_cmd max] < $::env(ECO_SETUP_MARGIN)
   if {$::env(ECO_CLOCK_SLEW) ne ""} {
     split_slow_clock_nets {*}$::env(ECO_CLOCK_SLEW)
   }
+
+  # a new buffer at a block's edge takes its pin off the net of its diode
+  puts "edge diodes added: [llength [add_edge_diodes eco_edge_diode$::eco_suffix $::env(EDGE_DIODE_REACH)]]"
+  global_connect
   detailed_placement
+  report_edge_diodes
 
   # new, resized and moved cells lose the wires of their nets
   set touched {}

@@ -89,6 +89,11 @@ puts "timing ECO: [llength $buffered] drivers buffered on failing paths"
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# a new buffer at a block's edge takes its pin off the net of its diode
+source flow/scripts/diodes.tcl
+puts "edge diodes added: [llength [add_edge_diodes eco_timing_edge_diode $::env(EDGE_DIODE_REACH)]]"
+global_connect
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
@@ -103,6 +108,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_edge_diodes
 
 # nets of new, sized and moved cells, which lose their wires
 set touched {}

@@ -4,48 +4,13 @@ load_stage 4_cts {slow fast}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The partition's abstract has no antenna values, so a wire into one of its
-# inputs, or out of one of its outputs to a gate here, can break the rule in
-# the GDS while check_antennas passes. Each such input and each gate that a
-# partition drives gets a diode beside it.
-if {$::env(PARTITIONS) ne ""} {
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-  set protected {}
-  foreach name $::env(PARTITIONS) {
-    set partition [$block findInst $name]
-    foreach iterm [$partition getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        lappend protected $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend protected $load
-          }
-        }
-      }
-    }
-  }
-  set count 0
-  foreach iterm $protected {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    set diode [odb::dbInst_create $block $diode_master "partition_diode_$count"]
-    [$diode findITerm A] connect [$iterm getNet]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr count
-  }
-  puts "antenna diodes beside the partitions: $count"
-  global_connect
-  detailed_placement
-  check_placement
-}
+# diodes at the blocks' edges
+source flow/scripts/diodes.tcl
+puts "edge diodes added: [llength [add_edge_diodes edge_diode 0]]"
+global_connect
+detailed_placement
+check_placement
+report_edge_diodes
 
 # Metal2 and Metal3 are kept free for pin access. At the top, TopMetal2 is
 # left to the supply.
@@ -129,10 +94,17 @@ global_connect
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
+# The repairs' buffers take some edge pins off the nets of their diodes: in
+# the partition of this flow, 16 pins, most of them behind wire buffers on
+# SRAM outputs.
+puts "edge diodes added after the repairs: [llength [add_edge_diodes edge_diode_repair $::env(EDGE_DIODE_REACH)]]"
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt {*}$allow
 global_connect
 check_placement
+report_edge_diodes
 estimate_parasitics -global_routing
 check_antennas -report_file $reports/grt_antennas.txt
 
