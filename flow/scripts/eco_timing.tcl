@@ -89,6 +89,35 @@ puts "timing ECO: [llength $buffered] drivers buffered on failing paths"
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# A signal net still over a pin's slew limit gets a buffer beside its
+# driver. The ECO rounds only size, and in run T37 sg13g2_a221oi_1, which
+# has no larger size, drove 384 um of the register file's read mux at
+# 2.721 ns against 2.507.
+report_check_types -max_slew -violators > $reports/eco_timing_slew.txt
+set handle [open $reports/eco_timing_slew.txt]
+set lines [split [read $handle] \n]
+close $handle
+set slew_nets [dict create]
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+    set net [get_nets -of_objects $driver]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+      dict set slew_nets [get_full_name $net] $driver
+    }
+  }
+}
+set slew_buffers 0
+dict for {name driver} $slew_nets {
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_timing_slew_$slew_buffers
+  incr slew_buffers
+}
+puts "timing ECO: $slew_buffers drivers over a slew limit buffered"
+
 # a new buffer at a block's edge takes its pin off the net of its diode
 source flow/scripts/diodes.tcl
 puts "edge diodes added: [llength [add_edge_diodes eco_timing_edge_diode $::env(EDGE_DIODE_REACH)]]"

@@ -8,7 +8,11 @@ read_corner_spefs $build/6_final
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/final_${mode}_setup.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/final_${mode}_hold.txt
-set violators [report_check_types -max_slew -max_capacitance -max_fanout -violators]
+# the report prints, and returns nothing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_${mode}_electrical.txt
+set handle [open $reports/final_${mode}_electrical.txt]
+set violators [read $handle]
+close $handle
 set extra [list "slew, cap, fanout" \
   [expr {[string trim $violators] eq "" ? "clean" : "see final_${mode}_electrical.txt"}]]
 
@@ -25,6 +29,3 @@ foreach clock {clk cfg_clk} {
   }
 }
 stage_summary final_$mode "final, mode $mode" $extra
-set handle [open $reports/final_${mode}_electrical.txt w]
-puts $handle $violators
-close $handle
