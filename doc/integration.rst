@@ -594,10 +594,14 @@ that one of them drives, and beside every gate that one of its own input
 ports drives. Nets driven by a tie are left out, since the tie's drain sits
 on them. The repairs after global routing and each ECO round add a diode
 wherever a new buffer has taken such a pin off the net of its diode, or the
-nearest diode lies more than 100 um away (``EDGE_DIODE_REACH``). The
-partition's gates are thus protected whatever route the top takes to its
-pins, and in the same way every gate behind an input of ``mcdp_top`` has its
-own diode, so the SoC's wires into the block need none on the block's side.
+nearest diode lies more than 100 um away (``EDGE_DIODE_REACH``). A diode
+guards its gate only from the lowest metal that joins the two, and the
+router chooses that metal. In run T37 it joined one diode inside
+``u_chan2`` through Metal5, 20 um from its gate, and that gate carries the
+top's wire on Metal2 to Metal4 unguarded (ratio 569.2 against 200). Every
+gate behind an input of ``mcdp_top`` has a diode beside it too, with the
+same caveat, so the SoC's antenna repair should treat each input of the
+block as a gate.
 The partition's repair then adds diodes and jumpers as global routing shows them, and
 again after detailed routing, until ``check_antennas`` is clean. The top repairs
 antennas only after detailed routing (``ANTENNA_ITERATIONS = 0``): in run

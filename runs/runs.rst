@@ -706,3 +706,36 @@ level and is written by ``signoff run --record``.
      - 0 router, 0 antenna violations after 1 round
      - 984,085
      - R20 and T36
+   * - R21
+     - ``mcdp_chan`` with diodes at its SRAMs' edges and behind its input ports, from an empty build folder
+     - ``5632be6``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 27.236 mW; GDS antenna check passed
+     - +0.247 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 533,620
+     - R21 and T37
+   * - T37
+     - ``mcdp_top`` with diodes at the partitions' edges and behind its input ports, on R21
+     - ``5632be6``
+     - whole sign-off run with ``--record``: SIGNOFF FAIL on ``electrical`` (2 pins over the slew limit); power at full load 150.95 mW, IR 0.369%; GDS antenna check passed
+     - +0.307 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 986,360
+     - R21 and T37
+   * - T38
+     - T37 with the last repair buffering drivers over a slew limit
+     - ``93c2771``
+     - partial sign-off run (electrical, slack, corners, parasitics, antenna, routing, placement): passed (7 checks), setup +0.311 ns and hold +0.047 ns; no whole sign-off run
+     - +0.311 (partial sign-off)
+     - 0
+     - +0.047 (partial sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations
+     - 986,384
+     - R21 and T37

@@ -11,18 +11,18 @@ mcdp_chan,bench_one_channel_to_ns,101764
 mcdp_chan,bench_read_latency_cycles,11
 mcdp_chan,bench_read_stream_beats_per_kcycle,984
 mcdp_chan,bench_stream_beats_per_kcycle,979
-mcdp_chan,cell_area_um2,530075
+mcdp_chan,cell_area_um2,533620
 mcdp_chan,core_area_um2,1.6069e+06
 mcdp_chan,die_area_um2,1.62418e+06
 mcdp_chan,excepted_endpoints,0
 mcdp_chan,exceptions,6
-mcdp_chan,hold_slack_ns,0.022264
+mcdp_chan,hold_slack_ns,0.048853
 mcdp_chan,period_ns,7.5
-mcdp_chan,power_mw,27.2681
-mcdp_chan,setup_slack_ns,0.101389
+mcdp_chan,power_mw,27.236
+mcdp_chan,setup_slack_ns,0.246503
 mcdp_chan,synth_cells,20048
 mcdp_chan,timed_endpoints,30117
-mcdp_chan,wire_length_um,1.69753e+06
+mcdp_chan,wire_length_um,1.70121e+06
 mcdp_top,bench_full_load_beats_per_kcycle,861
 mcdp_top,bench_full_load_from_ns,70564
 mcdp_top,bench_full_load_occupancy_pct,96.9
@@ -35,20 +35,20 @@ mcdp_top,bench_one_channel_to_ns,101764
 mcdp_top,bench_read_latency_cycles,11
 mcdp_top,bench_read_stream_beats_per_kcycle,984
 mcdp_top,bench_stream_beats_per_kcycle,979
-mcdp_top,cell_area_um2,984085
+mcdp_top,cell_area_um2,986359
 mcdp_top,core_area_um2,9.00588e+06
 mcdp_top,die_area_um2,9.16987e+06
 mcdp_top,die_aspect,3
 mcdp_top,excepted_endpoints,204
 mcdp_top,exceptions,8
-mcdp_top,hold_slack_ns,0.050093
+mcdp_top,hold_slack_ns,0.046662
 mcdp_top,multicycles,3
 mcdp_top,period_ns,7.5
-mcdp_top,power_mw,150.594
-mcdp_top,setup_slack_ns,0.194542
+mcdp_top,power_mw,150.952
+mcdp_top,setup_slack_ns,0.307397
 mcdp_top,synth_cells,25007
-mcdp_top,timed_endpoints,55394
-mcdp_top,wire_length_um,4.60111e+06
+mcdp_top,timed_endpoints,55391
+mcdp_top,wire_length_um,4.65566e+06
 mcdp_top_eco,bench_full_load_beats_per_kcycle,827
 mcdp_top_eco,bench_full_load_from_ns,70564
 mcdp_top_eco,bench_full_load_occupancy_pct,93.2
