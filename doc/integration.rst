@@ -602,8 +602,10 @@ top's wire on Metal2 to Metal4 unguarded (ratio 569.2 against 200). Every
 gate behind an input of ``mcdp_top`` has a diode beside it too, with the
 same caveat, so the SoC's antenna repair should treat each input of the
 block as a gate.
-The partition's repair then adds diodes and jumpers as global routing shows them, and
-again after detailed routing, until ``check_antennas`` is clean. The top repairs
+
+The partition's repair then adds diodes and jumpers as global routing shows
+them, and again after detailed routing, until ``check_antennas`` is clean.
+The top repairs
 antennas only after detailed routing (``ANTENNA_ITERATIONS = 0``): in run
 T32 the global router's repair crowded the corridor's centre until its own
 reroute overflowed, and T33 then left 111 violations to the router's

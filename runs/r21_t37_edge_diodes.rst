@@ -239,6 +239,9 @@ The GDS antenna check
    * - T37
      - fail: one net, Metal4 569.2
      - 40 min at 4 threads
+   * - T38
+     - fail: the same net, Metal4 569.2
+     - 47 min at 3 threads
 
 T37's failing gates are the input of ``u_chan2``'s ``hold14307``, a hold
 buffer on the partition's input ``wd_word[25]``. Its diode,
@@ -283,10 +286,12 @@ separately, as above), then ``check-ir-sum`` on both sign-off reports:
    * - IR sum
      - passed: 0.066% + 0.369% = 0.436% of the supply, at most 1.6%
 
+Every bad case of ``make checks-cases`` failed as it must (13 cases, the
+GDS antenna check's among them).
+
 Not run
 -------
 
 No release run, and no ``make handoff`` on R21 and T37. The integration
 notes' clock skew rule for ``cfg_clk`` still comes from T36's flat timing
-and was not derived again. The GDS check did not run on T38's GDS to its
-end before this record was written.
+and was not derived again.
