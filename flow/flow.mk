@@ -180,8 +180,14 @@ $(REPORTS)/final.txt: $(BUILD)/6_final.odb $(SDC_FILES) flow/scripts/final_timin
 
 # The views come from the routed database, one corner a session, or the
 # fast view gets the slow clock-to-output.
-$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib &: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
+$(BUILD)/$(DESIGN)_bare.lef $(BUILD)/$(DESIGN)_slow.lib &: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
 	$(call stage,abstract_slow,CORNER=slow $(OPENROAD_RUN) flow/scripts/abstract.tcl)
+
+# The abstract with a gate area on each input, so that the top's antenna
+# checks and repairs count its wire into the partition's gates
+# (flow/scripts/abstract_antenna.py).
+$(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN)_bare.lef $(BUILD)/6_final.odb flow/scripts/abstract_antenna.py $(TOOL_ENV) FORCE
+	$(call stage,abstract_antenna,$(TOOL_ENV) $(OPENROAD) -no_init -no_splash -exit -python flow/scripts/abstract_antenna.py $(BUILD)/6_final.odb $(BUILD)/$(DESIGN)_bare.lef $@ $(REPORTS)/abstract_antenna.txt)
 
 $(BUILD)/$(DESIGN)_typ.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl $(LOAD) FORCE
 	$(call stage,abstract_typ,CORNER=typ $(OPENROAD_RUN) flow/scripts/abstract.tcl)

@@ -32,5 +32,6 @@ puts $handle [join $lines \n]
 close $handle
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  # flow/scripts/abstract_antenna.py adds the inputs' gate areas
+  write_abstract_lef -bloat_occupied_layers $build/${design}_bare.lef
 }
