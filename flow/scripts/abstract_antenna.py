@@ -1,13 +1,15 @@
 """Gate areas for the inputs of a partition's abstract.
 
 write_abstract_lef gives the pins no antenna values, so the top's antenna
-checks would pass any wire that runs into the partition. We give each input
-max(G - A / RATIO, FLOOR * G): G is the gate area behind the pin and A the
-partition's own wire on its net (routed length times WIRE_WIDTH and
-WIRE_FACTOR), so that top wire within the limit keeps the pin's gates within
-it in the GDS. A goes into the gate area because OpenROAD's antenna checker
-ignores ANTENNAPARTIALMETALAREA on a macro's pin. Diodes inside are not
-counted, since the top can't see which metal joins them.
+checks would pass any wire that runs into the partition. A wire of the
+top's joins the pin's gates on each metal layer L where the partition's own
+metal up to L joins the pin to a gate and no diode. Over those layers we
+take the smallest G_L - A_L / RATIO, where G_L is the gate area and A_L the
+partition's metal (layers up to L) that joins the pin, and write it as the
+pin's ANTENNAGATEAREA: top wire within the limit against it keeps the gates
+within the limit in the GDS. A pin exposed on no layer gets its whole gate
+area. OpenROAD's antenna checker ignores ANTENNAPARTIALMETALAREA on a
+macro's pin, hence the metal inside the figure.
 """
 
 import re
@@ -16,9 +18,13 @@ import sys
 import odb
 
 RATIO = 200.0
-WIRE_WIDTH = 0.2
-WIRE_FACTOR = 1.25
 FLOOR = 0.1
+DIODE = "sg13g2_antennanp"
+
+# patches (the decoder gives no size), a generous 0.5 x 0.5 um each
+PATCH_AREA = 0.25
+
+Decoder = odb.dbWireDecoder
 
 
 def fail(message):
@@ -33,30 +39,150 @@ def gate_area(mterm):
     return sum(area for area, _layer in model.getGateArea())
 
 
-def pin_areas(block, dbu):
-    """Each input bterm's name -> (G, wire length in um, A, figure, floored)."""
+def wire_graph(net, dbu):
+    """The net's metal as edges (node, node, layer level, area in um2)."""
+    edges = []
+    widths = {}
+    junctions = {}
+    decoder = Decoder()
+    decoder.begin(net.getWire())
+    layer = None
+    current = None
+    while True:
+        op = decoder.next()
+        if op == Decoder.END_DECODE:
+            break
+        if op == Decoder.PATH:
+            layer = decoder.getLayer()
+            current = None
+        elif op in (Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            layer = decoder.getLayer()
+            x, y, level = junctions[decoder.getJunctionValue()]
+            current = (x, y, layer.getRoutingLevel())
+            if level != current[2]:
+                edges.append(((x, y, level), current, max(level, current[2]), 0.0))
+        elif op in (Decoder.POINT, Decoder.POINT_EXT):
+            point = decoder.getPoint() if op == Decoder.POINT else decoder.getPoint_ext()
+            node = (point[0], point[1], layer.getRoutingLevel())
+            widths[node[2]] = layer.getWidth()
+            if current is not None and node != current:
+                width = layer.getWidth()
+                length = abs(node[0] - current[0]) + abs(node[1] - current[1])
+                edges.append((current, node, node[2], (length + width) * width / dbu / dbu))
+            current = node
+            junctions[decoder.getJunctionId()] = current
+        elif op in (Decoder.VIA, Decoder.TECH_VIA):
+            via = decoder.getTechVia() if op == Decoder.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer()
+            top = via.getTopLayer()
+            layer = top if current[2] == bottom.getRoutingLevel() else bottom
+            node = (current[0], current[1], layer.getRoutingLevel())
+            edges.append((current, node, max(bottom.getRoutingLevel(), top.getRoutingLevel()), 0.0))
+            current = node
+            junctions[decoder.getJunctionId()] = current
+        elif op == Decoder.RECT:
+            edges.append((current, current, current[2], PATCH_AREA))
+
+    # The router writes each segment and via as a path of its own, so a
+    # point that lies on a segment of its layer is joined to it.
+    nodes = {node for first, second, _, _ in edges for node in (first, second)}
+    joins = []
+    for first, second, level, _ in edges:
+        if first == second or first[2] != second[2]:
+            continue
+        half = widths[first[2]] // 2
+        x_low, x_high = sorted((first[0], second[0]))
+        y_low, y_high = sorted((first[1], second[1]))
+        for node in nodes:
+            if node[2] == first[2] and node != first and x_low - half <= node[0] <= x_high + half \
+                    and y_low - half <= node[1] <= y_high + half:
+                joins.append((first, node, level, 0.0))
+    return edges + joins
+
+
+def root(parent, node):
+    while parent[node] != node:
+        parent[node] = parent[parent[node]]
+        node = parent[node]
+    return node
+
+
+def components(edges, level):
+    parent = {node: node for first, second, _, _ in edges for node in (first, second)}
+    for first, second, edge_level, _ in edges:
+        if edge_level <= level:
+            a, b = root(parent, first), root(parent, second)
+            if a != b:
+                parent[a] = b
+    return parent
+
+
+def nodes_in(nodes, box, top_level, bottom_level=0):
+    return [node for node in nodes if bottom_level <= node[2] <= top_level
+            and box.xMin() <= node[0] <= box.xMax() and box.yMin() <= node[1] <= box.yMax()]
+
+
+def pin_level(mterm_or_bterm_boxes):
+    levels = [box.getTechLayer().getRoutingLevel() for box in mterm_or_bterm_boxes if box.getTechLayer() is not None]
+    return max(levels) if levels else 0
+
+
+def exposure(bterm, dbu, top_level):
+    """(G, figure, exposed layers) of one input, or None where the routing
+    does not join every input on the net to the pin."""
+    net = bterm.getNet()
+    edges = wire_graph(net, dbu)
+    nodes = {node for first, second, _, _ in edges for node in (first, second)}
+    level = pin_level([box for pin in bterm.getBPins() for box in pin.getBoxes()])
+    pins = nodes_in(nodes, bterm.getBBox(), level, level)
+    loads = []
+    for iterm in net.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getIoType() != "INPUT":
+            continue
+        reach = pin_level([box for mpin in mterm.getMPins() for box in mpin.getGeometry()])
+        matched = nodes_in(nodes, iterm.getBBox(), reach)
+        diode = iterm.getInst().getMaster().getName() == DIODE
+        loads.append((matched, diode, 0.0 if diode else gate_area(mterm)))
+    gates = sum(area for _, _, area in loads)
+    if not pins or any(not matched for matched, _, _ in loads):
+        return None
+
+    figure = gates
+    exposed = []
+    for layer_level in range(level, top_level + 1):
+        parent = components(edges, layer_level)
+        joined = {root(parent, node) for node in pins}
+        near = lambda matched: any(root(parent, node) in joined for node in matched)
+        gate_l = sum(area for matched, diode, area in loads if not diode and near(matched))
+        diodes = sum(1 for matched, diode, _ in loads if diode and near(matched))
+        if gate_l == 0.0 or diodes:
+            continue
+        metal = sum(area for first, _, edge_level, area in edges
+                    if edge_level <= layer_level and root(parent, first) in joined)
+        floored = gate_l - metal / RATIO < gate_l * FLOOR
+        exposed.append((layer_level, gate_l, metal, floored))
+        figure = min(figure, max(gate_l - metal / RATIO, gate_l * FLOOR))
+    if any(not near(matched) for matched, _, _ in loads):
+        return None
+    return gates, figure, exposed
+
+
+def pin_areas(block, dbu, top_level):
+    """Each input's name -> (G, figure, exposed layers)."""
     areas = {}
     for bterm in block.getBTerms():
-        if bterm.getIoType() != "INPUT":
+        if bterm.getIoType() != "INPUT" or bterm.getNet() is None:
             continue
         net = bterm.getNet()
-        if net is None:
-            continue
-        gates = 0.0
-        for iterm in net.getITerms():
-            mterm = iterm.getMTerm()
-            if mterm.getIoType() == "INPUT":
-                gates += gate_area(mterm)
+        gates = sum(gate_area(iterm.getMTerm()) for iterm in net.getITerms()
+                    if iterm.getMTerm().getIoType() == "INPUT")
         if gates <= 0.0:
             continue
-        wire = net.getWire()
-        length = wire.getLength() / dbu if wire is not None else 0.0
-        metal = length * WIRE_WIDTH * WIRE_FACTOR
-        figure = gates - metal / RATIO
-        floored = figure < gates * FLOOR
-        if floored:
-            figure = gates * FLOOR
-        areas[bterm.getName()] = (gates, length, metal, figure, floored)
+        result = exposure(bterm, dbu, top_level) if net.getWire() is not None else None
+        if result is None:
+            fail(f"the routing of {bterm.getName()} does not join its pin to every input on its net")
+        areas[bterm.getName()] = result
     return areas
 
 
@@ -83,7 +209,7 @@ def write_lef(bare, out, areas):
             if pin in seen:
                 fail(f"pin {pin} has two DIRECTION lines in {bare}")
             indent = re.match(r"^(\s*)", line).group(1)
-            result.append(f"{indent}ANTENNAGATEAREA {areas[pin][3]:.4f} ;")
+            result.append(f"{indent}ANTENNAGATEAREA {areas[pin][1]:.4f} ;")
             seen.add(pin)
     missing = sorted(set(areas) - seen)
     if missing:
@@ -103,7 +229,8 @@ def main():
     odb.read_db(db, odb_path)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    areas = pin_areas(block, dbu)
+    names = {layer.getRoutingLevel(): layer.getName() for layer in db.getTech().getLayers() if layer.getRoutingLevel() > 0}
+    areas = pin_areas(block, dbu, max(names))
     if not areas:
         fail(f"no input of {block.getName()} reaches a gate")
     lef_pins = write_lef(bare, out, areas)
@@ -111,18 +238,24 @@ def main():
     stray = sorted(lef_pins - db_pins)
     if stray:
         fail(f"{len(stray)} LEF pins not in the database: {' '.join(stray[:10])}")
-    floored = sorted(name for name, entry in areas.items() if entry[4])
+
+    exposed = sorted(name for name, entry in areas.items() if entry[2])
+    floored = sorted(name for name, entry in areas.items() if any(layer[3] for layer in entry[2]))
     with open(report, "w") as handle:
-        handle.write(f"# ANTENNAGATEAREA of {block.getName()}'s inputs: max(G - A/{RATIO:g}, {FLOOR:g} G), "
-                     f"A = wire length x {WIRE_WIDTH:g} um x {WIRE_FACTOR:g}\n")
+        handle.write(f"# ANTENNAGATEAREA of {block.getName()}'s inputs: the least G_L - A_L/{RATIO:g} "
+                     f"(at least {FLOOR:g} G_L) over the layers L on which the pin reaches a gate and no diode\n")
         handle.write(f"inputs with a gate area: {len(areas)}\n")
+        handle.write(f"inputs exposed on some layer: {len(exposed)}\n")
         handle.write(f"inputs at the floor: {len(floored)}\n")
-        handle.write(f"smallest figure: {min(entry[3] for entry in areas.values()):.4f} um2\n")
-        handle.write("# pin  G (um2)  wire (um)  A (um2)  ANTENNAGATEAREA (um2)  floor\n")
+        handle.write(f"smallest figure: {min(entry[1] for entry in areas.values()):.4f} um2\n")
+        handle.write("# pin  G (um2)  ANTENNAGATEAREA (um2)  exposed layers as LAYER:G_L/A_L\n")
         for name in sorted(areas):
-            gates, length, metal, figure, low = areas[name]
-            handle.write(f"{name} {gates:.4f} {length:.1f} {metal:.2f} {figure:.4f}{' floor' if low else ''}\n")
-    print(f"abstract_antenna: {len(areas)} inputs given a gate area, {len(floored)} at the floor; {out}")
+            gates, figure, layers = areas[name]
+            text = " ".join(f"{names[level]}:{gate:.4f}/{metal:.2f}{'(floor)' if low else ''}"
+                            for level, gate, metal, low in layers)
+            handle.write(f"{name} {gates:.4f} {figure:.4f} {text}\n")
+    print(f"abstract_antenna: {len(areas)} inputs given a gate area, {len(exposed)} exposed on some layer, "
+          f"{len(floored)} at the floor; {out}")
 
 
 main()
