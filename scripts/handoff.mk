@@ -107,8 +107,10 @@ define abstract
 		> $(READBACK)/abstract_$(1).log 2>&1 || { tail -20 $(READBACK)/abstract_$(1).log; exit 1; }
 endef
 
-$(LEF) $(OUT)/$(LEVEL)_slow.lib &: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl flow/scripts/load.tcl
+$(LEF) $(OUT)/$(LEVEL)_slow.lib &: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/abstract_antenna.py flow/scripts/view_derate.tcl flow/scripts/load.tcl
 	$(call abstract,slow)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/abstract_antenna.py $(STAGE)/6_final.odb $(STAGE)/$(LEVEL)_bare.lef \
+		$(STAGE)/$(LEVEL).lef $(READBACK)/abstract_antenna.txt > $(READBACK)/abstract_antenna.log 2>&1 || { cat $(READBACK)/abstract_antenna.log; exit 1; }
 	cp $(STAGE)/$(LEVEL).lef $(STAGE)/$(LEVEL)_slow.lib $(OUT)/
 
 $(OUT)/$(LEVEL)_%.lib: $(STAGE_LINKS) $(PARTITION_LIBS) $(SDC_SOURCES) flow/scripts/abstract.tcl flow/scripts/view_derate.tcl flow/scripts/load.tcl

@@ -144,6 +144,10 @@ def exposure(bterm, dbu, top_level):
         matched = nodes_in(nodes, iterm.getBBox(), reach)
         diode = iterm.getInst().getMaster().getName() == DIODE
         loads.append((matched, diode, 0.0 if diode else gate_area(mterm)))
+
+        # the router may pass through a cell's pin, which joins its points
+        for node in matched[1:]:
+            edges.append((matched[0], node, reach, 0.0))
     gates = sum(area for _, _, area in loads)
     if not pins or any(not matched for matched, _, _ in loads):
         return None

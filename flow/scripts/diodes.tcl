@@ -1,8 +1,8 @@
 # Diodes at the edges of hardened blocks
 
 # Neither side of a block's edge sees the other's metal: the SRAMs' LEFs
-# state only their own wire, the partition's abstract states nothing, and
-# this level's own abstract will state nothing to the next. So each input
+# state only their own wire, and the abstracts only the gate area behind
+# each input (abstract_antenna.py). So each input
 # of a block, each gate that a block drives and each gate that an input
 # port drives gets a diode of its own beside it. A tie's net is left out,
 # since the tie's drain sits on it.
