@@ -584,40 +584,66 @@ level. The top's clock nets keep no non-default rule (``GRT_CLOCK_NDR``),
 because each overflow round that frees one starts global routing's count
 again.
 
-Neither level's ``check_antennas`` sees across a block's edge. An SRAM's
-LEF states only its own wire, which takes up to 41% of the limit, and
-OpenROAD's abstract of the partition states nothing, so a wire on one side
-and a gate on the other can break the rule in the GDS while both levels
-pass. Each level therefore places an ``sg13g2_antennanp`` before global
-routing beside every input of its SRAMs and partitions, beside every gate
-that one of them drives, and beside every gate that one of its own input
-ports drives. Nets driven by a tie are left out, since the tie's drain sits
-on them. The repairs after global routing and each ECO round add a diode
-wherever a new buffer has taken such a pin off the net of its diode, or the
-nearest diode lies more than 100 um away (``EDGE_DIODE_REACH``). A diode
-guards its gate only from the lowest metal that joins the two, and the
-router chooses that metal. In run T37 it joined one diode inside
-``u_chan2`` through Metal5, 20 um from its gate, and that gate carries the
-top's wire on Metal2 to Metal4 unguarded (ratio 569.2 against 200). Every
-gate behind an input of ``mcdp_top`` has a diode beside it too, with the
-same caveat, so the SoC's antenna repair should treat each input of the
-block as a gate.
+Neither level's ``check_antennas`` sees across a block's edge by itself.
+An SRAM's LEF states only its own wire, which takes up to 41% of the limit,
+and OpenROAD's abstract of the partition states no antenna values, so a
+wire on one side and a gate on the other can break the rule in the GDS
+while both levels pass. Each level therefore places an ``sg13g2_antennanp``
+before global routing beside every input of its SRAMs and partitions,
+beside every gate that one of them drives, and beside every gate that one
+of its own input ports drives. Nets driven by a tie are left out, since the
+tie's drain sits on them. The repairs after global routing and each ECO
+round add a diode wherever a new buffer has taken such a pin off the net of
+its diode, or the nearest diode lies more than 100 um away
+(``EDGE_DIODE_REACH``).
+
+A diode guards its gate only from the lowest metal that joins the two, and
+the router chooses that metal. In run T37 it joined the diode of one gate
+inside ``u_chan2`` through Metal5, 20 um from the gate, and the top joined
+its own diode at that pin through Metal5 too, so the gate carried the top's
+wire on Metal2 to Metal4 unguarded (ratio 569.2 against 200). The
+partition's abstract therefore gives each input a gate area
+(flow/scripts/abstract_antenna.py). The script follows the pin's routing
+inside the partition layer by layer. On each layer where the partition's
+metal joins the pin to a gate but to no diode, it takes the gate area less
+the partition's own metal over 200, and the smallest of these, or the whole
+gate area where no layer is exposed, becomes the pin's ``ANTENNAGATEAREA``.
+The top's ``check_antennas``, its repair rounds and sign-off's antenna check
+then hold the top's wire into each pin to what the gates behind it can
+take. In R21, 72 of the 210 inputs with gates are exposed on some layer,
+and the smallest figure is 0.036 um2 (``wd_word[25]``: 12.1 um2 of the
+partition's metal up to Metal4 against 0.1092 um2 of gate). OpenROAD's
+checker ignores an ``ANTENNAPARTIALMETALAREA`` on a macro's pin, which is
+why the metal is taken out of the gate area. The top's abstract for the SoC
+is written the same way, so the SoC's own antenna checks see the gates
+behind the block's inputs.
+
+One figure can't describe a pin from both sides, though. Where the
+partition joins a pin's gate only on a higher layer, the top's checker
+still counts that gate area from Metal2 up, and so reads any other gate on
+the same top net as better guarded than the GDS shows it. In run T39 the
+input of the repair buffer ``wire20878``, on a net that also runs into
+``u_chan1``'s ``dcmd_kind[2]`` (whose gate the partition joins at Metal5),
+read 128.7 in the flow and 203.3 in the GDS on Metal3, against 200. That
+net is the one miss of the GDS check at the top (``signoff/pending``).
 
 The partition's repair then adds diodes and jumpers as global routing shows
 them, and again after detailed routing, until ``check_antennas`` is clean.
-The top repairs
-antennas only after detailed routing (``ANTENNA_ITERATIONS = 0``): in run
-T32 the global router's repair crowded the corridor's centre until its own
-reroute overflowed, and T33 then left 111 violations to the router's
-rounds, which cleared them in three. Those rounds place a
-diode where the global route put the violation, which can lie far from
+The top repairs antennas only after detailed routing
+(``ANTENNA_ITERATIONS = 0``): in run T32 the global router's repair crowded
+the corridor's centre until its own reroute overflowed. With the
+partition's gate areas, T39 came out of detailed routing with 61 violating
+nets, which the router's first round cleared, and each ECO round and the
+last repair left none. Those rounds place a diode where the global route
+put the violation, which can lie far from
 the gate that the detailed route left exposed when the rows round it are
 full. The top's last repair (``5_5_eco``) therefore ends by placing a
 diode at each pin that is still exposed, legalising it with every other
 cell locked, and routing that net again (run T30).
 
 Sign-off's antenna check is ``check_antennas`` too, so it sees no more than
-the flow does. Each level's GDS, with its SRAMs and partitions, is checked
+the flow does, the partition's gate areas included, and no metal inside a
+macro. Each level's GDS, with its SRAMs and partitions, is checked
 by ``make check-antenna-gds``, which runs the kit's antenna deck as a copy
 that counts a diode or a driver only from the metal that joins it to the
 gate. The kit's deck as installed counts every diode on a net from Metal1

@@ -720,7 +720,7 @@ level and is written by ``signoff run --record``.
    * - T37
      - ``mcdp_top`` with diodes at the partitions' edges and behind its input ports, on R21
      - ``5632be6``
-     - whole sign-off run with ``--record``: SIGNOFF FAIL on ``electrical`` (2 pins over the slew limit); power at full load 150.95 mW, IR 0.369%; GDS antenna check passed
+     - whole sign-off run with ``--record``: SIGNOFF FAIL on ``electrical`` (2 pins over the slew limit); power at full load 150.95 mW, IR 0.369%; GDS antenna check failed on one net (Metal4, ratio 569.2)
      - +0.307 (sign-off)
      - 0
      - +0.047 (sign-off, fast)
@@ -739,3 +739,14 @@ level and is written by ``signoff run --record``.
      - 0 router, 0 antenna violations
      - 986,384
      - R21 and T37
+   * - T39
+     - ``mcdp_top`` with a gate area on each input of the partition's abstract, on R21
+     - ``6dbd2d6``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; power at full load 150.94 mW, IR 0.369%; GDS antenna check failed on one gate (Metal3, ratio 203.3)
+     - +0.306 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 986,370
+     - T39

@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T37: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t37_mcdp_top_floorplan.png)
+![mcdp_top routed, run T39: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t39_mcdp_top_floorplan.png)
 
 **Release 1.2 is commit `d4b77db`, and it is not signed off.** From a
 clean clone of it into an empty build folder, `make signoff
@@ -36,19 +36,17 @@ defines it; release 1.2's are at full load. A chip integration that needs
 signed-off views today takes release 1.1's.
 
 **Main** is release 1.2 with the changes below, none of them built into a
-release yet. Both levels of main were built from an empty build folder and
-signed off with `--record`, which is not a release run
-(`runs/r21_t37_edge_diodes.rst`). `mcdp_chan` gave SIGNOFF PASS (R21, 29
-passed), and **`mcdp_top` gave SIGNOFF FAIL** (T37, on `electrical` alone):
-one gate of the register file's read mux drove 384 um at 2.721 ns of
-slew against 2.507. The flow's last repair now buffers such a driver, and
-the same top repaired so (T38) passed `electrical`, `slack` and the other
-layout checks in a partial sign-off run. A whole sign-off of T38 has not
-been run, so main's top is not signed off. Sign-off's antenna check cannot
-see across a block's edge, and `make check-antenna-gds` stands in for it
-(a `tool:` row of `signoff/pending`). It passes the partition's GDS and
-fails the top's on one net, whose diode the router joined through Metal5.
-`signoff/pending` lists both misses.
+release yet. Both levels of main were signed off with `--record`, which is
+not a release run. `mcdp_chan` was built from an empty build folder and gave
+SIGNOFF PASS (R21, 29 passed; `runs/r21_t37_edge_diodes.rst`). `mcdp_top`
+was built again on R21's views, with a gate area on each input of the
+partition's abstract, and gave SIGNOFF PASS (T39, 30 passed;
+`runs/t39_abstract_gate_areas.rst`). Main's top is still not signed off,
+because the project's own GDS antenna check fails on it. Sign-off's antenna
+check sees no metal inside a macro, and `make check-antenna-gds` stands in
+for it (a `tool:` row of `signoff/pending`). It passes the partition's GDS
+and fails the top's on one gate, at a ratio of 203.3 against 200 (T37:
+569.2). `signoff/pending` gives that miss with its cause.
 
 - Every input of an SRAM or a partition, every gate that one of them drives
   and every gate behind an input port has an antenna diode of its own
@@ -59,6 +57,14 @@ fails the top's on one net, whose diode the router joined through Metal5.
   200), and R21 passes. T37 fails it on one net into `u_chan2` (Metal4,
   ratio 569.2), since a diode beside a gate guards it only from the metal
   that joins the two, and the router joined that one through Metal5.
+- The partition's abstract gives each input an `ANTENNAGATEAREA`, so that
+  the top's antenna checks and repairs count the top's wire into the gates
+  behind it (flow/scripts/abstract_antenna.py). The figure comes from the
+  pin's routing inside, layer by layer: on each layer where the pin reaches
+  a gate and no diode, the gate area less the partition's own metal over
+  200. The top's abstract for the SoC is written the same way. T39 fails
+  the GDS check on one gate at 203.3, on a net whose partition pin joins
+  its gate only at Metal5, which the top's checker counts from Metal2 up.
 - A reset's assertion changes the DFI outputs, the AXI4 and AXI4-Lite
   readies and valids and `irq` on clock edges alone. Their registers clear
   synchronously, a clock gate in front of one is open while the clear
@@ -140,44 +146,43 @@ Since release 1.0:
 
 ## Targets
 
-Main's build (R21 and T37, `runs/r21_t37_edge_diodes.rst`) gave these
-figures. It is not a release run, and its top failed sign-off on two slew
-pins (T38, the same top after the last repair's new step, passed that check
-in a partial run).
+Main's build (R21 and T39, `runs/r21_t37_edge_diodes.rst` and
+`runs/t39_abstract_gate_areas.rst`) gave these figures. It is not a release
+run.
 Release 1.2's are in `runs/r18_t28_release.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.247 ns; top +0.307 ns | sign-off of R21 and T37 (main) |
-| hold, slow and fast corners | >= 0 ns | partition +0.049 ns (fast); top +0.047 ns (fast) | sign-off of R21 and T37 (main) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.247 ns (slow), hold +0.047 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output, an AXI4 or AXI4-Lite ready or valid, or `irq` | `make checks` on R21 and T37 |
-| clock skew at port registers | <= 0.5 ns | partition 0.432 ns; top 0.357 ns on `clk` and 0.221 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.552 ns against 1.2 ns) | sign-off of R21 and T37 (main) |
-| clock slew at typical | <= 150 ps | partition 86.8 ps; top 114.0 ps | sign-off of R21 and T37 (main) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R21 and T37 (main) |
-| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R21 and T37 (main) |
-| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R21 and T37 (main) |
-| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R21 and T37 (main) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R21 and T37 (main) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R21 and T37 (main) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R21 and T37 (main) |
-| idle standard-cell power | <= 15% of full load | 11.5% (15.498 of 134.500 mW) | `make checks` on R21 and T37 |
-| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` on R21 and T37 |
-| power at full load (typical, activity of the netlist simulation) | none | block 150.100 mW\*: standard cells 134.560 mW (clock 66.264, sequential 44.009, combinational 24.287, leakage 0.050\*), macros 15.540 mW\*; top's own cells 41.996 mW, four partitions 108.104 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R21 and T37 |
-| power with one channel busy | none | block 51.295 mW\*: standard cells 47.413 mW (clock 28.056, sequential 13.129, combinational 6.232), macros 3.882 mW\*; top's own cells 20.697 mW, four partitions 30.600 mW\* | `make checks` on R21 and T37 |
-| power at idle | none | block 15.519 mW\*: standard cells 15.517 mW (clock 13.547, sequential 1.900, combinational 0.070), macros 0.002 mW\*; top's own cells 10.640 mW, four partitions 4.879 mW\* | `make checks` on R21 and T37 |
-| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R21 and T37 |
-| four-state reset | every control output known after reset | partition 20 of 20; top 43 of 43 | `make checks` on R21 and T37 |
-| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R21 and T37 |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R21 and T37 |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.066% (0.797 mV), top 0.369% (4.430 mV); sum 0.436% | sign-off of R21 and T37 (main); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels | sign-off of R21 and T37 (main) |
-| antenna rules | none broken | sign-off's check clean at both levels; in the GDS, with the macros' metal and gates, the partition clean and the top broken on one net (Metal4, ratio 569.2 against 200, `signoff/pending`) | sign-off of R21 and T37 (main); `make check-antenna-gds` on R21 and T37 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.247 ns; top +0.306 ns | sign-off of R21 and T39 (main) |
+| hold, slow and fast corners | >= 0 ns | partition +0.049 ns (fast); top +0.050 ns (fast) | sign-off of R21 and T39 (main) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.247 ns (slow), hold +0.049 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output, an AXI4 or AXI4-Lite ready or valid, or `irq` | `make checks` on R21 and T39 |
+| clock skew at port registers | <= 0.5 ns | partition 0.432 ns; top 0.357 ns on `clk` and 0.219 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.553 ns against 1.2 ns) | sign-off of R21 and T39 (main) |
+| clock slew at typical | <= 150 ps | partition 86.8 ps; top 114.0 ps | sign-off of R21 and T39 (main) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R21 and T39 (main) |
+| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R21 and T39 (main) |
+| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R21 and T39 (main) |
+| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R21 and T39 (main) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R21 and T39 (main) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R21 and T39 (main) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R21 and T39 (main) |
+| idle standard-cell power | <= 15% of full load | 11.5% (15.498 of 134.500 mW) | `make checks` on R21 and T39 |
+| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` on R21 and T39 |
+| power at full load (typical, activity of the netlist simulation) | none | block 150.090 mW\*: standard cells 134.549 mW (clock 66.256, sequential 44.010, combinational 24.283, leakage 0.050\*), macros 15.540 mW\*; top's own cells 41.985 mW, four partitions 108.104 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R21 and T39 |
+| power with one channel busy | none | block 51.292 mW\*: standard cells 47.410 mW (clock 28.055, sequential 13.129, combinational 6.229), macros 3.882 mW\*; top's own cells 20.694 mW, four partitions 30.601 mW\* | `make checks` on R21 and T39 |
+| power at idle | none | block 15.519 mW\*: standard cells 15.517 mW (clock 13.548, sequential 1.900, combinational 0.070), macros 0.002 mW\*; top's own cells 10.640 mW, four partitions 4.879 mW\* | `make checks` on R21 and T39 |
+| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R21 and T39 |
+| four-state reset | every control output known after reset | partition 20 of 20; top 43 of 43 | `make checks` on R21 and T39 |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R21 and T39 |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R21 and T39 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.066% (0.797 mV), top 0.369% (4.431 mV); sum 0.436% | sign-off of R21 and T39 (main); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels | sign-off of R21 and T39 (main) |
+| antenna rules | none broken | sign-off's check clean at both levels; in the GDS, with the macros' metal and gates, the partition clean and the top broken on one gate (Metal3, ratio 203.3 against 200, `signoff/pending`) | sign-off of R21 and T39 (main); `make check-antenna-gds` on R21 and T39 |
 | partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` on R21 |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R21 and T37 (main) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R21 and T37 (main) |
-| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 25,007) | sign-off of R21 and T37 (main) |
-| sign-off power (signoff's workload, full-load window) | none | partition 27.236 mW, top 150.95 mW | sign-off of R21 and T37 (main) |
-| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R21 and T37 (main) |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R21 and T39 (main) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R21 and T39 (main) |
+| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 25,007) | sign-off of R21 and T39 (main) |
+| sign-off power (signoff's workload, full-load window) | none | partition 27.236 mW, top 150.94 mW | sign-off of R21 and T39 (main) |
+| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R21 and T39 (main) |
 
 Figures marked \* include the 16 SRAM macros, whose power comes from their
 Liberty views at the typical corner alone, and are estimates. The three
@@ -305,6 +310,9 @@ Done:
 - an antenna diode beside every input of an SRAM or a partition, every gate
   that one drives and every gate behind an input port, at both levels, and
   the GDS antenna check with the macros' metal and gates (R21 and T37);
+- a gate area on each input of the partition's and the top's abstracts,
+  from the partition's routing layer by layer: the top built again on R21
+  and signed off with `--record` (T39);
 
 Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
