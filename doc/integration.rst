@@ -532,12 +532,15 @@ of all four partitions fall on that grid, and with ``STRAP_CHECK`` at 1 the
 grid stage stops if any partition pin has no strap.
 
 The north bus is two TopMetal2 bars, 8 um wide (``BUS_WIDTH``): VDD from y
-1,739.32 to 1,747.32 um along the edge and VSS from 1,729.32 to 1,737.32 um
-just inside it, above the partitions' top at 1,718.32 um. The VDD bar is
+1,739.32 to 1,747.32 um along the edge and VSS from 1,726.32 to 1,734.32 um
+just inside it, above the partitions' top at 1,718.32 um. The bars are 5 um
+apart, since both are wider than 5 um and run side by side along the die:
+the kit's recommended rule TM2.bR (SG13G2 layout rules, 5.25 TopMetal2)
+then asks 5.0 um, not TM2.b's 2.0 um. The VDD bar is
 broken 2 um either side of each VSS tap, which passes through it to the VSS
 bar. Under the VDD bar lies a TopMetal1 VDD bar of the same width, which
 runs the whole edge unbroken and so joins the VDD bar's pieces on both sides
-of each VSS tap. The VSS straps end under the VSS bar, at y 1,737.32 um, to
+of each VSS tap. The VSS straps end under the VSS bar, at y 1,734.32 um, to
 leave room for it. TopMetal2 trunks, 10 um wide (``TRUNK_WIDTH``), run north
 to south every 36.28 um from x = 46.60 um, over every TopMetal1 strap and
 partition pin, VSS and VDD alternating. A VSS trunk runs up into the VSS

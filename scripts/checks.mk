@@ -51,17 +51,18 @@ SIM_TIMEOUT ?= 1800
 	check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case check-gate-share-case \
 	check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
 	check-floorplan-final check-floorplan-final-case check-floorplan-top check-floorplan-top-case \
-	check-antenna-gds check-antenna-gds-chan check-antenna-gds-top check-antenna-gds-case
+	check-antenna-gds check-antenna-gds-chan check-antenna-gds-top check-antenna-gds-case \
+	check-tm2-wide-space check-tm2-wide-space-case
 
 CHECKS_TARGETS = check-flat-timing check-scan-shift check-xcheck check-power check-gate-share \
 	check-sram-enables check-ir-sum check-pin-order check-march-netlist check-floorplan-final \
-	check-floorplan-top check-antenna-gds
+	check-floorplan-top check-antenna-gds check-tm2-wide-space
 checks: $(CHECKS_TARGETS)
 
 # every bad input of tests/cases must fail its check
 checks-cases: check-flat-timing-case check-flat-timing-reset-case check-scan-shift-case check-xcheck-case check-power-case \
 	check-gate-share-case check-sram-enables-case check-ir-sum-case check-pin-order-case check-march-netlist-case \
-	check-floorplan-final-case check-floorplan-top-case check-antenna-gds-case
+	check-floorplan-final-case check-floorplan-top-case check-antenna-gds-case check-tm2-wide-space-case
 
 # netlists as the databases hold them; a missing database stops the check
 define write_netlist
@@ -384,5 +385,30 @@ check-antenna-gds-case:
 		$(CHECKS)/cases/antenna_gds/joined > $(CHECKS)/cases/antenna_gds_joined.log 2>&1 || { cat $(CHECKS)/cases/antenna_gds_joined.log; exit 1; }
 	@grep '^PASS antenna_gds' $(CHECKS)/cases/antenna_gds_joined.log
 	@echo "the late-joined diode of tests/cases failed the antenna check, and the joined one passed, as they must"
+
+# 13. the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line
+# wider than 5.0 um over a run of more than 50 um) on the top's GDS, which
+# sign-off's deck run does not judge. The partition draws no TopMetal2.
+check-tm2-wide-space:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/tm2_wide_space.py $(TOP_GDS) mcdp_top > $(CHECKS)/tm2_wide_space.lines 2>&1 || true
+	$(call verdict,tm2_wide_space,$(CHECKS)/tm2_wide_space.lines)
+
+# bars wider than 5 um, 2.0 um apart over 100 um, must fail; the same bars
+# 5.0 um apart, narrow bars 2.0 um apart and a run of 40 um must pass
+TM2_CASES = $(CHECKS)/cases/tm2_wide_space
+check-tm2-wide-space-case:
+	@mkdir -p $(TM2_CASES)
+	@python3 tests/cases/tm2_wide_space_case.py $(TM2_CASES)
+	@for name in tm2_bars_close tm2_wide_narrow; do \
+		! python3 scripts/tm2_wide_space.py $(TM2_CASES)/$$name.gds $$name > $(TM2_CASES)/$$name.log 2>&1 \
+			|| { cat $(TM2_CASES)/$$name.log; exit 1; }; \
+		grep "^FAIL tm2_wide_space: $$name: 1 place" $(TM2_CASES)/$$name.log || { cat $(TM2_CASES)/$$name.log; exit 1; }; \
+	done
+	@for name in tm2_bars_apart tm2_narrow_close tm2_short_close; do \
+		python3 scripts/tm2_wide_space.py $(TM2_CASES)/$$name.gds $$name > $(TM2_CASES)/$$name.log 2>&1 \
+			|| { cat $(TM2_CASES)/$$name.log; exit 1; }; \
+	done
+	@echo "wide TopMetal2 bars 2.0 um apart failed the TM2.bR check, and bars 5.0 um apart, narrow bars and a short run passed, as they must"
 
 FORCE:

@@ -137,11 +137,16 @@ if {$::env(PARTITIONS) ne ""} {
     puts "STRAP_CHECK is off: [llength $misaligned] partition supply pins with no top strap"
   }
 
-  # north bus: VDD along the edge, VSS inside it
+  # north bus: VDD along the edge, VSS inside it. The two bars are wider
+  # than 5 um and run side by side along the die, so the kit's recommended
+  # TopMetal2 rule TM2.bR (layout rules, 5.25 TopMetal2: 5.0 um beside a
+  # line wider than 5.0 um over a parallel run of more than 50 um) sets
+  # their gap, not the plain 2.0 um of TM2.b.
   set bus $::env(BUS_WIDTH)
+  set bus_gap 5.0
   set vdd_top [expr {$height - 1.0}]
   set vdd_bottom [expr {$vdd_top - $bus}]
-  set vss_top [expr {$vdd_bottom - 2.0}]
+  set vss_top [expr {$vdd_bottom - $bus_gap}]
   set vss_bottom [expr {$vss_top - $bus}]
   if {$vss_bottom < $partition_top + 2.0} {
     error "the north bus does not fit above the partitions"

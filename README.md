@@ -209,6 +209,7 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 | `make signoff` | both levels to GDS from an empty `build/`, the ECO rounds included, `signoff run --record` on each level, and `make checks checks-cases`; every step runs and the target fails at the end if one failed |
 | `make check-view-derate`, `make check-view-derate-case` | the partition's view writer on a two-register block of `tests/cases/`: the view, timed at a top, must give the derated slack that the same block gives flat, and a view without the derates must fail |
 | `make check-antenna-gds`, `make check-antenna-gds-case` | the kit's antenna deck on each level's GDS, SRAMs and partitions included, as a copy written at run time that counts a diode or driver only from the metal that joins it to the gate (`scripts/antenna_gds.py`); the case is a gate whose diode only Metal3 joins, which must fail, and the same gate with the diode joined by Via1, which must pass |
+| `make check-tm2-wide-space`, `make check-tm2-wide-space-case` | the kit's recommended TopMetal2 rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um), which sign-off's deck run does not judge, on the top's GDS (`scripts/tm2_wide_space.py`); the cases are wide bars 2.0 um apart, which must fail, and bars 5.0 um apart, narrow bars and a short run, which must pass |
 | `make checks`, `make checks-cases` | the project's own checks on the final databases, and each of them rejecting its bad input from `tests/cases/` |
 | `make handoff` | the views for chip integration of both levels under `build/handoff/` (GDS, abstract, Liberty and SPEF at each corner, netlists, one SDC a mode and corner, a manifest), each read back, from the databases that `make signoff` built |
 | `make model` | the Murphi models of the channel, outside CI |
@@ -218,14 +219,14 @@ the flow reads the IHP platform files of OpenROAD-flow-scripts from
 CI (`.ci/run`) checks that the generated files match their generators, runs
 `make test`, the flat timing check's reset case (`make
 check-flat-timing-reset-case`, which needs no build), the GDS antenna
-check's case and the view derate check with its bad case, takes the partition through placement, synthesizes the top, runs
+check's case, the TopMetal2 wide-space check's cases and the view derate check with its bad case, takes the partition through placement, synthesizes the top, runs
 `signoff run --early` on both levels and finishes with `make
 check-floorplan`. The partition's timing views come from its routed database,
 which CI does not build, so the top's early check in CI cannot trace paths
 into the partitions and says so in a note. `make checks` runs the project's
 own checks (flat timing, scan shift, four-state reset, power ratios, clock
 gate share, SRAM enables, IR sum, pin order, March C- on the netlist,
-antenna rules on the GDS) on the final databases, and `make checks-cases` shows each of them rejecting its bad
+antenna rules on the GDS, TopMetal2 wide space on the top's GDS) on the final databases, and `make checks-cases` shows each of them rejecting its bad
 input from `tests/cases/`.
 
 ## Layout of the repository
