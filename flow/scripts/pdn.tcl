@@ -191,8 +191,12 @@ if {$::env(PARTITIONS) ne ""} {
   # feeds each VDD bar segment from both ends and takes the VDD straps in
   # without a cut. Without it each VDD tap fed only the segment west of it,
   # through two cuts a strap, and run T25 read 0.877% of drop on VDD at full
-  # load against 0.34% on VSS. The VSS straps end under the VSS bar.
-  set vss_end [ord::microns_to_dbu $vss_top]
+  # load against 0.34% on VSS. The VSS straps end 2 um short of the
+  # TopMetal1 bar, past the VSS bar, so that they still take the cuts of
+  # the north strip's last VSS rail (y 1,735.02 um), which the bar's 5 um
+  # gap above it no longer covers.
+  set vss_strap_top [expr {$vdd_bottom - 2.0}]
+  set vss_end [ord::microns_to_dbu $vss_strap_top]
   foreach wire [[$block findNet VSS] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box yMax] <= $vss_end} {
@@ -232,10 +236,10 @@ if {$::env(PARTITIONS) ne ""} {
   foreach strap $straps {
     lassign $strap net_name left bottom right top
     if {$net_name eq "VSS"} {
-      if {$bottom >= $vss_top} {
+      if {$bottom >= $vss_strap_top} {
         continue
       }
-      set top [expr {min($top, $vss_top)}]
+      set top [expr {min($top, $vss_strap_top)}]
     }
     lappend trimmed [list $net_name $left $bottom $right $top]
   }
