@@ -540,8 +540,8 @@ then asks 5.0 um, not TM2.b's 2.0 um. The VDD bar is
 broken 2 um either side of each VSS tap, which passes through it to the VSS
 bar. Under the VDD bar lies a TopMetal1 VDD bar of the same width, which
 runs the whole edge unbroken and so joins the VDD bar's pieces on both sides
-of each VSS tap. The VSS straps end under the VSS bar, at y 1,734.32 um, to
-leave room for it. TopMetal2 trunks, 10 um wide (``TRUNK_WIDTH``), run north
+of each VSS tap. The VSS straps run past the VSS bar and end 2 um short of
+the TopMetal1 bar, at y 1,737.32 um, to leave room for it. TopMetal2 trunks, 10 um wide (``TRUNK_WIDTH``), run north
 to south every 36.28 um from x = 46.60 um, over every TopMetal1 strap and
 partition pin, VSS and VDD alternating. A VSS trunk runs up into the VSS
 bar. A VDD trunk stops 2 um short of it and reaches the VDD bars through the

@@ -750,3 +750,14 @@ level and is written by ``signoff run --record``.
      - 0 router, 0 antenna violations after 1 round
      - 986,370
      - T39
+   * - T40
+     - ``mcdp_top`` with the north bus's bars 5 um apart (TM2.bR), on R21's flow built again from an empty build folder
+     - ``4b58cfc``
+     - GDS; sign-off's layout, LVS, power and IR checks with ``--only`` (placement, macros, grid, routing, antenna, LVS, power, IR 0.3495%, slack, clocks, electrical: all passed; setup +0.306, hold +0.050 ns); ``make check-tm2-wide-space`` passed (0 places); no whole sign-off run
+     - +0.151 (flow)
+     - 0
+     - +0.050 (flow, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 986,370
+     - T40

@@ -41,7 +41,12 @@ not a release run. `mcdp_chan` was built from an empty build folder and gave
 SIGNOFF PASS (R21, 29 passed; `runs/r21_t37_edge_diodes.rst`). `mcdp_top`
 was built again on R21's views, with a gate area on each input of the
 partition's abstract, and gave SIGNOFF PASS (T39, 30 passed;
-`runs/t39_abstract_gate_areas.rst`). Main's top is still not signed off,
+`runs/t39_abstract_gate_areas.rst`). T39's north bus broke the kit's
+recommended TopMetal2 rule TM2.bR at six places, which sign-off's deck run
+does not judge; main's grid draws the bus's bars 5 um apart, and `make
+check-tm2-wide-space` passes the top built on it (T40,
+`runs/t40_tm2_bus_gap.rst`), whose whole sign-off run was not made.
+Main's top is still not signed off,
 because the project's own GDS antenna check fails on it. Sign-off's antenna
 check sees no metal inside a macro, and `make check-antenna-gds` stands in
 for it (a `tool:` row of `signoff/pending`). It passes the partition's GDS
@@ -176,6 +181,7 @@ Release 1.2's are in `runs/r18_t28_release.rst`.
 | SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R21 and T39 |
 | static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.066% (0.797 mV), top 0.369% (4.431 mV); sum 0.436% | sign-off of R21 and T39 (main); `check-ir-sum` |
 | DRC and LVS | clean | clean at both levels | sign-off of R21 and T39 (main) |
+| TopMetal2 wide space (kit's recommended TM2.bR, not judged by sign-off) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | top: 0 places (T39: 6 places, 2.0 um, on the north bus) | `make check-tm2-wide-space` on T40 |
 | antenna rules | none broken | sign-off's check clean at both levels; in the GDS, with the macros' metal and gates, the partition clean and the top broken on one gate (Metal3, ratio 203.3 against 200, `signoff/pending`) | sign-off of R21 and T39 (main); `make check-antenna-gds` on R21 and T39 |
 | partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` on R21 |
 | partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R21 and T39 (main) |
@@ -314,6 +320,9 @@ Done:
 - a gate area on each input of the partition's and the top's abstracts,
   from the partition's routing layer by layer: the top built again on R21
   and signed off with `--record` (T39);
+- the north bus's VDD and VSS bars 5 um apart, as the kit's recommended
+  rule TM2.bR asks of lines wider than 5 um, and an own check of that rule
+  on the top's GDS (T40);
 
 Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
 
