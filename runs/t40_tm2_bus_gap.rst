@@ -98,9 +98,14 @@ output folder, on R21's whole sign-off report::
 The static drop at full load is 0.3495% (4.194 mV; T39 0.369%, 4.431 mV),
 and the sum with R21's 0.066% is 0.416% against 1.6%. Not run on T40:
 sign-off's drc, its function, logic and record checks, the timing
-checks corners, parasitics, sdc, constrained and exceptions, and ``make checks`` but the TopMetal2 check. The GDS antenna check
-(``make check-antenna-gds-top``) was started on T40 and had not ended when
-this record was written.
+checks corners, parasitics, sdc, constrained and exceptions, and ``make checks`` but the TopMetal2 check. The GDS antenna check on T40
+(``make check-antenna-gds-top``, 3 threads) fails as T39's did, at the
+same place and ratio (the miss ``antenna_gds_top`` of ``signoff/pending``)::
+
+    FAIL Ant.b_Metal3: 3 gates
+      gate at (2189.06, 424.66) um, ratio 203.3
+      gate at (2189.57, 424.66) um, ratio 203.3
+      gate at (2189.57, 426.18) um, ratio 203.3
 
 ::
 
