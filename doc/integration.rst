@@ -609,26 +609,35 @@ partition's abstract therefore gives each input a gate area
 (flow/scripts/abstract_antenna.py). The script follows the pin's routing
 inside the partition layer by layer. On each layer where the partition's
 metal joins the pin to a gate but to no diode, it takes the gate area less
-the partition's own metal over 200, and the smallest of these, or the whole
-gate area where no layer is exposed, becomes the pin's ``ANTENNAGATEAREA``.
-The top's ``check_antennas``, its repair rounds and sign-off's antenna check
-then hold the top's wire into each pin to what the gates behind it can
-take. In R21, 72 of the 210 inputs with gates are exposed on some layer,
-and the smallest figure is 0.036 um2 (``wd_word[25]``: 12.1 um2 of the
-partition's metal up to Metal4 against 0.1092 um2 of gate). OpenROAD's
-checker ignores an ``ANTENNAPARTIALMETALAREA`` on a macro's pin, which is
-why the metal is taken out of the gate area. The top's abstract for the SoC
-is written the same way, so the SoC's own antenna checks see the gates
-behind the block's inputs.
+the partition's own metal over 200, and the smallest of these becomes the
+pin's ``ANTENNAGATEAREA``. The top's ``check_antennas``, its repair rounds
+and sign-off's antenna check then hold the top's wire into each pin to what
+the gates behind it can take. OpenROAD's checker ignores an
+``ANTENNAPARTIALMETALAREA`` on a macro's pin, which is why the metal is
+taken out of the gate area.
 
-One figure can't describe a pin from both sides, though. Where the
-partition joins a pin's gate only on a higher layer, the top's checker
-still counts that gate area from Metal2 up, and so reads any other gate on
-the same top net as better guarded than the GDS shows it. In run T39 the
-input of the repair buffer ``wire20878``, on a net that also runs into
-``u_chan1``'s ``dcmd_kind[2]`` (whose gate the partition joins at Metal5),
-read 128.7 in the flow and 203.3 in the GDS on Metal3, against 200. That
-net is the one miss of the GDS check at the top (``signoff/pending``).
+A pin that is exposed on no layer needs no such limit, since a diode joins
+its gates wherever they join. It gets its whole gate area if the partition
+joins a gate to it on the pin's own layer (Metal2), and no gate area
+otherwise. The top's checker counts a pin's gate area from the pin's layer
+up, so a gate that the partition joins only on a higher layer would make
+the top's own gates on that net look better guarded on the lower layers
+than the GDS shows them. For example, the repair buffer ``wire20878`` at
+the top shares a net with ``u_chan1``'s ``dcmd_kind[2]``, whose gate and
+diode the partition joins at Metal5. With that pin's gate area counted
+from Metal2, the buffer's input read 128.7 in the flow and 203.3 in the
+GDS on Metal3, against 200. Without it, the top's checker reads 200.7 and
+the router mends the net.
+
+In R21, 72 of the 210 inputs with gates are exposed on some layer, and the
+smallest figure is 0.036 um2 (``wd_word[25]``: 12.1 um2 of the partition's
+metal up to Metal4 against 0.1092 um2 of gate). Of the other 138, 23 reach
+a gate on Metal2 and keep their whole gate area, and 115 get none. An
+exposed pin whose first gate lies above Metal2 still lends its figure to
+the top's gates on Metal2, where the partition joins no gate, so the GDS
+check stays the judge of those nets. The top's abstract for the SoC is
+written the same way, so the SoC's own antenna checks see the gates behind
+the block's inputs.
 
 The partition's repair then adds diodes and jumpers as global routing shows
 them, and again after detailed routing, until ``check_antennas`` is clean.

@@ -8,8 +8,12 @@ take the smallest G_L - A_L / RATIO, where G_L is the gate area and A_L the
 partition's metal (layers up to L) that joins the pin, and write it as the
 pin's ANTENNAGATEAREA: top wire within the limit against it keeps the gates
 within the limit in the GDS. A pin exposed on no layer gets its whole gate
-area. OpenROAD's antenna checker ignores ANTENNAPARTIALMETALAREA on a
-macro's pin, hence the metal inside the figure.
+area if the partition joins a gate to it on the pin's own layer, and no
+ANTENNAGATEAREA otherwise: the top's checker counts a pin's gate area from
+the pin's layer up, so a gate that the partition joins only higher up (with
+its diode) would make the top's own gates on the net look better guarded on
+the lower layers than they are. OpenROAD's antenna checker ignores
+ANTENNAPARTIALMETALAREA on a macro's pin, hence the metal inside the figure.
 """
 
 import re
@@ -128,8 +132,8 @@ def pin_level(mterm_or_bterm_boxes):
 
 
 def exposure(bterm, dbu, top_level):
-    """(G, figure, exposed layers) of one input, or None where the routing
-    does not join every input on the net to the pin."""
+    """(G, figure or None, exposed layers) of one input, or None where the
+    routing does not join every input on the net to the pin."""
     net = bterm.getNet()
     edges = wire_graph(net, dbu)
     nodes = {node for first, second, _, _ in edges for node in (first, second)}
@@ -154,12 +158,15 @@ def exposure(bterm, dbu, top_level):
 
     figure = gates
     exposed = []
+    first_gate = None
     for layer_level in range(level, top_level + 1):
         parent = components(edges, layer_level)
         joined = {root(parent, node) for node in pins}
         near = lambda matched: any(root(parent, node) in joined for node in matched)
         gate_l = sum(area for matched, diode, area in loads if not diode and near(matched))
         diodes = sum(1 for matched, diode, _ in loads if diode and near(matched))
+        if gate_l > 0.0 and first_gate is None:
+            first_gate = layer_level
         if gate_l == 0.0 or diodes:
             continue
         metal = sum(area for first, _, edge_level, area in edges
@@ -169,6 +176,9 @@ def exposure(bterm, dbu, top_level):
         figure = min(figure, max(gate_l - metal / RATIO, gate_l * FLOOR))
     if any(not near(matched) for matched, _, _ in loads):
         return None
+    # guarded on every layer, and no gate on the pin's own layer: no figure
+    if not exposed and first_gate != level:
+        figure = None
     return gates, figure, exposed
 
 
@@ -213,7 +223,8 @@ def write_lef(bare, out, areas):
             if pin in seen:
                 fail(f"pin {pin} has two DIRECTION lines in {bare}")
             indent = re.match(r"^(\s*)", line).group(1)
-            result.append(f"{indent}ANTENNAGATEAREA {areas[pin][1]:.4f} ;")
+            if areas[pin][1] is not None:
+                result.append(f"{indent}ANTENNAGATEAREA {areas[pin][1]:.4f} ;")
             seen.add(pin)
     missing = sorted(set(areas) - seen)
     if missing:
@@ -245,20 +256,26 @@ def main():
 
     exposed = sorted(name for name, entry in areas.items() if entry[2])
     floored = sorted(name for name, entry in areas.items() if any(layer[3] for layer in entry[2]))
+    stated = [entry[1] for entry in areas.values() if entry[1] is not None]
+    if not stated:
+        fail(f"no input of {block.getName()} gets a gate area")
     with open(report, "w") as handle:
         handle.write(f"# ANTENNAGATEAREA of {block.getName()}'s inputs: the least G_L - A_L/{RATIO:g} "
-                     f"(at least {FLOOR:g} G_L) over the layers L on which the pin reaches a gate and no diode\n")
-        handle.write(f"inputs with a gate area: {len(areas)}\n")
+                     f"(at least {FLOOR:g} G_L) over the layers L on which the pin reaches a gate and no diode; "
+                     f"none where no layer is exposed and no gate is joined on the pin's own layer\n")
+        handle.write(f"inputs that reach a gate: {len(areas)}\n")
+        handle.write(f"inputs given no gate area: {len(areas) - len(stated)}\n")
         handle.write(f"inputs exposed on some layer: {len(exposed)}\n")
         handle.write(f"inputs at the floor: {len(floored)}\n")
-        handle.write(f"smallest figure: {min(entry[1] for entry in areas.values()):.4f} um2\n")
+        handle.write(f"smallest figure: {min(stated):.4f} um2\n")
         handle.write("# pin  G (um2)  ANTENNAGATEAREA (um2)  exposed layers as LAYER:G_L/A_L\n")
         for name in sorted(areas):
             gates, figure, layers = areas[name]
             text = " ".join(f"{names[level]}:{gate:.4f}/{metal:.2f}{'(floor)' if low else ''}"
                             for level, gate, metal, low in layers)
-            handle.write(f"{name} {gates:.4f} {figure:.4f} {text}\n")
-    print(f"abstract_antenna: {len(areas)} inputs given a gate area, {len(exposed)} exposed on some layer, "
+            handle.write(f"{name} {gates:.4f} {'none' if figure is None else format(figure, '.4f')} {text}\n")
+    print(f"abstract_antenna: {len(areas)} inputs reach a gate, {len(stated)} given a gate area, "
+          f"{len(exposed)} exposed on some layer, "
           f"{len(floored)} at the floor; {out}")
 
 
