@@ -644,7 +644,7 @@ them, and again after detailed routing, until ``check_antennas`` is clean.
 The top repairs antennas only after detailed routing
 (``ANTENNA_ITERATIONS = 0``): in run T32 the global router's repair crowded
 the corridor's centre until its own reroute overflowed. With the
-partition's gate areas, T39 came out of detailed routing with 61 violating
+partition's gate areas, T41 came out of detailed routing with 61 violating
 nets, which the router's first round cleared, and each ECO round and the
 last repair left none. Those rounds place a diode where the global route
 put the violation, which can lie far from

@@ -753,11 +753,22 @@ level and is written by ``signoff run --record``.
    * - T40
      - ``mcdp_top`` with the north bus's bars 5 um apart (TM2.bR), on R21's flow built again from an empty build folder
      - ``4b58cfc``
-     - GDS; sign-off's layout, LVS, power and IR checks with ``--only`` (placement, macros, grid, routing, antenna, LVS, power, IR 0.3495%, slack, clocks, electrical: all passed; setup +0.306, hold +0.050 ns); ``make check-tm2-wide-space`` passed (0 places); no whole sign-off run
-     - +0.151 (flow)
+     - whole sign-off run with ``--record``: SIGNOFF PASS (DRC 3,873 s); IR 0.3495%; ``make check-tm2-wide-space`` passed (0 places); ``make checks`` passed but the GDS antenna check of the top (Metal3, ratio 203.3)
+     - +0.306 (sign-off)
      - 0
-     - +0.050 (flow, fast)
+     - +0.050 (sign-off, fast)
      - none
      - 0 router, 0 antenna violations after 1 round
      - 986,370
      - T40
+   * - T41
+     - ``mcdp_top`` on R21 with no gate area on the abstract's inputs that join their gates only above the pin's layer
+     - ``e4fe78b``
+     - whole sign-off run with ``--record``: SIGNOFF PASS (DRC 3,987 s); power 150.95 mW, IR 0.349%; ``make checks`` and ``make checks-cases`` passed, the GDS antenna check included
+     - +0.312 (sign-off)
+     - 0
+     - +0.049 (sign-off, fast)
+     - none
+     - 0 router, 0 antenna violations after 1 round
+     - 986,346
+     - T41

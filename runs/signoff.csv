@@ -35,20 +35,20 @@ mcdp_top,bench_one_channel_to_ns,101764
 mcdp_top,bench_read_latency_cycles,11
 mcdp_top,bench_read_stream_beats_per_kcycle,984
 mcdp_top,bench_stream_beats_per_kcycle,979
-mcdp_top,cell_area_um2,986370
+mcdp_top,cell_area_um2,986346
 mcdp_top,core_area_um2,9.00588e+06
 mcdp_top,die_area_um2,9.16987e+06
 mcdp_top,die_aspect,3
 mcdp_top,excepted_endpoints,204
 mcdp_top,exceptions,8
-mcdp_top,hold_slack_ns,0.049835
+mcdp_top,hold_slack_ns,0.048729
 mcdp_top,multicycles,3
 mcdp_top,period_ns,7.5
-mcdp_top,power_mw,150.941
-mcdp_top,setup_slack_ns,0.305832
+mcdp_top,power_mw,150.95
+mcdp_top,setup_slack_ns,0.31199
 mcdp_top,synth_cells,25007
 mcdp_top,timed_endpoints,55391
-mcdp_top,wire_length_um,4.65518e+06
+mcdp_top,wire_length_um,4.65585e+06
 mcdp_top_eco,bench_full_load_beats_per_kcycle,827
 mcdp_top_eco,bench_full_load_from_ns,70564
 mcdp_top_eco,bench_full_load_occupancy_pct,93.2

@@ -78,46 +78,40 @@ kept) gives T39's six places::
 Sign-off
 --------
 
-No whole sign-off run of T40 was made: at the top its DRC alone takes
-over an hour (T39: 4,305 s), which did not fit. Sign-off's checks that
-the grid change can touch were run with ``--only``, each in its own
-output folder, on R21's whole sign-off report::
+``signoff run --record`` on T40, with R21's whole sign-off report, gave
+SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, faults, record).
+Its DRC, which judges the moved bar and its TopVia2 cuts, took 3,873 s::
 
-    signoff run signoff/mcdp_top.toml -j 8 --only placement,macros,grid,routing,antenna,lvs
-    PASS  placement    3 of 3 items passed, 22 s
-    PASS  antenna      1 of 1 items passed, 44 s
-    PASS  routing      6 of 6 items passed, 340 s
-    PASS  lvs          10 of 10 items passed, 556 s
-    SIGNOFF PARTIAL mcdp_top (not signed off): 6 passed; ...
+    PASS  antenna      1 of 1 items passed, 340 s
+    PASS  slack        63 of 63 items passed, 347 s
+    PASS  ir           2 of 2 items passed, 681 s
+    PASS  lvs          10 of 10 items passed, 716 s
+    PASS  drc          3 of 3 items passed, 3873 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS mcdp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-    signoff run signoff/mcdp_top.toml -j 4 --only power,ir
-    PASS  ir           2 of 2 items passed, 329 s
-    figures: power_mw=150.94
-    SIGNOFF PARTIAL mcdp_top (not signed off): 2 passed; ...
+Setup is +0.306 ns, hold +0.050 ns, power 150.94 mW and every figure that
+``runs/signoff.csv`` holds equals T39's. The static drop at full load is
+0.3495% (4.194 mV; T39 0.369%, 4.431 mV), and ``make check-ir-sum`` gives
+0.416% with R21's 0.066%, against 1.6%.
 
-The static drop at full load is 0.3495% (4.194 mV; T39 0.369%, 4.431 mV),
-and the sum with R21's 0.066% is 0.416% against 1.6%. Not run on T40:
-sign-off's drc, its function, logic and record checks, the timing
-checks corners, parasitics, sdc, constrained and exceptions, and ``make checks`` but the TopMetal2 check. The GDS antenna check on T40
-(``make check-antenna-gds-top``, 3 threads) fails as T39's did, at the
-same place and ratio (the miss ``antenna_gds_top`` of ``signoff/pending``)::
+``make checks`` and ``make checks-cases`` on R21 and T40 (``-k -j 2``,
+3 antenna threads) passed every check but one, with T39's figures (flat
+timing +0.247 / +0.049 ns, idle 11.5%, one channel 35.3%, 98.8% of flops
+behind a gate, 43 of 43 outputs known after reset, March C- on all 16
+macros), and every bad case failed. The one failure is the GDS antenna
+check of the top, at the place and ratio of T39, the miss
+``antenna_gds_top``::
 
     FAIL Ant.b_Metal3: 3 gates
       gate at (2189.06, 424.66) um, ratio 203.3
       gate at (2189.57, 424.66) um, ratio 203.3
       gate at (2189.57, 426.18) um, ratio 203.3
+    make: *** [scripts/checks.mk:373: check-antenna-gds-top] Error 1
 
-::
-
-    signoff run signoff/mcdp_top.toml -j 8 --only slack,clocks,electrical
-    PASS  electrical   28 of 28 items passed, 123 s
-    PASS  slack        63 of 63 items passed, 123 s
-    PASS  clocks       24 of 24 items passed, 289 s
-    figures: period_ns=7.5 setup_slack_ns=0.30583 hold_slack_ns=0.049835
-    SIGNOFF PARTIAL mcdp_top (not signed off): 3 passed; ...
-
-Setup +0.306 ns and hold +0.050 ns are T39's. T40 is therefore not
-signed off, and main's top has no whole sign-off run since the grid
-change.
+The gate is the input of the repair buffer ``wire20878``, on the net that
+also runs into ``u_chan1``'s ``dcmd_kind[2]``. Run T41 mends it in the
+partition's abstract (``runs/t41_abstract_unjoined_pins.rst``).
 
 .. image:: images/t40_mcdp_top_floorplan.png

@@ -9,7 +9,7 @@ the code, and reads return the same way. The block is one top level,
 `mcdp_top`, with four copies (`u_chan0` to `u_chan3`) of one hardened
 partition, `mcdp_chan`, and 16 two-port SRAM macros.
 
-![mcdp_top routed, run T39: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t39_mcdp_top_floorplan.png)
+![mcdp_top routed, run T41: the four partitions with their SRAM macros in a row, the top's cells in the corridor below them shaded by density, and the pins on the north and south edges coloured by interface (make picture)](runs/images/t41_mcdp_top_floorplan.png)
 
 **Release 1.2 is commit `d4b77db`, and it is not signed off.** From a
 clean clone of it into an empty build folder, `make signoff
@@ -36,40 +36,37 @@ defines it; release 1.2's are at full load. A chip integration that needs
 signed-off views today takes release 1.1's.
 
 **Main** is release 1.2 with the changes below, none of them built into a
-release yet. Both levels of main were signed off with `--record`, which is
-not a release run. `mcdp_chan` was built from an empty build folder and gave
-SIGNOFF PASS (R21, 29 passed; `runs/r21_t37_edge_diodes.rst`). `mcdp_top`
-was built again on R21's views, with a gate area on each input of the
-partition's abstract, and gave SIGNOFF PASS (T39, 30 passed;
-`runs/t39_abstract_gate_areas.rst`). T39's north bus broke the kit's
-recommended TopMetal2 rule TM2.bR at six places, which sign-off's deck run
-does not judge; main's grid draws the bus's bars 5 um apart, and `make
-check-tm2-wide-space` passes the top built on it (T40,
-`runs/t40_tm2_bus_gap.rst`), whose whole sign-off run was not made.
-Main's top is still not signed off,
-because the project's own GDS antenna check fails on it. Sign-off's antenna
-check sees no metal inside a macro, and `make check-antenna-gds` stands in
-for it (a `tool:` row of `signoff/pending`). It passes the partition's GDS
-and fails the top's on one gate, at a ratio of 203.3 against 200 (T37:
-569.2). `signoff/pending` gives that miss with its cause.
+release yet, and **both of its levels are signed off**, though not in a
+release run. `mcdp_chan` was built from an empty build folder and gave
+SIGNOFF PASS with `--record` (R21, 29 passed;
+`runs/r21_t37_edge_diodes.rst`). `mcdp_top` was built on R21's views and
+gave SIGNOFF PASS with `--record` (T41, 30 passed;
+`runs/t41_abstract_unjoined_pins.rst`). `make checks` passes on R21 and
+T41, and `make checks-cases` shows every check rejecting its bad input.
+Sign-off's antenna check sees no metal inside a macro, so `make
+check-antenna-gds` stands in for it (the `tool:` row of `signoff/pending`),
+and it passes both levels' GDS.
 
 - Every input of an SRAM or a partition, every gate that one of them drives
   and every gate behind an input port has an antenna diode of its own
-  beside it, at both levels. `make check-antenna-gds` runs the kit's antenna
-  deck on each level's GDS with the macros' metal and gates, counting a
-  diode or driver only from the metal that joins it. The partition of
-  `fb09cd6`'s flow fails it inside an SRAM (Metal3, ratio 230.8 against
-  200), and R21 passes. T37 fails it on one net into `u_chan2` (Metal4,
-  ratio 569.2), since a diode beside a gate guards it only from the metal
-  that joins the two, and the router joined that one through Metal5.
-- The partition's abstract gives each input an `ANTENNAGATEAREA`, so that
-  the top's antenna checks and repairs count the top's wire into the gates
-  behind it (flow/scripts/abstract_antenna.py). The figure comes from the
-  pin's routing inside, layer by layer: on each layer where the pin reaches
-  a gate and no diode, the gate area less the partition's own metal over
-  200. The top's abstract for the SoC is written the same way. T39 fails
-  the GDS check on one gate at 203.3, on a net whose partition pin joins
-  its gate only at Metal5, which the top's checker counts from Metal2 up.
+  beside it, at both levels. A diode guards a gate only from the lowest
+  metal that joins the two, and the router chooses that metal. `make
+  check-antenna-gds` runs the kit's antenna deck on each level's GDS with
+  the macros' metal and gates, counting a diode or driver only from the
+  metal that joins it.
+- The partition's abstract gives an input an `ANTENNAGATEAREA` wherever the
+  top's checker needs one (flow/scripts/abstract_antenna.py). The script
+  follows the pin's routing inside, layer by layer. An input that reaches a
+  gate and no diode on some layer gets the least of the gate area less the
+  partition's own metal over 200 on those layers, so the top's checks and
+  repairs hold the top's wire into it. Any other input keeps its whole gate
+  area if it reaches a gate on its own layer, and gets none otherwise, so
+  that the top's own gates on its net are not read as guarded below the
+  layer that joins the partition's gate. The top's abstract for the SoC is
+  written the same way.
+- The north bus's TopMetal2 bars stand 5 um apart, as the kit's
+  recommended rule TM2.bR asks beside lines wider than 5 um. Sign-off's
+  deck run does not judge that rule, and `make check-tm2-wide-space` does.
 - A reset's assertion changes the DFI outputs, the AXI4 and AXI4-Lite
   readies and valids and `irq` on clock edges alone. Their registers clear
   synchronously, a clock gate in front of one is open while the clear
@@ -151,44 +148,44 @@ Since release 1.0:
 
 ## Targets
 
-Main's build (R21 and T39, `runs/r21_t37_edge_diodes.rst` and
-`runs/t39_abstract_gate_areas.rst`) gave these figures. It is not a release
-run.
+Main's build (R21 and T41, `runs/r21_t37_edge_diodes.rst` and
+`runs/t41_abstract_unjoined_pins.rst`) gave these figures. It is not a
+release run.
 Release 1.2's are in `runs/r18_t28_release.rst`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.247 ns; top +0.306 ns | sign-off of R21 and T39 (main) |
-| hold, slow and fast corners | >= 0 ns | partition +0.049 ns (fast); top +0.050 ns (fast) | sign-off of R21 and T39 (main) |
-| flat timing across the hierarchy | >= 0 ns | setup +0.247 ns (slow), hold +0.049 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output, an AXI4 or AXI4-Lite ready or valid, or `irq` | `make checks` on R21 and T39 |
-| clock skew at port registers | <= 0.5 ns | partition 0.432 ns; top 0.357 ns on `clk` and 0.219 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.553 ns against 1.2 ns) | sign-off of R21 and T39 (main) |
-| clock slew at typical | <= 150 ps | partition 86.8 ps; top 114.0 ps | sign-off of R21 and T39 (main) |
-| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R21 and T39 (main) |
-| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R21 and T39 (main) |
-| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R21 and T39 (main) |
-| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R21 and T39 (main) |
-| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R21 and T39 (main) |
-| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R21 and T39 (main) |
-| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R21 and T39 (main) |
-| idle standard-cell power | <= 15% of full load | 11.5% (15.498 of 134.500 mW) | `make checks` on R21 and T39 |
-| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` on R21 and T39 |
-| power at full load (typical, activity of the netlist simulation) | none | block 150.090 mW\*: standard cells 134.549 mW (clock 66.256, sequential 44.010, combinational 24.283, leakage 0.050\*), macros 15.540 mW\*; top's own cells 41.985 mW, four partitions 108.104 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R21 and T39 |
-| power with one channel busy | none | block 51.292 mW\*: standard cells 47.410 mW (clock 28.055, sequential 13.129, combinational 6.229), macros 3.882 mW\*; top's own cells 20.694 mW, four partitions 30.601 mW\* | `make checks` on R21 and T39 |
-| power at idle | none | block 15.519 mW\*: standard cells 15.517 mW (clock 13.548, sequential 1.900, combinational 0.070), macros 0.002 mW\*; top's own cells 10.640 mW, four partitions 4.879 mW\* | `make checks` on R21 and T39 |
-| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R21 and T39 |
-| four-state reset | every control output known after reset | partition 20 of 20; top 43 of 43 | `make checks` on R21 and T39 |
-| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R21 and T39 |
-| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R21 and T39 |
-| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.066% (0.797 mV), top 0.369% (4.431 mV); sum 0.436% | sign-off of R21 and T39 (main); `check-ir-sum` |
-| DRC and LVS | clean | clean at both levels | sign-off of R21 and T39 (main) |
-| TopMetal2 wide space (kit's recommended TM2.bR, not judged by sign-off) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | top: 0 places (T39: 6 places, 2.0 um, on the north bus) | `make check-tm2-wide-space` on T40 |
-| antenna rules | none broken | sign-off's check clean at both levels; in the GDS, with the macros' metal and gates, the partition clean and the top broken on one gate (Metal3, ratio 203.3 against 200, `signoff/pending`) | sign-off of R21 and T39 (main); `make check-antenna-gds` on R21 and T39 |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | >= 0 ns | partition +0.247 ns; top +0.312 ns | sign-off of R21 and T41 (main) |
+| hold, slow and fast corners | >= 0 ns | partition +0.049 ns (fast); top +0.049 ns (fast) | sign-off of R21 and T41 (main) |
+| flat timing across the hierarchy | >= 0 ns | setup +0.247 ns (slow), hold +0.049 ns (fast), in `func`, `mbist` and `shift`; no path through a clear or preset pin to a DFI output, an AXI4 or AXI4-Lite ready or valid, or `irq` | `make checks` on R21 and T41 |
+| clock skew at port registers | <= 0.5 ns | partition 0.432 ns; top 0.358 ns on `clk` and 0.220 ns on `cfg_clk` (slow, `func` and `mbist`; in `shift`, at 40 ns, 0.554 ns against 1.2 ns) | sign-off of R21 and T41 (main) |
+| clock slew at typical | <= 150 ps | partition 86.8 ps; top 114.0 ps | sign-off of R21 and T41 (main) |
+| clock and signal fanout | <= 8 (Liberty) | clean at both levels | sign-off of R21 and T41 (main) |
+| full load: data-bus occupancy, lowest channel (goal) | 97.3% derived, goal 95.4% | 96.9% | bench run `workload`, sign-off of R21 and T41 (main) |
+| full load: W and R beats per 1,000 cycles (goal) | 865 derived, goal 848 | 861 | bench run `workload`, sign-off of R21 and T41 (main) |
+| one channel busy: occupancy and beats (goals) | 95.4% and 212 | 96.9% and 215 | bench run `one_channel`, sign-off of R21 and T41 (main) |
+| sustained write stream | >= 970 beats per 1,000 cycles | 979 | bench run `stream`, sign-off of R21 and T41 (main) |
+| sustained read stream | >= 970 beats per 1,000 cycles | 984 | bench run `read_stream`, sign-off of R21 and T41 (main) |
+| uncontended read latency | <= 12 cycles | 11 | bench run `workload`, sign-off of R21 and T41 (main) |
+| idle standard-cell power | <= 15% of full load | 11.5% (15.498 of 134.500 mW) | `make checks` on R21 and T41 |
+| one channel busy | <= 40% of full load | 35.3% (47.420 mW) | `make checks` on R21 and T41 |
+| power at full load (typical, activity of the netlist simulation) | none | block 150.099 mW\*: standard cells 134.558 mW (clock 66.267, sequential 44.011, combinational 24.280, leakage 0.050\*), macros 15.540 mW\*; top's own cells 41.995 mW, four partitions 108.104 mW\*; 861 W and R beats per 1,000 cycles | `make checks` on R21 and T41 |
+| power with one channel busy | none | block 51.298 mW\*: standard cells 47.416 mW (clock 28.060, sequential 13.129, combinational 6.230), macros 3.882 mW\*; top's own cells 20.700 mW, four partitions 30.601 mW\* | `make checks` on R21 and T41 |
+| power at idle | none | block 15.521 mW\*: standard cells 15.520 mW (clock 13.550, sequential 1.900, combinational 0.069), macros 0.002 mW\*; top's own cells 10.643 mW, four partitions 4.879 mW\* | `make checks` on R21 and T41 |
+| flops behind clock gates | >= 90% | 98.8% (25,083 of 25,390) | `make checks` on R21 and T41 |
+| four-state reset | every control output known after reset | partition 20 of 20; top 43 of 43 | `make checks` on R21 and T41 |
+| March C- on the final netlists | passes on all 16 macros, from AXI4-Lite | passed, solid and checkerboard: 13,840 cycles, 142,944 BIST accesses | `make checks` on R21 and T41 |
+| SRAM enabled without an access | never | never, in the workload, one-channel, idle and MBIST runs | `make checks` on R21 and T41 |
+| static IR drop at 1.25 x full load | <= 2%, split 0.8% + 0.8% at full load | partition 0.066% (0.797 mV), top 0.349% (4.193 mV); sum 0.416% | sign-off of R21 and T41 (main); `check-ir-sum` |
+| DRC and LVS | clean | clean at both levels | sign-off of R21 and T41 (main) |
+| TopMetal2 wide space (kit's recommended TM2.bR, not judged by sign-off) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | top: 0 places | `make check-tm2-wide-space` on T41 |
+| antenna rules | none broken | sign-off's check clean at both levels; in the GDS, with the macros' metal and gates, clean at both levels | sign-off of R21 and T41 (main); `make check-antenna-gds` on R21 and T41 |
 | partition utilization | 52% | 52.3% (cells and macros over the core, routed) | `check-floorplan-final` on R21 |
-| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R21 and T39 (main) |
-| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R21 and T39 (main) |
-| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 25,007) | sign-off of R21 and T39 (main) |
-| sign-off power (signoff's workload, full-load window) | none | partition 27.236 mW, top 150.94 mW | sign-off of R21 and T39 (main) |
-| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R21 and T39 (main) |
+| partition die area (goal) | <= 1.72 mm2 | 1.624 mm2 | sign-off of R21 and T41 (main) |
+| top die area and aspect (goals) | <= 10 mm2, 2.97 to 3.03 | 9.170 mm2 (5,244.96 x 1,748.32 um), 3.00 | sign-off of R21 and T41 (main) |
+| partition cells | about 16,500 | 20,048 cells in synthesis (sign-off's `synth_cells`; the top 25,007) | sign-off of R21 and T41 (main) |
+| sign-off power (signoff's workload, full-load window) | none | partition 27.236 mW, top 150.95 mW | sign-off of R21 and T41 (main) |
+| mutants caught | >= 85% (control >= 70%) | partition 96.7% (95%), top 90.0% (90.0%) | sign-off of R21 and T41 (main) |
 
 Figures marked \* include the 16 SRAM macros, whose power comes from their
 Liberty views at the typical corner alone, and are estimates. The three
@@ -323,8 +320,12 @@ Done:
 - the north bus's VDD and VSS bars 5 um apart, as the kit's recommended
   rule TM2.bR asks of lines wider than 5 um, and an own check of that rule
   on the top's GDS (T40);
+- no gate area in the partition's abstract for an input whose gates the
+  partition joins, with their diodes, only above the pin's own layer: the
+  top built again on R21, both levels signed off with `--record` and every
+  own check passing, the GDS antenna check of the top included (T41);
 
-Open (besides the rows of `signoff/pending`, which give each miss of main with its figure and cause):
+Open (besides the `tool:` row of `signoff/pending`):
 
 - the views' setup and hold arcs are scalars, taken at the ideal input slew
   of the view's session, so the top reads paths into a partition short by
@@ -387,6 +388,9 @@ the release run of release 1.2 `runs/r18_t28_release.rst`, the
 functional ECO on release 1.2's top `runs/t29_eco_function.rst`, the
 request port's change `runs/r19_t32_request_port.rst`, main's build with
 the reset edges and the settings beside the partitions
-`runs/r20_t34_reset_edges.rst`, and the top built again with `axi_bvalid`'s
+`runs/r20_t34_reset_edges.rst`, the top built again with `axi_bvalid`'s
 gate open in reset and `irq` cleared on clock edges
-`runs/r20_t36_reset_pins.rst`.
+`runs/r20_t36_reset_pins.rst`, and main's top, signed off after the north
+bus's gap and the abstract's gate areas, `runs/t41_abstract_unjoined_pins.rst`
+(with T39 and T40 in `runs/t39_abstract_gate_areas.rst` and
+`runs/t40_tm2_bus_gap.rst`).
